@@ -1,0 +1,106 @@
+# Implementation flow: kit copy, synthesis, floorplan and placement through OpenROAD-flow-scripts
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+FLOW_CORES ?= 6
+FLOW_CPUS ?= 0-5
+
+FLOW_WORK := build/flow
+KIT_DIR := build/kit/asap7
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/brezice_gdr/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/brezice_gdr/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/brezice_gdr/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
+FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
+GLOBAL_PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
+PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+SCAN_CHAINS := $(FLOW_RESULTS)/scan_chains.json
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin. Scan flops are barred only while synthesis maps.
+DONT_USE_BASE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+DONT_USE_SYNTH := $(DONT_USE_BASE) SDF*
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifneq ($(VERILOG_FILES),)
+RTL_FILES := $(VERILOG_FILES)
+endif
+
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
+	NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(shell command -v openroad) \
+	YOSYS_EXE=$(shell command -v yosys) VERILOG_FILES="$(RTL_FILES)"
+
+# Stage inputs, compared by content
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.tcl $(wildcard constraints/*.sdc) $(KIT_DIR)/.kit_manifest.json
+FLOW_COMMON = flow/config.mk flow/stage_setup.tcl flow/hooks/checks.tcl $(wildcard constraints/*.sdc)
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl \
+	$(wildcard flow/hooks/floorplan_*.tcl) flow/hooks/macro_place.tcl flow/hooks/pdn_post.tcl
+PLACE_INPUTS = $(FLOORPLAN_ODB) $(FLOW_COMMON) flow/scan_stitch.tcl flow/hooks/io_place_pre.tcl \
+	flow/hooks/global_place_post.tcl flow/hooks/detail_place_post.tcl
+
+define refresh_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: kit synth floorplan place global-place ci-flow flow-check check-withdrawn flow-image FORCE
+FORCE:
+
+kit:
+	$(PYTHON) flow/setup_kit.py --target $(KIT_DIR)
+
+$(KIT_DIR)/.kit_manifest.json: kit
+
+# Synthesis
+$(FLOW_STAMPS)/synth.sum: $(KIT_DIR)/.kit_manifest.json FORCE
+	@test -n "$(strip $(RTL_FILES))" || { echo "flow: design.json lists no RTL files"; exit 1; }
+	$(call refresh_stamp,$(SYNTH_INPUTS))
+
+$(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.sum
+	$(ORFS) clean_synth
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
+	touch $@
+
+synth: $(SYNTH_NETLIST)
+
+# Floorplan, macros, taps, grid and scan flops
+$(FLOW_STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
+	$(call refresh_stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOORPLAN_ODB): $(FLOW_STAMPS)/floorplan.sum
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-floorplan
+
+floorplan: $(FLOORPLAN_ODB)
+
+# Placement, with the scan chains stitched after global placement
+$(FLOW_STAMPS)/place.sum: $(FLOORPLAN_ODB) FORCE
+	$(call refresh_stamp,$(PLACE_INPUTS))
+
+$(GLOBAL_PLACED_ODB): $(FLOW_STAMPS)/place.sum
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(PLACED_ODB): $(GLOBAL_PLACED_ODB)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+global-place: $(GLOBAL_PLACED_ODB)
+place: $(PLACED_ODB)
+
+# Checks of the placed design
+check-withdrawn:
+	$(PYTHON) scripts/check_withdrawn.py $(SYNTH_NETLIST) $(FLOW_RESULTS)
+
+flow-check: $(GLOBAL_PLACED_ODB)
+	openroad -python -exit -no_splash scripts/check_floorplan.py -- \
+		--odb $(GLOBAL_PLACED_ODB) --synth-odb $(FLOW_RESULTS)/1_synth.odb \
+		--plan $(FLOW_RESULTS)/floorplan_plan.json --chains $(SCAN_CHAINS) --config flow/config.mk
+
+ci-flow: kit
+	$(MAKE) global-place
+	$(MAKE) flow-check
+	$(MAKE) check-withdrawn
+
+flow-image: $(PLACED_ODB)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" RUN_SCRIPT=flow/layout_image.tcl run

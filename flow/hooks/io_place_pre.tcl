@@ -1,0 +1,3 @@
+# Pin sides as planned
+
+source $::env(OBJECTS_DIR)/floorplan/pins.tcl

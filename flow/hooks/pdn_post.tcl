@@ -1,0 +1,22 @@
+# Every supply pin on its net and both grids connected
+
+source flow/hooks/checks.tcl
+global_connect
+set block [ord::get_db_block]
+set open {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL" } {
+      lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if { [llength $open] > 0 } {
+  error "pdn: [llength $open] supply pins unconnected, first [lrange $open 0 9]"
+}
+
+# M8 and M9 have no resistance in the platform, which the grid check needs
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+check_power_grid -net VDD
+check_power_grid -net VSS
