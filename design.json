@@ -2,6 +2,7 @@
   "top": "brezice_gdr",
   "files": [
     "rtl/aligner.sv",
+    "rtl/best_select.sv",
     "rtl/boundary_tracker.sv",
     "rtl/carry_save_adder.sv",
     "rtl/clock_gate.sv",
