@@ -52,6 +52,9 @@ module brezice_gdr #(
   );
 
   // ring and configuration
+  logic [4:0]  cur_bnd;
+  logic [4:0]  ref_bnd;
+  logic [5:0]  picture_count;
   logic [4:0]  committed_width;
   logic [4:0]  committed_height;
   logic [4:0]  committed_step;
@@ -119,9 +122,6 @@ module brezice_gdr #(
   logic [4:0]  width;
   logic [4:0]  height;
   logic [2:0]  filter_enable;
-  logic [4:0]  cur_bnd;
-  logic [4:0]  ref_bnd;
-  logic [5:0]  picture_count;
   logic        current_map;
   logic        rewrite_active;
   logic        rewrite_map_write;

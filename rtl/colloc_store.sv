@@ -1,18 +1,18 @@
 // Collocated vector store: one 256x64 macro behind its input registers
 module colloc_store (
-  input  logic         clk,
-  input  logic         reset_n,
-  input  logic         request,
-  input  logic         write,
-  input  logic [7:0]   address,
-  input  logic [63:0]  write_data,
-  output logic [63:0]  read_data
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        request,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
 );
 
-  logic         ce_q;
-  logic         we_q;
-  logic [7:0]   address_q;
-  logic [63:0]  write_data_q;
+  logic        ce_q;
+  logic        we_q;
+  logic [7:0]  address_q;
+  logic [63:0] write_data_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -85,9 +85,6 @@ module pass_sequencer #(
   localparam logic [14:0] SPAN_STEP1 = 15'(HALF);
   localparam logic [14:0] SPAN_STEP2 = 15'(2 * HALF);
 
-  // vertical offset of pass k; passes 0 to 2 step by 2, the others by 1
-  localparam logic [7:0][14:0] PASS_DY = {15'd0, 15'd1, -15'd2, 15'd3, -15'd1, 15'd2, -15'd4, 15'd0};
-
   // slot counter
   logic [3:0]  phase_q;
   logic        owner_q;
@@ -187,8 +184,6 @@ module pass_sequencer #(
   logic [2:0]  side2_offset_q;
   logic        side2_step2_q;
   logic [511:0] side_block;
-  logic [2:0]  segment_offset_q;
-  logic        segment_step2_q;
   logic [63:0] segment_block_row_q;
   logic [7:2]  active_q;
   logic        read_clock_enable_q;
@@ -213,6 +208,11 @@ module pass_sequencer #(
   logic        done_clean_q;
   logic [14:0] vector_x;
   logic [14:0] vector_y;
+
+  // vertical offset of pass k; passes 0 to 2 step by 2, the others by 1
+  logic [7:0][14:0] pass_dy;
+
+  assign pass_dy = {15'd0, 15'd1, -15'd2, 15'd3, -15'd1, 15'd2, -15'd4, 15'd0};
 
   // Slot counter. Context 0 reads in phases 0 to 7 of its own slots and
   // context 1 in the other slots; phase 8 is left to the fill.
@@ -375,7 +375,7 @@ module pass_sequencer #(
     assign result_here[slot] = pass_best_valid & (pass_best_context == 1'(slot));
     assign better[slot] = result_here[slot] & pass_best_found & (~best_valid_q[slot] | (pass_best_cost < best_cost_q[slot]));
 
-    assign found_y[slot] = center_y_q[slot] + PASS_DY[pass];
+    assign found_y[slot] = center_y_q[slot] + pass_dy[pass];
   end
 
   always_ff @(posedge clk) begin
@@ -427,7 +427,7 @@ module pass_sequencer #(
   assign setup_pass = pass_q[setup_context];
   assign setup_step2 = (setup_pass < 3'd3);
 
-  assign setup_dy = PASS_DY[setup_pass];
+  assign setup_dy = pass_dy[setup_pass];
 
   assign setup_band_y = band_y_q[setup_context];
   assign setup_first = first_q[setup_context];
@@ -488,8 +488,9 @@ module pass_sequencer #(
   assign mask_x0 = mask_x0_q;
   assign mask_y = mask_y_q;
 
-  // Side band of each read, aligned with its segment: aligner offset, step
-  // and the current block row.
+  // Side band of each read. The aligner offset and step leave one edge ahead
+  // of the segment, so that the search array can hold them in its own flops
+  // beside the aligner. The current block row is registered with the segment.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       side1_valid_q <= 1'b0;
@@ -502,7 +503,7 @@ module pass_sequencer #(
       side2_valid_q <= side1_valid_q;
       active_q <= {active_q[6:2], side2_valid_q};
       read_clock_enable_q <= side1_valid_q;
-      search_clock_enable_q <= side2_valid_q | (|active_q);
+      search_clock_enable_q <= side1_valid_q | side2_valid_q | (|active_q);
     end
   end
 
@@ -528,14 +529,12 @@ module pass_sequencer #(
 
   always_ff @(posedge clk) begin
     if (side2_valid_q) begin
-      segment_offset_q <= side2_offset_q;
-      segment_step2_q <= side2_step2_q;
       segment_block_row_q <= side_block[64*side2_index_q +: 64];
     end
   end
 
-  assign segment_offset = segment_offset_q;
-  assign segment_step2 = segment_step2_q;
+  assign segment_offset = side2_offset_q;
+  assign segment_step2 = side2_step2_q;
   assign segment_block_row = segment_block_row_q;
   assign read_clock_enable = read_clock_enable_q;
   assign search_clock_enable = search_clock_enable_q;

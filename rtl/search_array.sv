@@ -34,6 +34,8 @@ module search_array #(
   localparam logic [14:0] NO_KEY = 15'h7fff;
 
   // aligner stage
+  logic [7:0]               offset_select_q;
+  logic                     step2_q;
   logic [64*CANDIDATES-1:0] aligned;
   logic                     align_valid_q;
   logic                     align_first_q;
@@ -81,11 +83,20 @@ module search_array #(
   logic [4:0]               pass_index_q;
 
   // m+1: aligner select
+  // Offset and step arrive one edge ahead of their segment. Decoded here,
+  // the select lines start at local flops, which the flow may duplicate.
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < 8; position++) begin
+      offset_select_q[position] <= (segment_offset == 3'(position));
+    end
+    step2_q <= segment_step2;
+  end
+
   aligner #(.CANDIDATES(CANDIDATES)) u_aligner (
-    .segment (segment_data),
-    .offset  (segment_offset),
-    .step2   (segment_step2),
-    .samples (aligned)
+    .segment       (segment_data),
+    .offset_select (offset_select_q),
+    .step2         (step2_q),
+    .samples       (aligned)
   );
 
   always_ff @(posedge clk) begin
@@ -101,9 +112,14 @@ module search_array #(
       align_first_q <= segment_first;
       align_last_q <= segment_last;
       align_context_q <= segment_context;
-      align_sample_q <= aligned;
-      align_block_q <= segment_block_row;
     end
+  end
+
+  // The coarse gate already limits these wide registers to busy cycles, and
+  // a load without valid data is harmless, so they carry no enable.
+  always_ff @(posedge clk) begin
+    align_sample_q <= aligned;
+    align_block_q <= segment_block_row;
   end
 
   // m+2: absolute differences
@@ -131,9 +147,7 @@ module search_array #(
       assign magnitude = (delta[7:0] ^ {8{delta[8]}}) + {7'd0, delta[8]};
 
       always_ff @(posedge clk) begin
-        if (align_valid_q) begin
-          difference_q[64*candidate + 8*sample +: 8] <= magnitude;
-        end
+        difference_q[64*candidate + 8*sample +: 8] <= magnitude;
       end
     end
   end

@@ -1,5 +1,5 @@
 // Seed intake: parses the seed stream and collects each block's rows.
-// Seed beats wait in a two-entry port buffer and leave its head one a cycle,
+// Seed beats wait in a two-entry port buffer and are parsed one a cycle,
 // in stream order. PICTURE goes to the boundary tracker and holds the stream
 // until the rewrite is done, ROW sets the band, and COLLOC, SEED and MERGE go
 // on as events to the merge and filter gate. A SEED beat becomes the pending

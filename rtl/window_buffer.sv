@@ -104,9 +104,10 @@ module window_buffer (
     assign fetch_samples[8*lane +: 8] = fetch_data[16*lane + 2 +: 8];
   end
 
-  // Skid buffer of two slots. The slot under the write pointer takes the
-  // port data in every ready cycle and the read pointer selects the head, so
-  // the wide enables and selects come straight from flops.
+  // Skid buffer of two slots. The write pointer names the slot that takes a
+  // beat and the read pointer selects the head, so the wide selects come
+  // straight from flops. Only fetch_valid enters the slot enables, which
+  // keeps the port registers still while the port is idle.
   assign skid_push = fetch_valid & fetch_ready_q;
   assign skid_pop = skid_full_q[skid_read_q] & buffer_take;
   assign skid_write_next = skid_write_q ^ skid_push;
@@ -138,13 +139,13 @@ module window_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_ready_q && !skid_write_q) begin
+    if (skid_push && !skid_write_q) begin
       skid_data_q[0] <= fetch_samples;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_ready_q && skid_write_q) begin
+    if (skid_push && skid_write_q) begin
       skid_data_q[1] <= fetch_samples;
     end
   end

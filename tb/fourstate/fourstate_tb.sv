@@ -1,4 +1,4 @@
-// Four-state reset simulation of the whole top: no unknown control output once the resets have acted
+// Four-state reset simulation of the whole top, which must show no unknown control output after reset
 `timescale 1ps / 1ps
 
 module fourstate_tb;
@@ -84,10 +84,10 @@ int ring_edges = 0;
 always @(posedge clk) core_edges = core_edges + 1;
 always @(posedge ring_clk) ring_edges = ring_edges + 1;
 
-// Checks start a few edges into the reset: two for the synchronizer, one for the gate
-// enable to open, one for the registers behind it, and some margin.
-int core_check_from = 8;
-int ring_check_from = 5;
+// Checks start four edges into the reset: two for the synchronizer, one for the registers
+// behind the opened gates, and one spare.
+int core_check_from = 4;
+int ring_check_from = 4;
 int reset_ring_cycles = 6;
 int run_ring_cycles = 40;
 bit no_reset = 1'b0;
@@ -110,6 +110,103 @@ task automatic level(input string name, input string domain, input int edges);
   if (level_count <= 20)
     $display("MISS %s is high in reset at %0t ps, %s edge %0d", name, $time, domain, edges);
 endtask
+
+// Short traffic after the idle phase: two pictures, so that the second has a clean reference
+// column and its blocks run a real search on known data through the gated units.
+localparam int TRAFFIC_BLOCKS = 16;
+localparam int TRAFFIC_STRIPS = 2;
+
+int results_seen = 0;
+int filters_seen = 0;
+int data_unknown = 0;
+int results_no_legal = 0;
+
+function automatic logic [15:0] lane(input int x, input int y);
+  int cx = x < 0 ? 0 : x;
+  int cy = y < 0 ? 0 : (y > 127 ? 127 : y);
+  return {6'b0, 8'((cx * 29 + cy * 53) ^ ((cx * cy) >> 2)), 2'b00};
+endfunction
+
+task automatic seed_put(input logic [95:0] beat);
+  @(negedge clk);
+  seed_valid = 1'b1;
+  seed_data = beat;
+  while (seed_ready !== 1'b1) @(negedge clk);
+  @(posedge clk);
+endtask
+
+task automatic seed_source();
+  logic [95:0] beat;
+  seed_put({3'd0, 93'b0});
+  seed_put({3'd1, 73'b0, 8'd0, 12'd0});
+  seed_put({3'd0, 93'b0});
+  seed_put({3'd1, 73'b0, 8'd0, 12'd0});
+  for (int block = 0; block < TRAFFIC_BLOCKS; block++) begin
+    beat = '0;
+    beat[95:93] = 3'd3;
+    beat[11:0] = 12'(8 * (block / 8));
+    beat[23:12] = 12'(8 * (block % 8));
+    beat[35:24] = 12'(block % 3);
+    beat[47:36] = 12'(-(block % 2));
+    beat[55:48] = 8'(block / 8);
+    seed_put(beat);
+  end
+  @(negedge clk);
+  seed_valid = 1'b0;
+  seed_data = 'x;
+endtask
+
+task automatic cur_source();
+  for (int block = 0; block < TRAFFIC_BLOCKS; block++) begin
+    for (int row = 0; row < 8; row++) begin
+      @(negedge clk);
+      cur_valid = 1'b1;
+      for (int column = 0; column < 8; column++)
+        cur_data[16 * column +: 16] = lane(8 * (block / 8) + column + 2, 8 * (block % 8) + row + 1);
+      while (cur_ready !== 1'b1) @(negedge clk);
+      @(posedge clk);
+    end
+  end
+  @(negedge clk);
+  cur_valid = 1'b0;
+  cur_data = 'x;
+endtask
+
+task automatic fetch_source();
+  for (int strip = 0; strip < TRAFFIC_STRIPS; strip++) begin
+    for (int row = 0; row < 128; row++) begin
+      for (int beat = 0; beat < 2; beat++) begin
+        @(negedge clk);
+        fetch_valid = 1'b1;
+        for (int column = 0; column < 16; column++)
+          fetch_data[16 * column +: 16] = lane(32 * strip + 16 * beat + column, row - 32);
+        while (fetch_ready !== 1'b1) @(negedge clk);
+        @(posedge clk);
+      end
+    end
+  end
+  @(negedge clk);
+  fetch_valid = 1'b0;
+  fetch_data = 'x;
+endtask
+
+always @(negedge clk) begin
+  if (!core_in_reset && result_valid === 1'b1) begin
+    results_seen++;
+    if (result_data[69] === 1'b1) results_no_legal++;
+    if ($isunknown(result_data)) begin
+      data_unknown++;
+      if (data_unknown <= 10) $display("MISS result beat %0d has unknown bits: %h", results_seen, result_data);
+    end
+  end
+  if (!core_in_reset && filter_valid === 1'b1) begin
+    filters_seen++;
+    if ($isunknown(filter_data)) begin
+      data_unknown++;
+      if (data_unknown <= 10) $display("MISS filter beat %0d has unknown bits: %h", filters_seen, filter_data);
+    end
+  end
+end
 
 // mid-cycle sampling of the core outputs
 always @(negedge clk) begin
@@ -144,6 +241,8 @@ end
 
 initial begin
   bit pass;
+  bit traffic_done;
+  int traffic_cycles;
 
   void'($value$plusargs("core_check_from=%d", core_check_from));
   void'($value$plusargs("ring_check_from=%d", ring_check_from));
@@ -168,15 +267,33 @@ initial begin
   $display("NOTE resets released at %0t ps, core edge %0d, ring edge %0d", $time, core_edges, ring_edges);
 
   repeat (run_ring_cycles) @(negedge ring_clk);
-
-  $display("NOTE %0d core samples, %0d ring samples; seed_ready %b, fetch_ready %b, cur_ready %b, ring_in_ready %b",
+  $display("NOTE idle: %0d core samples, %0d ring samples; seed_ready %b, fetch_ready %b, cur_ready %b, ring_in_ready %b",
            core_checks, ring_checks, seed_ready, fetch_ready, cur_ready, ring_in_ready);
-  pass = core_checks > 0 && ring_checks > 0 && unknown_count == 0 && level_count == 0;
+
+  fork
+    seed_source();
+    cur_source();
+    fetch_source();
+  join_none
+  traffic_cycles = 0;
+  while ((results_seen < TRAFFIC_BLOCKS || filters_seen < TRAFFIC_BLOCKS) && traffic_cycles < 20000) begin
+    @(negedge clk);
+    traffic_cycles++;
+  end
+  repeat (100) @(negedge clk);
+  traffic_done = results_seen == TRAFFIC_BLOCKS && filters_seen == TRAFFIC_BLOCKS;
+  $display("NOTE traffic: %0d of %0d results (%0d without a legal vector) and %0d filter beats in %0d cycles",
+           results_seen, TRAFFIC_BLOCKS, results_no_legal, filters_seen, traffic_cycles);
+  if (!traffic_done) $display("FAIL fourstate: the traffic did not complete");
+
+  pass = core_checks > 0 && ring_checks > 0 && unknown_count == 0 && level_count == 0 && data_unknown == 0 &&
+         traffic_done;
   if (core_checks == 0 || ring_checks == 0) $display("FAIL fourstate: nothing was sampled");
   if (pass)
-    $display("PASS fourstate: no unknown control output, none active in reset");
+    $display("PASS fourstate: no unknown control output or output beat, none active in reset");
   else
-    $display("FAIL fourstate: %0d unknown control output samples, %0d active in reset", unknown_count, level_count);
+    $display("FAIL fourstate: %0d unknown control output samples, %0d active in reset, %0d unknown output beats",
+             unknown_count, level_count, data_unknown);
   if (!pass) $fatal(1, "fourstate");
   $finish;
 end

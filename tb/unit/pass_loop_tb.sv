@@ -96,8 +96,9 @@ initial begin
   foreach (histogram[loop]) $display("NOTE pass loop %0d edges: %0d times", loop, histogram[loop]);
   if (loop_count > 0) $display("FIGURE pass_loop_cycles %0d", loop_worst);
   pass = workload_ok && loop_count > 0 && loop_misses == 0 && order_misses == 0;
-  if (loop_count == 0) $display("FAIL pass loop: no pass loop was measured");
-  if (pass)
+  if (loop_count == 0)
+    $display("FAIL pass loop: no pass loop was measured");
+  else if (pass)
     $display("PASS pass loop: %0d loops, %0d to %0d edges, bound %0d", loop_count, loop_best, loop_worst, max_loop);
   else
     $display("FAIL pass loop: %0d loops, %0d to %0d edges against %0d, %0d loop misses, %0d order misses",

@@ -260,9 +260,13 @@ endtask
 
 int results_seen = 0;
 int filters_seen = 0;
+int results_no_legal = 0;
 
 always @(negedge clk) begin
-  if (rst_n && result_valid === 1'b1 && result_ready) results_seen++;
+  if (rst_n && result_valid === 1'b1 && result_ready) begin
+    results_seen++;
+    if (result_data[69]) results_no_legal++;
+  end
   if (rst_n && filter_valid === 1'b1 && filter_ready) filters_seen++;
 end
 
@@ -316,8 +320,8 @@ task automatic run_workload();
   repeat (100) @(negedge clk);
 
   ring_read(7'h06, value, answered);
-  $display("NOTE %0d blocks, %0d results, %0d filter beats, STATUS 0x%04h (CUR %0d, REF %0d), %0d core cycles",
-           BLOCKS, results_seen, filters_seen, value, value[4:0], value[9:5], edge_count);
+  $display("NOTE %0d blocks, %0d results (%0d without a legal vector), %0d filter beats, STATUS 0x%04h (CUR %0d, REF %0d), %0d core cycles",
+           BLOCKS, results_seen, results_no_legal, filters_seen, value, value[4:0], value[9:5], edge_count);
   workload_ok = (results_seen == BLOCKS && filters_seen == BLOCKS);
   if (!workload_ok) $display("FAIL extra output beats: %0d results, %0d filter beats", results_seen, filters_seen);
   workload_done = 1'b1;

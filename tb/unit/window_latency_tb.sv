@@ -99,8 +99,9 @@ initial begin
   foreach (histogram[latency]) $display("NOTE latency %0d edges: %0d reads", latency, histogram[latency]);
   if (latency_count > 0) $display("FIGURE window_read_latency_cycles %0d", latency_worst);
   pass = workload_ok && latency_count > 0 && latency_misses == 0 && order_misses == 0;
-  if (latency_count == 0) $display("FAIL window read latency: no read was measured");
-  if (pass)
+  if (latency_count == 0)
+    $display("FAIL window read latency: no read was measured");
+  else if (pass)
     $display("PASS window read latency: %0d reads, every one %0d edges", latency_count, expected_latency);
   else
     $display("FAIL window read latency: %0d reads, %0d to %0d edges, %0d latency misses, %0d order misses",

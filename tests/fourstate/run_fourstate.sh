@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state reset simulation on Icarus Verilog; extra arguments go to the run as plusargs
+# Four-state reset simulation on Icarus Verilog, with any arguments passed to the run as plusargs
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -50,9 +50,12 @@ done
 grep -qs "module *fakeram_256x64\b" "${design_files[@]}" "${model_files[@]}" || fail "no fakeram_256x64 model"
 grep -qs "module *fakeram_256x128\b" "${design_files[@]}" "${model_files[@]}" || fail "no fakeram_256x128 model"
 
+cell_files=()
+grep -qs "module *ICGx2_ASAP7_75t_L\b" "${design_files[@]}" "${model_files[@]}" || cell_files+=(tb/fourstate/icg_lvt_cell.v)
+
 # The bench goes first, so its timescale also covers RTL files that have none.
 iverilog -g2012 -o "$build/fourstate.vvp" -s fourstate_tb "${design_options[@]}" \
-  tb/fourstate/fourstate_tb.sv "${design_files[@]}" "${model_files[@]}" tb/fourstate/icg_lvt_cell.v \
+  tb/fourstate/fourstate_tb.sv "${design_files[@]}" "${model_files[@]}" "${cell_files[@]}" \
   -l "$kit_seq" > "$build/compile.log" 2>&1
 rc=$?
 grep -v "sorry: ifnone with an edge-sensitive path" "$build/compile.log"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Window read latency and pass loop unit benches on Verilator; extra arguments go to both runs as plusargs
+# Window read latency and pass loop unit benches on Verilator, with any arguments passed to both runs as plusargs
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
