@@ -34,7 +34,7 @@ bench run or flow run that covers it. Bench runs are named by their
      - Every block is held to its readable area with its 8x8 footprint and
        its seed is clamped there. The widened footprint is used only
        against the reference boundary, for clean blocks.
-     - bench ``edges``
+     - bench ``window_edges``
    * - R3
      - The fill guard looked only at admitted blocks. After a seed-port
        gap the fill of strip N+2 overwrote columns that a later block
@@ -43,14 +43,14 @@ bench run or flow run that covers it. Bench runs are named by their
      - Readable strips are fixed when the ``SEED`` beat is taken. The fill
        of strip F waits for a ``SEED`` naming F-1 or later and for every
        taken block naming F-2 or earlier to end.
-     - bench ``gaps``
+     - bench ``strip_gaps``
    * - R4
      - 96 readable columns are narrower than a CTU, so VVC z-order broke
        the never-decreasing tag order.
      - medium
      - The seed interface fixes the block order: 64-row bands, 8-sample
        block columns left to right.
-     - bench ``workload`` (order), ``order`` (a block out of order)
+     - bench ``workload`` (order), ``block_order`` (a block out of order)
    * - R5
      - The maps were swapped at a ``PICTURE`` beat while the last blocks of
        the old picture were in flight, so a late gate read saw the new map.
@@ -58,7 +58,7 @@ bench run or flow run that covers it. Bench runs are named by their
      - medium
      - The gate reads maps and store as each block's beats pass, in stream
        order, and the seed port waits while the tracker rewrites a map.
-     - bench ``picture_edge``
+     - bench ``picture_behind``
    * - R6
      - With a toggle handshake and separate resets, a core reset alone left
        the core on its defaults while the ring held a programmed set.
@@ -120,14 +120,14 @@ bench run or flow run that covers it. Bench runs are named by their
      - high
      - The ``ROW`` beat carries the band's first strip, and a block reads
        strips from max(T-2, first) to T only.
-     - bench ``edges``
+     - bench ``window_edges``
    * - S3
      - A running strip tag with no wrap rule hangs when it wraps, since the
        fill of strip 1 waits for a block that itself waits for strip 1.
      - high
      - 8-bit strip count and tags compared by signed difference, with tags
        rising by at most 3 per ``SEED`` beat.
-     - bench ``gaps`` (crosses a wrap)
+     - bench ``strip_gaps`` (crosses a wrap)
    * - S4
      - With 30 columns and a step of 4, a restart after 28 left columns 28
        and 29 never refreshed, and the restarted boundary was open.

@@ -51,12 +51,14 @@ module ring_node (
   logic        execute_q;
   logic        write_q;
   logic [6:0]  address_q;
+  logic [7:0]  data_high_q;
   logic [7:0]  read_value_q;
 
-  logic [4:0]  shadow_width_q;
-  logic [4:0]  shadow_height_q;
-  logic [4:0]  shadow_step_q;
-  logic [2:0]  shadow_filter_enable_q;
+  logic [15:0] shadow_width_q;
+  logic [15:0] shadow_height_q;
+  logic [15:0] shadow_step_q;
+  logic [15:0] shadow_filter_enable_q;
+  logic [15:0] write_value;
   logic [4:0]  committed_width_q;
   logic [4:0]  committed_height_q;
   logic [4:0]  committed_step_q;
@@ -88,10 +90,10 @@ module ring_node (
   always_comb begin
     case (address_q)
       ADDRESS_ID:            register_value = BLOCK_ID;
-      ADDRESS_WIDTH:         register_value = {11'd0, shadow_width_q};
-      ADDRESS_HEIGHT:        register_value = {11'd0, shadow_height_q};
-      ADDRESS_STEP:          register_value = {11'd0, shadow_step_q};
-      ADDRESS_FILTER_ENABLE: register_value = {13'd0, shadow_filter_enable_q};
+      ADDRESS_WIDTH:         register_value = shadow_width_q;
+      ADDRESS_HEIGHT:        register_value = shadow_height_q;
+      ADDRESS_STEP:          register_value = shadow_step_q;
+      ADDRESS_FILTER_ENABLE: register_value = shadow_filter_enable_q;
       ADDRESS_COMMIT:        register_value = {15'd0, commit_flag_q};
       ADDRESS_STATUS:        register_value = status_q;
       default:               register_value = 16'd0;
@@ -141,8 +143,15 @@ module ring_node (
   end
 
   always_ff @(posedge ring_clk) begin
-    if (take_byte) begin
+    if (!ring_reset_n) begin
+      out_start_q <= 1'b0;
+    end else if (take_byte) begin
       out_start_q <= ring_in_start;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (take_byte) begin
       out_data_q <= forward_data;
     end
   end
@@ -168,29 +177,33 @@ module ring_node (
       address_q <= ring_in_data[6:0];
     end
     if (take_byte && position == 2'd2) begin
+      data_high_q <= ring_in_data;
       read_value_q <= register_value[7:0];
     end
   end
 
-  // shadow and committed set
+  // Shadow registers keep all 16 written bits, and the committed set takes
+  // only the field bits.
+  assign write_value = {data_high_q, ring_in_data};
+
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
-      shadow_width_q <= DEFAULT_WIDTH;
-      shadow_height_q <= DEFAULT_HEIGHT;
-      shadow_step_q <= DEFAULT_STEP;
-      shadow_filter_enable_q <= DEFAULT_FILTER_ENABLE;
+      shadow_width_q <= {11'd0, DEFAULT_WIDTH};
+      shadow_height_q <= {11'd0, DEFAULT_HEIGHT};
+      shadow_step_q <= {11'd0, DEFAULT_STEP};
+      shadow_filter_enable_q <= {13'd0, DEFAULT_FILTER_ENABLE};
     end else if (register_write) begin
       if (address_q == ADDRESS_WIDTH) begin
-        shadow_width_q <= ring_in_data[4:0];
+        shadow_width_q <= write_value;
       end
       if (address_q == ADDRESS_HEIGHT) begin
-        shadow_height_q <= ring_in_data[4:0];
+        shadow_height_q <= write_value;
       end
       if (address_q == ADDRESS_STEP) begin
-        shadow_step_q <= ring_in_data[4:0];
+        shadow_step_q <= write_value;
       end
       if (address_q == ADDRESS_FILTER_ENABLE) begin
-        shadow_filter_enable_q <= ring_in_data[2:0];
+        shadow_filter_enable_q <= write_value;
       end
     end
   end
@@ -202,10 +215,10 @@ module ring_node (
       committed_step_q <= DEFAULT_STEP;
       committed_filter_enable_q <= DEFAULT_FILTER_ENABLE;
     end else if (register_write && address_q == ADDRESS_COMMIT) begin
-      committed_width_q <= shadow_width_q;
-      committed_height_q <= shadow_height_q;
-      committed_step_q <= shadow_step_q;
-      committed_filter_enable_q <= shadow_filter_enable_q;
+      committed_width_q <= shadow_width_q[4:0];
+      committed_height_q <= shadow_height_q[4:0];
+      committed_step_q <= shadow_step_q[4:0];
+      committed_filter_enable_q <= shadow_filter_enable_q[2:0];
     end
   end
 

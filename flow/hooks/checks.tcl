@@ -88,7 +88,7 @@ proc flow_check_macros { stage } {
 # Placement legal
 proc flow_check_placement { stage } {
   set violations [check_placement -verbose]
-  if { $violations != 0 } {
+  if { $violations ne "" && $violations != 0 } {
     error "$stage: $violations placement violations"
   }
 }

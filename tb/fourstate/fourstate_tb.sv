@@ -111,6 +111,16 @@ task automatic level(input string name, input string domain, input int edges);
     $display("MISS %s is high in reset at %0t ps, %s edge %0d", name, $time, domain, edges);
 endtask
 
+// Every coarse gate must pass clock edges during the reset, so that its registers see it.
+int gated_edges_in_reset [5] = '{0, 0, 0, 0, 0};
+string gate_names [5] = '{"u_cg_search", "u_cg_read", "u_cg_cur", "u_cg_gate", "u_cg_fill"};
+
+always @(posedge dut.u_cg_search.clk_out) if (core_in_reset && core_edges >= core_check_from) gated_edges_in_reset[0]++;
+always @(posedge dut.u_cg_read.clk_out) if (core_in_reset && core_edges >= core_check_from) gated_edges_in_reset[1]++;
+always @(posedge dut.u_cg_cur.clk_out) if (core_in_reset && core_edges >= core_check_from) gated_edges_in_reset[2]++;
+always @(posedge dut.u_cg_gate.clk_out) if (core_in_reset && core_edges >= core_check_from) gated_edges_in_reset[3]++;
+always @(posedge dut.u_cg_fill.clk_out) if (core_in_reset && core_edges >= core_check_from) gated_edges_in_reset[4]++;
+
 // Short traffic after the idle phase: two pictures, so that the second has a clean reference
 // column and its blocks run a real search on known data through the gated units.
 localparam int TRAFFIC_BLOCKS = 16;
@@ -243,6 +253,7 @@ initial begin
   bit pass;
   bit traffic_done;
   int traffic_cycles;
+  int gates_closed;
 
   void'($value$plusargs("core_check_from=%d", core_check_from));
   void'($value$plusargs("ring_check_from=%d", ring_check_from));
@@ -267,7 +278,15 @@ initial begin
   $display("NOTE resets released at %0t ps, core edge %0d, ring edge %0d", $time, core_edges, ring_edges);
 
   repeat (run_ring_cycles) @(negedge ring_clk);
-  $display("NOTE idle: %0d core samples, %0d ring samples; seed_ready %b, fetch_ready %b, cur_ready %b, ring_in_ready %b",
+  gates_closed = 0;
+  foreach (gated_edges_in_reset[gate]) begin
+    $display("NOTE %s passed %0d clock edges in reset", gate_names[gate], gated_edges_in_reset[gate]);
+    if (gated_edges_in_reset[gate] == 0) begin
+      gates_closed++;
+      $display("MISS %s passed no clock edge while the core was in reset", gate_names[gate]);
+    end
+  end
+  $display("NOTE idle: %0d core samples and %0d ring samples, seed_ready %b, fetch_ready %b, cur_ready %b, ring_in_ready %b",
            core_checks, ring_checks, seed_ready, fetch_ready, cur_ready, ring_in_ready);
 
   fork
@@ -287,13 +306,13 @@ initial begin
   if (!traffic_done) $display("FAIL fourstate: the traffic did not complete");
 
   pass = core_checks > 0 && ring_checks > 0 && unknown_count == 0 && level_count == 0 && data_unknown == 0 &&
-         traffic_done;
+         gates_closed == 0 && traffic_done;
   if (core_checks == 0 || ring_checks == 0) $display("FAIL fourstate: nothing was sampled");
   if (pass)
-    $display("PASS fourstate: no unknown control output or output beat, none active in reset");
+    $display("PASS fourstate: no unknown control output or output beat, none active in reset, every gate open in reset");
   else
-    $display("FAIL fourstate: %0d unknown control output samples, %0d active in reset, %0d unknown output beats",
-             unknown_count, level_count, data_unknown);
+    $display("FAIL fourstate: %0d unknown control output samples, %0d active in reset, %0d unknown output beats, %0d gates closed in reset",
+             unknown_count, level_count, data_unknown, gates_closed);
   if (!pass) $fatal(1, "fourstate");
   $finish;
 end
