@@ -276,9 +276,33 @@ module brezice_gdr_tb;
     end else if (backpressure) begin
       lfsr_result = lfsr_next(lfsr_result);
       lfsr_filter = lfsr_next(lfsr_filter);
-      // slow phases of about 2000 cycles alternate with fast ones
-      result_ready = ((cycle / 2000) % 3 == 1) ? (lfsr_result[7:0] < 8'd40) : (lfsr_result[7:0] < 8'd180);
-      filter_ready = ((cycle / 1500) % 3 == 2) ? (lfsr_filter[7:0] < 8'd30) : (lfsr_filter[7:0] < 8'd200);
+      // phases of 1500 cycles, some long enough to fill the output queues
+      case ((cycle / 1500) % 6)
+        0: begin
+          result_ready = lfsr_result[7:0] < 8'd180;
+          filter_ready = lfsr_filter[7:0] < 8'd200;
+        end
+        1: begin
+          result_ready = 1'b0;
+          filter_ready = lfsr_filter[7:0] < 8'd230;
+        end
+        2: begin
+          result_ready = lfsr_result[7:0] < 8'd245;
+          filter_ready = 1'b0;
+        end
+        3: begin
+          result_ready = lfsr_result[4:0] == 5'd0;
+          filter_ready = lfsr_filter[4:0] == 5'd0;
+        end
+        4: begin
+          result_ready = 1'b1;
+          filter_ready = 1'b1;
+        end
+        default: begin
+          result_ready = lfsr_result[7:0] < 8'd40;
+          filter_ready = lfsr_filter[7:0] < 8'd30;
+        end
+      endcase
     end else begin
       result_ready = 1'b1;
       filter_ready = 1'b1;
@@ -350,7 +374,7 @@ module brezice_gdr_tb;
   int capture_next = 0;
   int ring_reset_cycles = 0;
 
-  logic [15:0] shadow [5];
+  logic [15:0] shadow [8];
   logic [31:0] committed = DEFAULT_SET;
   bit flag_pending = 1'b1;
   logic [15:0] status_expect = '0;
@@ -407,7 +431,7 @@ module brezice_gdr_tb;
     mask = 16'hFFFF;
     case (address)
       7'h00: return ID_VALUE;
-      7'h01, 7'h02, 7'h03, 7'h04: return shadow[address];
+      7'h01, 7'h02, 7'h03, 7'h04: return shadow[address[2:0]];
       7'h05: begin
         mask = 16'hFFFE;
         return 16'h0000;
@@ -451,7 +475,7 @@ module brezice_gdr_tb;
       ring_push(1'b0, data[7:0]);
       ring_expect(1'b0, data_out[7:0], mask[7:0], slot + 1);
       if (execute && address[7]) begin
-        if (address[6:0] >= 7'h01 && address[6:0] <= 7'h04) shadow[address[6:0]] = data;
+        if (address[6:0] >= 7'h01 && address[6:0] <= 7'h04) shadow[address[2:0]] = data;
         if (address[6:0] == 7'h05) begin
           committed = {shadow[1][7:0], shadow[2][7:0], shadow[3][7:0], shadow[4][7:0]};
           flag_pending = 1'b1;
@@ -503,8 +527,11 @@ module brezice_gdr_tb;
     ring_write(7'h05, 16'h0001);
   endtask
 
+  // The first poll comes well after the pull would have ended, so a set that only a later
+  // COMMIT read copied would not reach the core.
   task automatic wait_pull();
     logic [15:0] value;
+    ring_step(40);
     for (int attempt = 0; attempt < 100; attempt++) begin
       ring_read(7'h05, value);
       if (value[0] == 1'b0) begin
@@ -652,7 +679,18 @@ module brezice_gdr_tb;
     fork
       gate_pictures(0);
     join_none
+    // shadow writes without a COMMIT must not reach the core, not even through its own reset
+    while (pictures_allowed < 2) core_step();
+    ring_step(10);
+    ring_write(7'h01, 16'd2);
+    ring_write(7'h02, 16'd2);
+    ring_write(7'h03, 16'd1);
+    ring_write(7'h04, 16'd1);
+    check_registers();
+    if (result_index >= trigger) fail("the shadow writes came too late for the reset");
+
     while (result_index < trigger) core_step();
+    $display("core reset after %0d of %0d results of the first segment", result_index, result_end);
 
     // reset in mid-traffic
     abort_gates = 1'b1;
