@@ -144,6 +144,14 @@ bench run or flow run that covers it. Bench runs are named by their
      - The seed port stays not ready after a core reset until the first
        pull has completed.
      - bench ``core_reset``
+   * - S7
+     - A merge vector pointing left of the picture passed the test
+       ``x + 11 < 128 * REF`` even with ``REF`` = 0, so a clean block of a
+       restart picture kept a candidate whose padding came from an unclean
+       column 0.
+     - high
+     - A clean block keeps a merge candidate only while ``REF`` is above 0.
+     - bench ``restart`` (vectors left of the picture)
    * - S6
      - ``COLLOC`` beats for the next CTU could overwrite vectors that the
        current CTU still needed, and sending them all between CTUs costs

@@ -211,11 +211,15 @@ of the block's own 8x8 position in its CTU,
 
 For a clean block, a spatial candidate is kept when its source lies inside
 the picture (``src_x < 128 * WIDTH``, ``src_y < 128 * HEIGHT``), its
-source's flag in the current map is 1, and ``bx + mv_x + 11 < 128 * REF``.
-The temporal candidate is kept when its store word is valid, the
-collocated map's flag at ``(bx, by)`` is 1, and
-``bx + tmv_x + 11 < 128 * REF``. For a block that is not clean, every
-spatial candidate is kept, and the temporal one when its word is valid.
+source's flag in the current map is 1, ``REF`` is not 0, and
+``bx + mv_x + 11 < 128 * REF``. The temporal candidate is kept when its
+store word is valid, the collocated map's flag at ``(bx, by)`` is 1,
+``REF`` is not 0, and ``bx + tmv_x + 11 < 128 * REF``. The test on ``REF``
+matters for vectors that point left of the picture. Their footprint is
+padded from column 0, which is clean only while ``REF`` is above 0, so at a
+restart every merge candidate of a clean block is dropped. For a block that
+is not clean, every spatial candidate is kept, and the temporal one when
+its word is valid.
 
 The virtual boundary lies at ``VB = 128 * CUR`` and exists when
 ``0 < CUR < WIDTH``. A block's left edge is on it when ``bx = VB`` and its

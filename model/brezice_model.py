@@ -238,14 +238,14 @@ class Core:
             if block.clean:
                 keep = (src_x < 128 * config.width and src_y < 128 * config.height
                         and self.map_flag(self.current_map, src_x, src_y) == 1
-                        and block.bx + mv_x + 11 < limit)
+                        and block.ref > 0 and block.bx + mv_x + 11 < limit)
             else:
                 keep = True
             kept |= int(keep) << j
 
         tmv_x, tmv_y, valid = block.temporal
         if block.clean:
-            temporal_kept = (valid == 1 and block.bx + signed12(tmv_x) + 11 < limit
+            temporal_kept = (valid == 1 and block.ref > 0 and block.bx + signed12(tmv_x) + 11 < limit
                              and self.map_flag(block.colloc_map, block.bx, block.by) == 1)
         else:
             temporal_kept = valid == 1

@@ -143,8 +143,9 @@ module merge_filter_gate (
   assign edge_flag = left_edge | right_edge;
 
   // Both tests against the reference boundary become one signed compare of
-  // the vector with 128 * REF - bx - 11.
-  assign reference_limit = $signed({2'd0, ref_bnd, 7'd0}) - $signed({2'd0, block_x}) - 14'sd11;
+  // the vector with 128 * REF - bx - 11. With REF = 0 even the padding left of
+  // the picture is unclean, so the limit drops below every 12-bit vector.
+  assign reference_limit = (ref_bnd == 5'd0) ? -14'sd2048 : $signed({2'd0, ref_bnd, 7'd0}) - $signed({2'd0, block_x}) - 14'sd11;
 
   always_ff @(posedge clk) begin
     if (event_seed) begin

@@ -179,10 +179,6 @@ class Segment:
             mv_x = self.rng.choice((-160, -100, -30, 20))
         else:
             mv_x = motion[0] + self.rng.randint(-4, 4)
-        # In the first picture after a reset a temporal footprint left of x = 0 would pass the
-        # boundary test and read the collocated map, which holds no written flags yet.
-        if len(self.configs) == 1:
-            mv_x = max(mv_x, -(bx & 127) - 11)
         return (mv_x, motion[1] + self.rng.randint(-2, 2), valid)
 
     def begin_picture(self, config, gap=0):
@@ -354,9 +350,15 @@ def case_restart(picture_data, library):
         for block in chosen:
             motion = default_motion(block.bx, block.by)
             # merges and temporal vectors that a clean block would keep with a reference boundary
+            # the third merge and every other temporal vector point left of the picture,
+            # whose padding is unclean too while the reference boundary is 0
             block.merges = [(block.bx - 1, block.by + 7, -(block.bx // 2), motion[1]),
-                            (block.bx + 7, max(block.by - 1, 0), -(block.bx // 4), 0)]
-            block.colloc = (-(block.bx // 2), 1, 1)
+                            (block.bx + 7, max(block.by - 1, 0), -(block.bx // 4), 0),
+                            (block.bx - 1, block.by + 8, -block.bx - 40, 0)]
+            if (block.bx // 8) % 2:
+                block.colloc = (-block.bx - 30, 1, 1)
+            else:
+                block.colloc = (-(block.bx // 2), 1, 1)
         return chosen
 
     for _ in range(4):
