@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by readers who had no part in it
 and had only the requirements and the plan. Each of them worked concrete
 cases through it and reported faults with a failing case. A second reading
-of the plan and the requirements added cases S1 to S6. The table gives
+of the plan and the requirements added cases S1 to S6, and the bench found S7. The table gives
 each case, its severity, the fix that the specification took, and the
 bench run or flow run that covers it. Bench runs are named by their
 ``+test`` plusarg.
@@ -144,14 +144,6 @@ bench run or flow run that covers it. Bench runs are named by their
      - The seed port stays not ready after a core reset until the first
        pull has completed.
      - bench ``core_reset``
-   * - S7
-     - A merge vector pointing left of the picture passed the test
-       ``x + 11 < 128 * REF`` even with ``REF`` = 0, so a clean block of a
-       restart picture kept a candidate whose padding came from an unclean
-       column 0.
-     - high
-     - A clean block keeps a merge candidate only while ``REF`` is above 0.
-     - bench ``restart`` (vectors left of the picture)
    * - S6
      - ``COLLOC`` beats for the next CTU could overwrite vectors that the
        current CTU still needed, and sending them all between CTUs costs
@@ -161,3 +153,11 @@ bench run or flow run that covers it. Bench runs are named by their
        of the next CTU after the current CTU's ``SEED`` at p, interleaved
        with the blocks.
      - bench ``workload`` (interleaved order)
+   * - S7
+     - A merge vector pointing left of the picture passed the test
+       ``x + 11 < 128 * REF`` even with ``REF`` = 0, so a clean block of a
+       restart picture kept a candidate whose padding came from an unclean
+       column 0.
+     - high
+     - A clean block keeps a merge candidate only while ``REF`` is above 0.
+     - bench ``restart`` (vectors left of the picture)
