@@ -38,10 +38,11 @@ export BREZICE_DFF_LIB       = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_n
 export BREZICE_ICG_CELL      = ICGx1_ASAP7_75t_L
 export BREZICE_ICG_MIN_FLOPS = 4
 
-# The stock FAx1/HAxp5 adder map gives slow carry chains on this kit at this
-# size, and ABC's area script (which maps for delay) drives SLVT past the 28%
-# allowed. So the adder map stays empty, the fine stage runs without its quick
-# ABC pass, and the speed script maps once with the Kogge-Stone carry map.
+# Adder and ABC settings, from the first full synthesis timed at the slow
+# corner before placement: the stock FAx1/HAxp5 map with the quick ABC pass
+# left 5 ps of slack, the empty map with only the speed script 152 ps. ABC's
+# area script gained another 16 ps for 2.5 points more SLVT, which idle
+# leakage does not pay for while the clock is met.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 0

@@ -8,8 +8,6 @@ FLOW_CPUS ?= 0-5
 FLOW_WORK := build/flow
 KIT_DIR := build/kit/asap7
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/brezice_gdr/base
-FLOW_LOGS := $(FLOW_WORK)/logs/asap7/brezice_gdr/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/brezice_gdr/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
@@ -35,9 +33,9 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 # Stage inputs, compared by content
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.tcl $(wildcard constraints/*.sdc) $(KIT_DIR)/.kit_manifest.json
 FLOW_COMMON = flow/config.mk flow/stage_setup.tcl flow/hooks/checks.tcl $(wildcard constraints/*.sdc)
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl flow/scan_procs.tcl \
 	$(wildcard flow/hooks/floorplan_*.tcl) flow/hooks/macro_place.tcl flow/hooks/pdn_post.tcl
-PLACE_INPUTS = $(FLOORPLAN_ODB) $(FLOW_COMMON) flow/scan_stitch.tcl flow/hooks/io_place_pre.tcl \
+PLACE_INPUTS = $(FLOORPLAN_ODB) $(FLOW_COMMON) flow/scan_stitch.tcl flow/scan_procs.tcl flow/hooks/io_place_pre.tcl \
 	flow/hooks/global_place_post.tcl flow/hooks/detail_place_post.tcl
 
 define refresh_stamp
@@ -93,7 +91,7 @@ check-withdrawn:
 	$(PYTHON) scripts/check_withdrawn.py $(SYNTH_NETLIST) $(FLOW_RESULTS)
 
 flow-check: $(GLOBAL_PLACED_ODB)
-	openroad -python -exit -no_splash scripts/check_floorplan.py -- \
+	openroad -python -exit -no_splash scripts/check_floorplan.py \
 		--odb $(GLOBAL_PLACED_ODB) --synth-odb $(FLOW_RESULTS)/1_synth.odb \
 		--plan $(FLOW_RESULTS)/floorplan_plan.json --chains $(SCAN_CHAINS) --config flow/config.mk
 

@@ -4,9 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set core_chains 16
 
-proc plain_name { name } {
-  return [string map {\\ {}} $name]
-}
+source flow/scan_procs.tcl
 
 # Clock source port of a clock pin, through buffers, inverters and clock gates
 proc clock_source { iterm } {
@@ -133,37 +131,6 @@ while { [llength $ring_flops] > 0 } {
   set ring_flops [lreplace $ring_flops $best $best]
   lappend ring_chain [lindex $entry 0]
   lassign [lrange $entry 1 2] x y
-}
-
-# A net that nothing reads any more loses its tie cells and buffers
-proc remove_dead_net { net } {
-  if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
-    return
-  }
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      return
-    }
-    lappend drivers [$iterm getInst]
-  }
-  foreach inst $drivers {
-    if { [regexp {^(TIEHI|TIELO|BUF|HB)} [[$inst getMaster] getName]] } {
-      set inputs {}
-      foreach iterm [$inst getITerms] {
-        if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-          lappend inputs [$iterm getNet]
-        }
-      }
-      odb::dbInst_destroy $inst
-      foreach input $inputs {
-        remove_dead_net $input
-      }
-    }
-  }
-  if { [llength [$net getITerms]] == 0 } {
-    odb::dbNet_destroy $net
-  }
 }
 
 # Wire one chain: port net into the first SI, each QN into the next SI, and

@@ -23,6 +23,14 @@ splitnets
 renames -wire -suffix _reg t:*DFF*
 opt -purge
 
+# Full and half adder cells, only when a map is given
+if { [env_var_exists_and_non_empty ADDER_MAP_FILE] } {
+  extract_fa
+  techmap -map $::env(ADDER_MAP_FILE)
+  techmap
+  opt -fast -purge
+}
+
 # Fine clock gates on shared register enables. SE is tied low here and moved
 # to scan_en by the scan step after floorplan.
 clockgate -pos $::env(BREZICE_ICG_CELL) ENA:CLK:GCLK -tie_lo SE \

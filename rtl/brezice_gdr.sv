@@ -1,5 +1,5 @@
 module brezice_gdr #(
-  parameter int CANDIDATES = 16
+  parameter int CANDIDATES = 18
 ) (
   input  logic         clk,
   input  logic         rst_n,

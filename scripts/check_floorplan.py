@@ -313,6 +313,15 @@ def check_chains(block, chains_path):
         check(kind == "pin" and found.getInst().getName() == (chain["flops"] or [None])[-1],
               f"{chain['scan_out']} is not driven by the last flop of its chain")
 
+    # Scan enables of every scan flop and clock gate
+    loose = []
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith(("SDFH", "ICG")):
+            kind, found = through_buffers(inst.findITerm("SE").getNet())
+            if (kind, found) != ("port", "scan_en"):
+                loose.append(inst.getName())
+    check(not loose, f"{len(loose)} scan flops or clock gates have SE off scan_en, first {loose[:3]}")
+
     scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
     check(scan_flops == chained, f"{len(scan_flops - chained)} scan flops are in no chain")
     lengths = [c["length"] for c in core]

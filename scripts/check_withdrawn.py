@@ -39,7 +39,7 @@ def collect(arguments):
             files.append(path)
         else:
             sys.exit(f"check_withdrawn: {argument} does not exist")
-    return files
+    return list(dict.fromkeys(path.resolve() for path in files))
 
 
 def names_withdrawn(path, openroad):

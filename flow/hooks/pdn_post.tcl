@@ -15,9 +15,6 @@ if { [llength $open] > 0 } {
   error "pdn: [llength $open] supply pins unconnected, first [lrange $open 0 9]"
 }
 
-# M8 and M9 have no resistance in the platform, which the grid check needs.
-# Cells are not placed yet, so only the grid itself is checked here.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# Cells are not placed yet, so only the grid itself is checked here
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
