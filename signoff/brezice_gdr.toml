@@ -7,6 +7,11 @@ synth = "build/flow/results/asap7/brezice_gdr/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/brezice_gdr/base/6_final.odb"
 gds = "build/flow/results/asap7/brezice_gdr/base/6_final.gds"
 
+# the run-time kit copy without the withdrawn macro
+[platform]
+lef = ["build/kit/asap7/lef/asap7_tech_1x_201209.lef", "build/kit/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/kit/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/kit/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+gds = ["build/kit/asap7/gds/asap7sc7p5t_28_L_220121a.gds", "build/kit/asap7/gds/asap7sc7p5t_28_R_220121a.gds", "build/kit/asap7/gds/asap7sc7p5t_28_SL_220121a.gds"]
+
 # modes
 [[mode]]
 name = "func"
