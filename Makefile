@@ -24,17 +24,21 @@ check-unit:
 check-fourstate:
 	bash tests/fourstate/run_fourstate.sh
 
-signoff-early: place
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff-early
+# constraints and taps of the globally placed database
+signoff-early: global-place
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(GLOBAL_PLACED_ODB) --out build/signoff-early
 
-# the CI entry point: function checks beside the flow through placement
+# the CI entry point: function checks of the sign-off command beside the flow through
+# global placement, then the own checks and the early sign-off run on the placed database
 ci:
+	mkdir -p build
 	$(MAKE) check-unit
 	$(MAKE) check-fourstate
-	$(MAKE) check-function & function_pid=$$!; \
-	$(MAKE) ci-flow; flow_status=$$?; \
-	wait $$function_pid; function_status=$$?; \
-	test $$flow_status -eq 0 -a $$function_status -eq 0
+	{ $(MAKE) check-function > build/ci-function.log 2>&1; echo $$? > build/ci-function.status; } & \
+	$(MAKE) ci-flow; \
+	wait
+	cat build/ci-function.log
+	test "$$(cat build/ci-function.status)" = 0
 	$(MAKE) signoff-early
 
 signoff:

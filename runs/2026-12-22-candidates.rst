@@ -13,7 +13,7 @@ run         CANDIDATES  synthesized cells  placed instances
 ==========  ==========  =================  ===================
 trial-c16   16          43,794             47,661 (measured)
 synth-c17   17          44,466             48,380 (estimate)
-synth-c18   18          46,066             50,120 (estimate)
+synth-c18   18          46,066             50,120 (estimate), 49,904 measured in trial-c18
 synth-c19   19          47,403             51,580 (estimate)
 synth-c20   20          48,645             52,930 (estimate)
 ==========  ==========  =================  ===================
@@ -38,3 +38,7 @@ gates in, ideal clocks::
     detailedplace__timing__setup__tns       0
     detailedplace__timing__hold__ws         -6.55459
     detailedplace__design__instance__utilization  0.568149
+
+The placed run at 18 candidates (``trial-c18``) then measured 49,904
+instances at detailed placement, 45,691 standard cells, 4,202 taps and the
+11 macros.
