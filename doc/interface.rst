@@ -208,22 +208,22 @@ last core reset.
 Where requests meet
 -------------------
 
-===================================================  =========================================================================
-requests                                             outcome
-===================================================  =========================================================================
-fill write and search read on the banks              the read wins; the write waits for a cycle with no read
-fill of strip ``F`` and blocks still reading ``F-4``  the fill waits (fill guard of the specification)
-strip tag of a block and the fill                    the block's search waits until strip ``T`` is complete
-tracker map rewrite and gate map reads               the rewrite runs at the ``PICTURE`` beat, with the seed port not ready
-``COLLOC`` write and ``SEED`` read of the store      stream order: a ``SEED`` reads the latest earlier ``COLLOC`` beat
-ring frame write and ``COMMIT``                      frame order: a ``COMMIT`` commits the writes of the frames before it
-a pull in flight and a new ``COMMIT``                the flag is set again and a second pull follows
-a ring reset and a pull in flight                    the pull completes after the reset and brings the defaults
-result or filter output not ready                    the beat is held; blocks wait for output room before they start
-result and filter of one block                       each stream keeps block order; the two may leave in different cycles
-transfer in the first cycle after a core reset       fetch and cur may be accepted; seed is not ready until the first pull
-transfer in the first cycle after a ring reset       ring bytes may be accepted and are ignored until a start marker
-===================================================  =========================================================================
+======================================================  ===========================================================================================================
+requests                                                outcome
+======================================================  ===========================================================================================================
+fill write and search read on the banks                 the read wins, and the write waits for a cycle with no read
+fill of strip ``F`` and blocks still reading ``F-4``    the fill waits (fill guard of the specification)
+strip tag of a block and the fill                       the block's search waits until strip ``T`` is complete
+tracker map rewrite and gate map reads                  the rewrite runs at the ``PICTURE`` beat, with the seed port not ready
+``COLLOC`` write and ``SEED`` read of the store         stream order: a ``SEED`` reads the latest earlier ``COLLOC`` beat
+ring frame write and ``COMMIT``                         frame order: a ``COMMIT`` commits the writes of the frames before it
+a pull in flight and a new ``COMMIT``                   the flag is set again and a second pull follows
+a ring reset and a pull in flight                       the pull completes with the set it took, and the flag set by the reset brings the defaults in a second pull
+result or filter output not ready                       the beat is held, and blocks wait for output room before they start
+result and filter of one block                          each stream keeps block order, and the two may leave in different cycles
+transfer in the first cycle after a core reset          fetch and cur may be accepted, and seed is not ready until the first pull
+transfer in the first cycle after a ring reset          ring bytes may be accepted and are ignored until a start marker
+======================================================  ===========================================================================================================
 
 Unit ports for the latency benches
 ----------------------------------

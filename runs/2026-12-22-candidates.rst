@@ -8,15 +8,15 @@ Synthesis alone was then repeated at 17 to 20 candidates with the same
 script and settings (``synth-c17`` to ``synth-c20``), each in its own work
 folder.
 
-==========  ==========  =================  ===================
+==========  ==========  =================  ===============================
 run         CANDIDATES  synthesized cells  placed instances
-==========  ==========  =================  ===================
+==========  ==========  =================  ===============================
 trial-c16   16          43,794             47,661 (measured)
 synth-c17   17          44,466             48,380 (estimate)
-synth-c18   18          46,066             50,120 (estimate), 49,904 measured in trial-c18
+synth-c18   18          46,066             50,120 (estimate), 49,904 (trial-c18)
 synth-c19   19          47,403             51,580 (estimate)
 synth-c20   20          48,645             52,930 (estimate)
-==========  ==========  =================  ===================
+==========  ==========  =================  ===============================
 
 The estimates scale the synthesized count by the ratio that ``trial-c16``
 showed from synthesis to detailed placement (1.088), which covers taps,
