@@ -194,13 +194,13 @@ addr     name               access  reset      bits
 0x02     ``HEIGHT``         RW      17         [4:0] picture height in CTU rows
 0x03     ``STEP``           RW      1          [4:0] CTU columns the boundary advances per picture
 0x04     ``FILTER_ENABLE``  RW      7          [0] deblocking, [1] SAO, [2] ALF
-0x05     ``COMMIT``         RW      0          write: commit the set; read: [0] commit flag
+0x05     ``COMMIT``         RW      1          write: commit the set, read: [0] commit flag
 0x06     ``STATUS``         R       0          [4:0] ``CUR``, [9:5] ``REF``, [15:10] pictures mod 64
 =======  =================  ======  =========  ======================================================
 
 Registers 0x01 to 0x04 are shadow registers: reads return what was
 written. A write to ``COMMIT`` copies them into the committed set and sets
-the commit flag, whatever data it carries. ``STATUS`` is refreshed by a
+the commit flag, whatever data it carries. A ring reset sets the flag, so ``COMMIT`` reads 1 until the core has pulled the defaults. ``STATUS`` is refreshed by a
 continuous status handshake from the core, so it lags the core by a few
 ring cycles. Its picture count is the number of ``PICTURE`` beats since the
 last core reset.

@@ -1,0 +1,83 @@
+# Brezice-GDR
+
+Brezice-GDR is the gradual-decoding-refresh motion constraint engine of a
+VVC low-delay encoder. It refines the seed vector of each 8x8 luma block
+around the seed on a 128x128 reference window, and returns a vector and a
+merge list that a decoder can rebuild from the refreshed area of the
+reference picture alone. It also flags the block edges on the virtual
+boundary for the loop filter. The block is hardened flat on ASAP7 at
+900 MHz with eleven SRAM macros and about 50,000 placed instances.
+
+![Placed layout, run trial-c18](runs/brezice_gdr_placed.png)
+
+The block is **not signed off**. Its function is complete and passes the
+bench, and the design has been placed at the real clock. The clock tree,
+routing and the full sign-off run are the next work, and `signoff/pending`
+lists every open item.
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, OCV | 900 MHz, setup slack >= 0 | +27.5 ps, ideal clocks | trial-c18 (placement) |
+| hold at FF | slack >= 0 | -7.2 ps before the clock tree | trial-c18 (placement) |
+| block throughput | one block every 36 cycles | 36.00 cycles | bench `workload` |
+| window read latency | 2 cycles, bank mux included | 2 | unit bench, every read |
+| pass loop | at most 9 cycles | 9 | unit bench, every pass |
+| placed instances | about 50,000 | 49,904 at 18 candidates | trial-c18 |
+| outline | 3:2 at 54% starting utilization | 208.6 x 138.2 um core, aspect 1.509, 54.0% | trial-c18 |
+| signal layers | M1 to M7, M8 and M9 power only | flow setting, held by the floorplan check | trial-c18 |
+| Vt mix | SLVT on at most 28% of instances | 14.1% at global placement | trial-c18 |
+| withdrawn macro | no fakeram7_256x256 in netlist or layout | none | trial-c18 |
+| static IR drop | at most 3% per rail | not run yet | |
+| idle power | at most 15% of full load | not measured yet | |
+| scan | 16 core chains and one ring chain | 16 of 552 to 553 flops, ring chain of 158, stitched | trial-c18 |
+
+The records of these runs are in `runs/`. Figures before routing rest on
+estimated wires and ideal clocks, and all macro figures rest on the kit's
+abstract SRAM models, so they are estimates.
+
+## Using it
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the unit latency benches, the four-state reset simulation, the
+sign-off command's function checks (`lock`, `design`, `bench`, `mutants`)
+beside the flow through global placement, the floorplan and scan check,
+the withdrawn-macro check, and `signoff run --early` on the placed
+database. Other targets:
+
+| target | what it does |
+|---|---|
+| `make cases` | regenerates the bench vectors in `tests/cases/` from the reference model |
+| `make kit` | makes the run-time copy of the ASAP7 platform without the withdrawn macro |
+| `make synth`, `make floorplan`, `make place` | the flow stages, each rerun only when its inputs change |
+| `make signoff` | the whole sign-off run |
+
+Everything is written under `build/`. A stage is redone when the content
+of its inputs changes.
+
+## What it needs
+
+- `signoff`, the sign-off command of this machine. Only its SIGNOFF PASS
+  counts as signed off.
+- OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD,
+  Yosys with `read_slang`, Verilator 5, Icarus Verilog 13 and KLayout.
+- Python 3 with NumPy (`requirements.txt`).
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the SystemVerilog RTL, one module per file, top `brezice_gdr` |
+| `models/` | behavioural models of the two SRAM masters |
+| `model/` | the bit-accurate reference model |
+| `tb/`, `tests/` | the top-level bench, unit benches, four-state simulation, generator and vectors |
+| `constraints/` | SDC by clock and interface, with the `func` and `shift` modes |
+| `flow/` | ORFS configuration, synthesis script, floorplan script, grid, scan and stage hooks |
+| `scripts/` | the project's own checks (floorplan and scan plan, withdrawn macro, scan shift, idle power, Vt mix) |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, design review and verification |
+| `runs/` | table of runs, run records, layout picture and report excerpts |
