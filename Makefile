@@ -9,6 +9,7 @@ CONFIG := signoff/brezice_gdr.toml
 .PHONY: ci check-function check-unit check-fourstate cases model signoff signoff-early clean
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # test vectors from the reference model
 cases:
