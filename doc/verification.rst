@@ -62,6 +62,20 @@ reset (R8). It found the ring node's start-marker register without a reset
 on its first run. It was seen to fail with ``+no_reset`` and with the reset
 term taken out of the gate enables.
 
+Three more scripts judge the netlist of a placed or finished database.
+``scripts/check_scan.py`` simulates the netlist with ``scan_en`` high and
+shifts patterns through each of the 16 core chains and the ring chain,
+failing when a chain does not show the pattern after exactly its recorded
+length. ``scripts/check_power_idle.py`` simulates the netlist on the
+workload and on the idle run, reads the activity into OpenROAD and
+compares the standard-cell power of the two at the typical corner against
+the 15% limit of the specification. ``scripts/check_vt_mix.py`` counts
+instances by threshold flavour and fails above 28% SLVT. They were seen to
+fail on a chain cut in a scratch netlist, on a chain record one flop short,
+on a netlist with too few annotated pins, and on a netlist with every RVT
+cell swapped to SLVT. ``make own-checks`` runs them with the floorplan and
+withdrawn-macro checks.
+
 Mutants and coverage
 --------------------
 

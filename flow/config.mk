@@ -74,11 +74,7 @@ export POST_GLOBAL_PLACE_TCL         = flow/hooks/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL         = flow/hooks/detail_place_post.tcl
 export TNS_END_PERCENT               = 100
 
-# Clock tree: the SDC is read again once the tree is built, since port budgets
-# then count from the mean clock arrival
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = flow/hooks/cts_post.tcl
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
-
 export SKIP_REPORT_METRICS = 0
+
+# Clock tree, routing and finishing
+include flow/backend.mk

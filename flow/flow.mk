@@ -2,8 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-FLOW_CORES ?= 6
-FLOW_CPUS ?= 0-5
+FLOW_CORES ?= 8
+FLOW_CPUS ?= 0-7
 
 FLOW_WORK := build/flow
 KIT_DIR := build/kit/asap7
@@ -13,6 +13,12 @@ SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
 GLOBAL_PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTED_ODB := $(FLOW_RESULTS)/5_route.odb
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+ECO_ODB := $(FLOW_RESULTS)/6_eco.odb
 SCAN_CHAINS := $(FLOW_RESULTS)/scan_chains.json
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
@@ -37,6 +43,11 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.py flow/pdn.tc
 	$(wildcard flow/hooks/floorplan_*.tcl) flow/hooks/macro_place.tcl flow/hooks/pdn_post.tcl
 PLACE_INPUTS = $(FLOORPLAN_ODB) $(FLOW_COMMON) flow/scan_stitch.tcl flow/scan_procs.tcl flow/hooks/io_place_pre.tcl \
 	flow/hooks/global_place_post.tcl flow/hooks/detail_place_post.tcl
+CTS_INPUTS = $(PLACED_ODB) $(FLOW_COMMON) flow/backend.mk flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl \
+	flow/hooks/clock_procs.tcl
+GRT_INPUTS = $(CTS_ODB) $(FLOW_COMMON) flow/route.mk flow/hooks/clock_procs.tcl $(wildcard flow/hooks/grt_*.tcl)
+ROUTE_INPUTS = $(GRT_ODB) $(FLOW_COMMON) flow/route.mk $(wildcard flow/hooks/drt_*.tcl)
+FINAL_INPUTS = $(ROUTED_ODB) $(FLOW_COMMON) flow/finish.mk flow/hooks/clock_procs.tcl $(wildcard flow/hooks/final_*.tcl)
 
 define refresh_stamp
 	@mkdir -p $(@D)
@@ -44,7 +55,8 @@ define refresh_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: kit synth floorplan place global-place ci-flow flow-check check-withdrawn flow-image FORCE
+.PHONY: kit synth floorplan place global-place cts global-route route final eco flow-signoff ci-flow flow-check \
+	check-withdrawn flow-image routed-image FORCE
 FORCE:
 
 kit:
@@ -86,6 +98,47 @@ $(PLACED_ODB): $(GLOBAL_PLACED_ODB)
 global-place: $(GLOBAL_PLACED_ODB)
 place: $(PLACED_ODB)
 
+# Clock tree, with the SRAM clocks hung on the register tree and repair at both corners
+$(FLOW_STAMPS)/cts.sum: $(PLACED_ODB) FORCE
+	$(call refresh_stamp,$(CTS_INPUTS))
+
+$(CTS_ODB): $(FLOW_STAMPS)/cts.sum
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-cts
+
+cts: $(CTS_ODB)
+
+# Global route with repair, then detailed route and fill cells
+$(FLOW_STAMPS)/grt.sum: $(CTS_ODB) FORCE
+	$(call refresh_stamp,$(GRT_INPUTS))
+
+$(GRT_ODB): $(FLOW_STAMPS)/grt.sum
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-5_1_grt
+
+$(FLOW_STAMPS)/route.sum: $(GRT_ODB) FORCE
+	$(call refresh_stamp,$(ROUTE_INPUTS))
+
+$(ROUTED_ODB): $(FLOW_STAMPS)/route.sum
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+global-route: $(GRT_ODB)
+route: $(ROUTED_ODB)
+
+# Metal fill, final report with extraction at each corner, and the GDS
+$(FLOW_STAMPS)/final.sum: $(ROUTED_ODB) FORCE
+	$(call refresh_stamp,$(FINAL_INPUTS))
+
+$(FINAL_ODB): $(FLOW_STAMPS)/final.sum
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FINAL_GDS): $(FINAL_ODB)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-gds
+
+final: $(FINAL_GDS)
+
+# Whole sign-off of the final database, both modes
+flow-signoff: $(FINAL_GDS)
+	signoff run signoff/brezice_gdr.toml -j $(FLOW_CORES) --out build/signoff-full
+
 # Checks of the placed design
 check-withdrawn:
 	$(PYTHON) scripts/check_withdrawn.py $(SYNTH_NETLIST) $(FLOW_RESULTS)
@@ -102,3 +155,7 @@ ci-flow: kit
 
 flow-image: $(PLACED_ODB)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" RUN_SCRIPT=flow/layout_image.tcl run
+
+routed-image: $(FINAL_ODB)
+	IMAGE_ODB=$(FINAL_ODB) IMAGE_PNG=$(FLOW_WORK)/brezice_gdr_routed.png \
+		$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" RUN_SCRIPT=flow/layout_image.tcl run

@@ -30,8 +30,8 @@ lists every open item.
 | Vt mix | SLVT on at most 28% of instances | 14.1% at global placement | trial-c18 |
 | withdrawn macro | no fakeram7_256x256 in netlist or layout | none | trial-c18 |
 | static IR drop | at most 3% per rail | not run yet | |
-| idle power | at most 15% of full load | not measured yet | |
-| scan | 16 core chains and one ring chain | 16 of 552 to 553 flops, ring chain of 158, stitched | trial-c18 |
+| idle power | at most 15% of full load | 8.2% (1.54 of 18.80 mW, standard cells at TT) | trial-c18 (clock tree), own check |
+| scan | 16 core chains and one ring chain | 16 of 552 to 553 flops and a ring chain of 158, each shifts in simulation | trial-c18 (clock tree), own check |
 
 The records of these runs are in `runs/`. Figures before routing rest on
 estimated wires and ideal clocks, and all macro figures rest on the kit's
