@@ -17,7 +17,7 @@ cases:
 
 # function checks of the sign-off command
 check-function:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff-function
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 check-unit:
 	bash tests/unit/run_unit.sh

@@ -55,7 +55,7 @@ define refresh_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: kit synth floorplan place global-place cts global-route route final eco flow-signoff ci-flow flow-check \
+.PHONY: kit synth floorplan place global-place cts global-route route final eco bump-sources ci-flow flow-check \
 	check-withdrawn flow-image routed-image FORCE
 FORCE:
 
@@ -135,9 +135,12 @@ $(FINAL_GDS): $(FINAL_ODB)
 
 final: $(FINAL_GDS)
 
-# Whole sign-off of the final database, both modes
-flow-signoff: $(FINAL_GDS)
-	signoff run signoff/brezice_gdr.toml -j $(FLOW_CORES) --out build/signoff-full
+# Bump feed points of the drop run, from the final M9 straps
+bump-sources: $(FINAL_ODB)
+	openroad -python -exit -no_splash flow/bump_sources.py --odb $(FINAL_ODB) --config signoff/brezice_gdr.toml
+
+# The sign-off target of the top Makefile judges the final layout
+signoff: $(FINAL_GDS) bump-sources
 
 # Checks of the placed design
 check-withdrawn:

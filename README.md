@@ -15,6 +15,15 @@ bench, and the design has been placed at the real clock. The clock tree,
 routing and the full sign-off run are the next work, and `signoff/pending`
 lists every open item.
 
+## RTL freeze
+
+The RTL is frozen at commit 6b5734e (18 candidates). The outline is fixed
+with it: die 212.922 x 142.560 um (30,354 um2), core 208.602 x 138.240 um
+(28,837 um2, aspect 1.509), sized by `flow/floorplan.py` for 54%
+utilization from the synthesized cell and macro area. A later RTL change
+needs a reason from a report, a review or a failing test. Coverage is part
+of the CI checks from the freeze on.
+
 ## Targets and results
 
 | target | specification | measured | run |
@@ -44,7 +53,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the unit latency benches, the four-state reset simulation, the
-sign-off command's function checks (`lock`, `design`, `bench`, `mutants`)
+sign-off command's function checks (`lock`, `design`, `bench`, `coverage`, `mutants`)
 beside the flow through global placement, the floorplan and scan check,
 the withdrawn-macro check, and `signoff run --early` on the placed
 database. Other targets:
