@@ -1,0 +1,239 @@
+# SRAM clock taps and stage reports, shared by the clock tree and later stages
+
+# Clock arrival at a pin and one corner, in ps (rising edge, not inverted)
+proc clock_arrival_ps { pin corner } {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  if { ![dict exists $times clk $corner] } {
+    error "no clk arrival at $pin ($corner)"
+  }
+  return [expr { [dict get $times clk $corner] * 1e12 }]
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc iterm_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Nets of a tree below a root net, through buffers only (no gate, no inverter)
+proc buffer_tree_nets { root } {
+  set nets [list $root]
+  set todo [list $root]
+  while { [llength $todo] } {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if { $out != "NULL" && $out ni $nets } {
+        lappend nets $out
+        lappend todo $out
+      }
+    }
+  }
+  return $nets
+}
+
+# The ungated tree net under root whose driver's arrival lies within 12 ps of
+# target_ps, and of those the one with a pin closest to x y; else the nearest in time
+proc choose_tap_net { root target_ps x y } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set chosen NULL
+  set chosen_cost inf
+  foreach net [buffer_tree_nets $root] {
+    set driver [net_driver $net]
+    if { $driver == "NULL" || [string match sram_clkbuf* [[$driver getInst] getName]]
+         || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set error [expr { abs([clock_arrival_ps [iterm_name $driver] slow] - $target_ps) }]
+    set distance inf
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set distance [expr { min($distance, (abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)) }]
+    }
+    set cost [expr { $error <= 12 ? $distance : 1e6 + $error }]
+    if { $cost < $chosen_cost } {
+      set chosen $net
+      set chosen_cost $cost
+    }
+  }
+  if { $chosen == "NULL" } {
+    error "cts: no buffered tree net under [$root getName]"
+  }
+  return $chosen
+}
+
+# Each SRAM gets its own clock buffer beside its clock pin, fed from the
+# ungated tree net whose arrival lets the pin see the clock offset_ps ahead of
+# the mean register arrival. The tap wire's delay is not known beforehand, so
+# the taps are moved in a few rounds by the offset that was measured.
+proc hang_srams_on_register_tree { pins offset_ps buffer_cell buffer_ps rounds } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  sta::worst_slack_cmd max
+  lassign [::clock_arrival::measure clk] name registers means
+  set target [expr { [dict get $means slow] * 1e12 - $offset_ps - $buffer_ps }]
+
+  set choices {}
+  foreach entry $pins {
+    lassign $entry inst_name net_name
+    set pin [[$block findInst $inst_name] findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    lappend choices [list $inst_name $pin $net_name [choose_tap_net [$block findNet $net_name] $target $x $y] $x $y]
+  }
+
+  set ::sram_clock_taps {}
+  set index 0
+  foreach choice $choices {
+    lassign $choice inst_name pin net_name tap x y
+    set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
+    set net [odb::dbNet_create $block sram_clk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::sram_clock_taps [list $inst_name sram_clkbuf_$index $net_name]
+    incr index
+  }
+  global_connect
+  detailed_placement
+
+  # Measured offsets, then taps moved by what is missing
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    lassign [::clock_arrival::measure clk] name registers means
+    set wanted [expr { [dict get $means slow] * 1e12 - $offset_ps }]
+    set moves {}
+    foreach tap $::sram_clock_taps {
+      lassign $tap inst_name buffer_name net_name
+      set late [expr { [clock_arrival_ps $inst_name/clk slow] - $wanted }]
+      puts "cts: round $round $inst_name [format %+.1f $late] ps from the wanted arrival"
+      if { abs($late) <= 8 } {
+        continue
+      }
+      set input [[$block findInst $buffer_name] findITerm A]
+      set tap_arrival [clock_arrival_ps [iterm_name [net_driver [$input getNet]]] slow]
+      lassign [[$block findInst $buffer_name] getLocation] x y
+      lappend moves [list $input [choose_tap_net [$block findNet $net_name] [expr { $tap_arrival - $late }] $x $y]]
+    }
+    if { [llength $moves] == 0 || $round == $rounds } {
+      break
+    }
+    foreach move $moves {
+      lassign $move input tap
+      $input disconnect
+      $input connect $tap
+    }
+  }
+  estimate_parasitics -placement
+  foreach tap $::sram_clock_taps {
+    lassign $tap inst_name buffer_name net_name
+    set tap [[[$block findInst $buffer_name] findITerm A] getNet]
+    puts "cts: $inst_name/clk through $buffer_name from [$tap getName]"
+  }
+}
+
+# SRAM clock arrivals against the mean register arrival at each corner
+proc report_sram_clock_offsets { file } {
+  lassign [::clock_arrival::measure clk] name pins means
+  set out [open $file w]
+  puts $out [format "%-44s %8s %8s %8s %8s" SRAM slow_ps early_ps fast_ps early_ps]
+  foreach entry $::sram_clock_taps {
+    lassign $entry inst_name
+    set row [list $inst_name]
+    foreach corner {slow fast} {
+      set arrival [clock_arrival_ps $inst_name/clk $corner]
+      set mean [expr { [dict get $means $corner] * 1e12 }]
+      lappend row [format %.1f $arrival] [format %.1f [expr { $mean - $arrival }]]
+    }
+    puts $out [format "%-44s %8s %8s %8s %8s" {*}$row]
+  }
+  foreach corner {slow fast} {
+    puts $out "mean register arrival $corner: [format %.1f [expr { [dict get $means $corner] * 1e12 }]] ps"
+  }
+  close $out
+  puts [exec cat $file]
+}
+
+# Slack, hold buffers near the SRAMs and the SRAM paths of a stage
+proc report_stage_timing { stage } {
+  set file $::env(REPORTS_DIR)/${stage}_summary.rpt
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr { 10 * $dbu }]
+
+  set macros {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros [$inst getName]
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set hold_all 0
+  set hold_near 0
+  foreach inst [$block getInsts] {
+    if { ![string match hold* [$inst getName]] } {
+      continue
+    }
+    incr hold_all
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      if { $x > [$box xMin] - $margin && $x < [$box xMax] + $margin
+           && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin } {
+        incr hold_near
+        break
+      }
+    }
+  }
+
+  set clock_pins {}
+  set input_pins {}
+  foreach name $macros {
+    lappend clock_pins [get_pins $name/clk]
+    foreach pin [get_pins $name/*] {
+      if { [get_property $pin direction] eq "input" && [get_name $pin] ne "$name/clk" } {
+        lappend input_pins $pin
+      }
+    }
+  }
+
+  sta::redirect_file_begin $file
+  puts "$stage: hold buffers $hold_all, within 10 um of an SRAM $hold_near"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+  foreach scene {slow fast} {
+    puts "$scene setup and hold"
+    report_checks -path_delay min_max -scenes $scene -group_path_count 1 -format slack_only
+  }
+  puts "\nSRAM read paths (slow)"
+  report_checks -from $clock_pins -path_delay max -scenes slow -group_path_count 3 -format end
+  puts "\nSRAM inputs, setup (slow) and hold (fast)"
+  report_checks -to $input_pins -path_delay max -scenes slow -group_path_count 3 -format end
+  report_checks -to $input_pins -path_delay min -scenes fast -group_path_count 3 -format end
+  puts "\nWorst paths"
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+  report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+  report_clock_skew
+  report_design_area
+  sta::redirect_file_end
+  puts [exec cat $file]
+}

@@ -1,0 +1,4 @@
+# Global and detailed routing settings
+
+# Global route: repair at both corners on its parasitics
+export POST_GLOBAL_ROUTE_TCL = flow/hooks/grt_post.tcl
