@@ -18,7 +18,6 @@ GRT_ODB := $(FLOW_RESULTS)/5_1_grt.odb
 ROUTED_ODB := $(FLOW_RESULTS)/5_route.odb
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
-ECO_ODB := $(FLOW_RESULTS)/6_eco.odb
 SCAN_CHAINS := $(FLOW_RESULTS)/scan_chains.json
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
@@ -55,7 +54,7 @@ define refresh_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: kit synth floorplan place global-place cts global-route route final eco bump-sources ci-flow flow-check \
+.PHONY: kit synth floorplan place global-place cts global-route route final bump-sources ci-flow flow-check \
 	check-withdrawn flow-image routed-image FORCE
 FORCE:
 

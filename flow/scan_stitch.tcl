@@ -167,7 +167,10 @@ proc stitch_chain { block db flops in_port out_port } {
       }
     }
   }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "[plain_name $out_port]_scan_buffer"]
+  # An instance name with brackets comes back unmatched from a SPEF, so the
+  # bus index becomes part of a plain name.
+  set buffer_name "[string map {[ _ ] {}} [plain_name $out_port]]_scan_buffer"
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $buffer_name]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out_net
   lassign [pin_center $out_bterm] x y

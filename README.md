@@ -8,12 +8,14 @@ reference picture alone. It also flags the block edges on the virtual
 boundary for the loop filter. The block is hardened flat on ASAP7 at
 900 MHz with eleven SRAM macros and about 50,000 placed instances.
 
-![Placed layout, run trial-c18](runs/brezice_gdr_placed.png)
+![Routed layout, run final-r1](runs/brezice_gdr_routed.png)
 
 The block is **not signed off**. Its function is complete and passes the
-bench, and the design has been placed at the real clock. The clock tree,
-routing and the full sign-off run are the next work, and `signoff/pending`
-lists every open item.
+bench, and the design is routed to GDS at the real clock with no router
+violation (run final-r1). The first full sign-off run found hold misses of
+up to 11.6 ps, 140 slew misses and scan-out buffer names that the SPEF
+reader does not match, which stops the power and IR checks. No ECO round
+has run yet. `signoff/pending` lists every open item with its figure.
 
 ## RTL freeze
 
@@ -28,8 +30,8 @@ of the CI checks from the freeze on.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | 900 MHz, setup slack >= 0 | +27.5 ps, ideal clocks | trial-c18 (placement) |
-| hold at FF | slack >= 0 | -7.2 ps before the clock tree | trial-c18 (placement) |
+| core clock at SS, 0.63 V, 100 C, OCV | 900 MHz, setup slack >= 0 | +46.1 ps, routed and extracted (flow timing); setup passes in sign-off in both modes | final-r1 |
+| hold at SS and FF | slack >= 0 | -11.6 ps at SS (3 endpoints), -4.8 ps at FF (4 endpoints) in sign-off | final-r1, pending |
 | block throughput | one block every 36 cycles | 36.00 cycles | bench `workload` |
 | window read latency | 2 cycles, bank mux included | 2 | unit bench, every read |
 | pass loop | at most 9 cycles | 9 | unit bench, every pass |
@@ -37,14 +39,18 @@ of the CI checks from the freeze on.
 | outline | 3:2 at 54% starting utilization | 208.6 x 138.2 um core, aspect 1.509, 54.0% | trial-c18 |
 | signal layers | M1 to M7, M8 and M9 power only | flow setting, held by the floorplan check | trial-c18 |
 | Vt mix | SLVT on at most 28% of instances | 14.1% at global placement | trial-c18 |
-| withdrawn macro | no fakeram7_256x256 in netlist or layout | none | trial-c18 |
-| static IR drop | at most 3% per rail | not run yet | |
+| withdrawn macro | no fakeram7_256x256 in netlist or layout | none | trial-c18, own check |
+| router violations | none | 0 after detailed route, signals on M2 to M7 | final-r1 |
+| instances after routing | | 57,912 cells, 4,202 taps, 11 macros | final-r1 |
+| static IR drop | at most 3% per rail | not measured: the sign-off power and IR checks stop on the scan-out buffer names | final-r1, pending |
 | idle power | at most 15% of full load | 8.2% (1.54 of 18.80 mW, standard cells at TT) | trial-c18 (clock tree), own check |
 | scan | 16 core chains and one ring chain | 16 of 552 to 553 flops and a ring chain of 158, each shifts in simulation | trial-c18 (clock tree), own check |
 
 The records of these runs are in `runs/`. Figures before routing rest on
 estimated wires and ideal clocks, and all macro figures rest on the kit's
-abstract SRAM models, so they are estimates.
+abstract SRAM models, so they are estimates. The hand-off views other than
+the GDS, netlist, SPEF and SDC that the flow writes (LEF and Liberty of the
+block) have no make target yet.
 
 ## Using it
 
@@ -62,7 +68,8 @@ database. Other targets:
 |---|---|
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the reference model |
 | `make kit` | makes the run-time copy of the ASAP7 platform without the withdrawn macro |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each rerun only when its inputs change |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages to the GDS, each rerun only when its inputs change |
+| `make own-checks` | scan shift, idle power, Vt mix, floorplan and withdrawn-macro checks on the newest database |
 | `make signoff` | the whole sign-off run |
 
 Everything is written under `build/`. A stage is redone when the content
