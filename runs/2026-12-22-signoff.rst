@@ -38,8 +38,32 @@ ir             error      as power
 =============  =========  ==============================================================
 
 The failures are listed in ``signoff/pending``. Setup passed in every mode
-and corner. Routing, drc, clocks, the timing constraints and the remaining
-function checks were still running.
+and corner. Later in the same run these checks also finished:
+
+=============  =========  ==============================================================
+check          verdict    detail
+=============  =========  ==============================================================
+routing        pass       router checker clean, no open or short
+exceptions     pass
+constrained    pass
+sdc            pass
+clocks         fail       22 of 9005 clock pins over 60 ps at TT, worst 84.3 ps
+bench          pass
+rtl            fail       97 registers not proved, all behind 12 constant-made registers
+gatesim        pass       synthesized and final netlists, random starts and all ones
+=============  =========  ==============================================================
+
+The DRC deck, mutants and the project checks (goals, faults, record) had
+not finished when this record was written.
+
+The ``rtl`` miss comes through bits of ``u_constraint_checker.right_q`` and
+``reference_q`` that every load sets to the same value (the low bits of
+``32k + 31`` and ``128 * REF - 12``). Synthesis made them constants, so
+those RTL registers have no partner and the registers they feed are not
+proved from a common start. Listing them under ``[[retimed]]`` in a
+separate ``--only rtl`` run still left ``u_pass_sequencer.best_y_q`` and
+``center_y_q`` to prove, so that entry was not kept. Gate-level simulation
+and ``equiv`` pass.
 
 The partly extracted nets, power and ir have one cause. The scan stitching
 named the port buffers after their ports, brackets included

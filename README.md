@@ -14,8 +14,10 @@ The block is **not signed off**. Its function is complete and passes the
 bench, and the design is routed to GDS at the real clock with no router
 violation (run final-r1). The first full sign-off run found hold misses of
 up to 11.6 ps, 140 slew misses and scan-out buffer names that the SPEF
-reader does not match, which stops the power and IR checks. No ECO round
-has run yet. `signoff/pending` lists every open item with its figure.
+reader does not match, which stops the power and IR checks. Clock slew at 22 register pins and
+the RTL-to-netlist proof of 97 registers are also open. No ECO round has
+run yet, and the DRC deck, mutants and project checks of that run had not
+finished when these results were written. `signoff/pending` lists every open item with its figure.
 
 ## RTL freeze
 
@@ -38,13 +40,13 @@ of the CI checks from the freeze on.
 | placed instances | about 50,000 | 49,904 at 18 candidates | trial-c18 |
 | outline | 3:2 at 54% starting utilization | 208.6 x 138.2 um core, aspect 1.509, 54.0% | trial-c18 |
 | signal layers | M1 to M7, M8 and M9 power only | flow setting, held by the floorplan check | trial-c18 |
-| Vt mix | SLVT on at most 28% of instances | 14.1% at global placement | trial-c18 |
+| Vt mix | SLVT on at most 28% of instances | 11.8% | final-r1, own check |
 | withdrawn macro | no fakeram7_256x256 in netlist or layout | none | trial-c18, own check |
 | router violations | none | 0 after detailed route, signals on M2 to M7 | final-r1 |
 | instances after routing | | 57,912 cells, 4,202 taps, 11 macros | final-r1 |
 | static IR drop | at most 3% per rail | not measured: the sign-off power and IR checks stop on the scan-out buffer names | final-r1, pending |
-| idle power | at most 15% of full load | 8.2% (1.54 of 18.80 mW, standard cells at TT) | trial-c18 (clock tree), own check |
-| scan | 16 core chains and one ring chain | 16 of 552 to 553 flops and a ring chain of 158, each shifts in simulation | trial-c18 (clock tree), own check |
+| idle power | at most 15% of full load | 8.74% (standard cells at TT, idle run against the workload, SPEF of the final layout) | final-r1, own check |
+| scan | 16 core chains and one ring chain | 16 of 552 to 553 flops and a ring chain of 158, each shifts in simulation of the final netlist | final-r1, own check |
 
 The records of these runs are in `runs/`. Figures before routing rest on
 estimated wires and ideal clocks, and all macro figures rest on the kit's
