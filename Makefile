@@ -42,13 +42,19 @@ ci:
 	test "$$(cat build/ci-function.status)" = 0
 	$(MAKE) signoff-early
 
-# the whole sign-off run, then the own checks and the drop maps; every part
-# runs, and the target fails if any failed
+# the whole sign-off run beside the own checks, then the drop maps; every part
+# runs, and the target fails if any failed. SIGNOFF_FLAGS=--record records it.
 SIGNOFF_OUT := build/signoff/brezice_gdr
+SIGNOFF_FLAGS ?=
 signoff:
+	mkdir -p build/logs
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	{ signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/logs/signoff.log 2>&1; \
+	  echo $$? > build/logs/signoff.status; } & \
+	$(MAKE) own-checks > build/logs/own-checks.log 2>&1 || status=1; \
+	wait; \
+	cat build/logs/signoff.log build/logs/own-checks.log; \
+	test "$$(cat build/logs/signoff.status)" = 0 || status=1; \
 	$(MAKE) drop-maps || status=1; \
 	exit $$status
 

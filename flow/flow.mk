@@ -42,10 +42,10 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.py flow/pdn.tc
 	$(wildcard flow/hooks/floorplan_*.tcl) flow/hooks/macro_place.tcl flow/hooks/pdn_post.tcl
 PLACE_INPUTS = $(FLOORPLAN_ODB) $(FLOW_COMMON) flow/scan_stitch.tcl flow/scan_procs.tcl flow/hooks/io_place_pre.tcl \
 	flow/hooks/global_place_post.tcl flow/hooks/detail_place_post.tcl
-CTS_INPUTS = $(PLACED_ODB) $(FLOW_COMMON) flow/backend.mk flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl \
+CTS_INPUTS = $(PLACED_ODB) $(FLOW_COMMON) flow/backend.mk flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl flow/scan_reorder.tcl flow/scan_procs.tcl \
 	flow/hooks/clock_procs.tcl
 GRT_INPUTS = $(CTS_ODB) $(FLOW_COMMON) flow/route.mk flow/hooks/clock_procs.tcl $(wildcard flow/hooks/grt_*.tcl)
-ROUTE_INPUTS = $(GRT_ODB) $(FLOW_COMMON) flow/route.mk $(wildcard flow/hooks/drt_*.tcl)
+ROUTE_INPUTS = $(GRT_ODB) $(FLOW_COMMON) flow/route.mk flow/eco_extract.tcl flow/hooks/clock_procs.tcl $(wildcard flow/hooks/drt_*.tcl)
 FINAL_INPUTS = $(ROUTED_ODB) $(FLOW_COMMON) flow/finish.mk flow/hooks/clock_procs.tcl $(wildcard flow/hooks/final_*.tcl)
 
 define refresh_stamp
@@ -54,7 +54,7 @@ define refresh_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: kit synth floorplan place global-place cts global-route route final eco views bump-sources ci-flow flow-check \
+.PHONY: kit synth floorplan place global-place cts global-route route final views bump-sources ci-flow flow-check \
 	check-withdrawn flow-image routed-image FORCE
 FORCE:
 
@@ -134,33 +134,6 @@ $(FINAL_GDS): $(FINAL_ODB)
 
 final: $(FINAL_GDS)
 
-# ECO round on the routed database (flow/eco.tcl), as the flow variant eco:
-# repair on extracted wires, incremental routing, then the flow's own final
-# report and GDS steps in that variant
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/brezice_gdr/eco
-ECO_ODB := $(ECO_RESULTS)/6_final.odb
-ECO_GDS := $(ECO_RESULTS)/6_final.gds
-ECO_INPUTS = $(FINAL_ODB) $(FLOW_COMMON) flow/eco.tcl flow/finish.mk flow/hooks/clock_procs.tcl $(wildcard flow/hooks/final_*.tcl)
-ORFS_ECO = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE_BASE)"
-
-$(FLOW_STAMPS)/eco.sum: $(FINAL_ODB) FORCE
-	$(call refresh_stamp,$(ECO_INPUTS))
-
-$(ECO_ODB): $(FLOW_STAMPS)/eco.sum
-	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(FINAL_ODB) $(ECO_RESULTS)/6_eco_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
-	$(ORFS_ECO) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	test -s $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS_ECO) do-6_report
-
-$(ECO_GDS): $(ECO_ODB)
-	$(ORFS_ECO) do-gds
-
-eco: $(ECO_GDS)
-
 # Hand-off views of the flow's final layout, in build/views: GDS, DEF,
 # netlist, SPEF, abstract LEF, a Liberty model for each corner (one corner a
 # session) and the constraints of both modes
@@ -188,9 +161,8 @@ views: $(FINAL_GDS)
 bump-sources: $(FINAL_ODB)
 	openroad -python -exit -no_splash flow/bump_sources.py --odb $(FINAL_ODB) --config signoff/brezice_gdr.toml
 
-# The sign-off target of the top Makefile judges the flow's final layout. The
-# ECO round (make eco) found nothing that it could mend without new wires in
-# final-r2, so it is not part of the chain.
+# The sign-off target of the top Makefile judges the flow's final layout,
+# which holds the ECO round of the routing stage (flow/hooks/drt_post.tcl)
 signoff: $(FINAL_GDS) bump-sources
 
 # Checks of the placed design

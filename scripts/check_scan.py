@@ -90,7 +90,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", nargs="?", default=None,
                         help="database (.odb) or netlist (.v); default: the newest of the ECO round's 6_final, 6_final, 5_route, 4_cts, 3_place")
-    parser.add_argument("--chains", default=str(RESULTS / "scan_chains.json"))
+    parser.add_argument("--chains", default=None,
+                        help="chain record; default: the stitch step's for a placed design, the clock tree step's reordered one after it")
     parser.add_argument("--build", default=str(ROOT / "build/own/scan"))
     parser.add_argument("--margin", type=int, default=32)
     parser.add_argument("--seed", type=int, default=1)
@@ -100,6 +101,9 @@ def main():
     design = Path(os.path.abspath(options.design)) if options.design else netlist_sim.default_design()
     folder = Path(os.path.abspath(options.build))
     folder.mkdir(parents=True, exist_ok=True)
+    if options.chains is None:
+        placed = design.name.startswith(("2_", "3_"))
+        options.chains = str(RESULTS / ("scan_chains.json" if placed else "scan_chains_cts.json"))
     print(f"check_scan: {design}, chains from {options.chains}")
 
     chains, inverting = read_chains(options.chains)

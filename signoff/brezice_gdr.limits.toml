@@ -95,3 +95,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_block_interval_cycles"
 max = 36
+
+# outline fixed at RTL freeze: die 212.922 x 142.560 um, 3:2 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30355

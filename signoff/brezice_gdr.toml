@@ -2,8 +2,7 @@ include = "signoff/brezice_gdr.limits.toml"
 design = "design.json"
 patience = 4
 
-# the flow's final layout; the layout of the ECO round by -D variant=eco, an
-# earlier stage's database by -D stage=4_cts
+# the flow's final layout, or an earlier stage's database by -D stage=4_cts
 [vars]
 stage = "6_final"
 variant = "base"
@@ -162,3 +161,9 @@ sources.VDD = [["M9", 17.96, 14.0], ["M9", 17.96, 18.0], ["M9", 17.96, 22.0], ["
 sources.VSS = [["M9", 36.56, 34.0], ["M9", 36.56, 38.0], ["M9", 36.56, 42.0], ["M9", 36.56, 46.0], ["M9", 36.56, 74.0], ["M9", 36.56, 78.0], ["M9", 36.56, 82.0], ["M9", 36.56, 86.0], ["M9", 36.56, 114.0], ["M9", 36.56, 118.0], ["M9", 36.56, 122.0], ["M9", 36.56, 126.0], ["M9", 47.36, 34.0], ["M9", 47.36, 38.0], ["M9", 47.36, 42.0], ["M9", 47.36, 46.0], ["M9", 47.36, 74.0], ["M9", 47.36, 78.0], ["M9", 47.36, 82.0], ["M9", 47.36, 86.0], ["M9", 47.36, 114.0], ["M9", 47.36, 118.0], ["M9", 47.36, 122.0], ["M9", 47.36, 126.0], ["M9", 79.76, 34.0], ["M9", 79.76, 38.0], ["M9", 79.76, 42.0], ["M9", 79.76, 46.0], ["M9", 79.76, 74.0], ["M9", 79.76, 78.0], ["M9", 79.76, 82.0], ["M9", 79.76, 86.0], ["M9", 79.76, 114.0], ["M9", 79.76, 118.0], ["M9", 79.76, 122.0], ["M9", 79.76, 126.0], ["M9", 112.16, 34.0], ["M9", 112.16, 38.0], ["M9", 112.16, 42.0], ["M9", 112.16, 46.0], ["M9", 112.16, 74.0], ["M9", 112.16, 78.0], ["M9", 112.16, 82.0], ["M9", 112.16, 86.0], ["M9", 112.16, 114.0], ["M9", 112.16, 118.0], ["M9", 112.16, 122.0], ["M9", 112.16, 126.0], ["M9", 122.96, 34.0], ["M9", 122.96, 38.0], ["M9", 122.96, 42.0], ["M9", 122.96, 46.0], ["M9", 122.96, 74.0], ["M9", 122.96, 78.0], ["M9", 122.96, 82.0], ["M9", 122.96, 86.0], ["M9", 122.96, 114.0], ["M9", 122.96, 118.0], ["M9", 122.96, 122.0], ["M9", 122.96, 126.0], ["M9", 155.36, 34.0], ["M9", 155.36, 38.0], ["M9", 155.36, 42.0], ["M9", 155.36, 46.0], ["M9", 155.36, 74.0], ["M9", 155.36, 78.0], ["M9", 155.36, 82.0], ["M9", 155.36, 86.0], ["M9", 155.36, 114.0], ["M9", 155.36, 118.0], ["M9", 155.36, 122.0], ["M9", 155.36, 126.0], ["M9", 166.16, 34.0], ["M9", 166.16, 38.0], ["M9", 166.16, 42.0], ["M9", 166.16, 46.0], ["M9", 166.16, 74.0], ["M9", 166.16, 78.0], ["M9", 166.16, 82.0], ["M9", 166.16, 86.0], ["M9", 166.16, 114.0], ["M9", 166.16, 118.0], ["M9", 166.16, 122.0], ["M9", 166.16, 126.0], ["M9", 198.56, 34.0], ["M9", 198.56, 38.0], ["M9", 198.56, 42.0], ["M9", 198.56, 46.0], ["M9", 198.56, 74.0], ["M9", 198.56, 78.0], ["M9", 198.56, 82.0], ["M9", 198.56, 86.0], ["M9", 198.56, 114.0], ["M9", 198.56, 118.0], ["M9", 198.56, 122.0], ["M9", 198.56, 126.0]]
 # end of bump feed points
 workload = "test=workload"
+# The specification's macro power for IR: 3 mW a window bank, 5 mW a flag
+# map, 2 mW for the vector store. The window banks and the vector store share
+# fakeram_256x64, so the store is counted at 3 mW. Sign-off adds these to
+# each instance on top of its Liberty power on the workload.
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram_256x128 = 5.0

@@ -303,3 +303,152 @@ proc report_stage_timing { stage } {
   sta::redirect_file_end
   puts [exec cat $file]
 }
+
+# Sinks of a leaf buffer, or an empty list when it drives another buffer
+proc leaf_sinks { inst } {
+  set net [[$inst findITerm Y] getNet]
+  if { $net == "NULL" } {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] ne "INPUT" } {
+      continue
+    }
+    if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      return {}
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+# Half perimeter of the box around the given pins, in um
+proc pin_span_um { iterms } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu) }]
+}
+
+proc pin_centroid { iterms } {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sx [expr { $sx + $x }]
+    set sy [expr { $sy + $y }]
+  }
+  return [list [expr { round($sx / double([llength $iterms])) }] [expr { round($sy / double([llength $iterms])) }]]
+}
+
+# Leaves whose sinks span more than max_um. A small gated group can have its
+# registers in two places far apart, and one leaf buffer then drives both
+# (final-r2: 10 sinks over 140 um read 85 ps of slew at TT). Such a leaf is
+# cut at the widest gap along the longer side of its sink box, and the far
+# part gets a copy of the buffer on the same input net, until every part fits.
+proc split_clock_leaves { max_um file } {
+  set block [ord::get_db_block]
+  set out [open $file w]
+  puts $out [format "%-36s %6s %10s %s" leaf sinks span_um parts]
+  set todo {}
+  foreach inst [$block getInsts] {
+    if { [string match clkbuf_* [$inst getName]] && [llength [leaf_sinks $inst]] > 1 } {
+      lappend todo $inst
+    }
+  }
+  set count 0
+  while { [llength $todo] } {
+    set inst [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set sinks [leaf_sinks $inst]
+    if { [llength $sinks] < 2 } {
+      continue
+    }
+    set span [pin_span_um $sinks]
+    if { $span <= $max_um } {
+      continue
+    }
+
+    # Widest gap along the longer side
+    set xs [lmap iterm $sinks { lindex [$iterm getAvgXY] 1 }]
+    set ys [lmap iterm $sinks { lindex [$iterm getAvgXY] 2 }]
+    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+    set sorted [lsort -integer -index 1 [lmap iterm $sinks { list $iterm [lindex [$iterm getAvgXY] $axis] }]]
+    set cut 1
+    set widest -1
+    for { set index 1 } { $index < [llength $sorted] } { incr index } {
+      set gap [expr { [lindex $sorted $index 1] - [lindex $sorted [expr { $index - 1 }] 1] }]
+      if { $gap > $widest } {
+        set widest $gap
+        set cut $index
+      }
+    }
+    set near [lmap entry [lrange $sorted 0 [expr { $cut - 1 }]] { lindex $entry 0 }]
+    set far [lmap entry [lrange $sorted $cut end] { lindex $entry 0 }]
+
+    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$count]
+    set net [odb::dbNet_create $block clknet_split_$count]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $inst setLocation {*}[pin_centroid $near]
+    $inst setPlacementStatus PLACED
+    $copy setLocation {*}[pin_centroid $far]
+    $copy setPlacementStatus PLACED
+    puts $out [format "%-36s %6d %10.1f %d + %d" [$inst getName] [llength $sinks] $span [llength $near] [llength $far]]
+    lappend todo $inst $copy
+    incr count
+  }
+  puts $out "split $count leaves (sinks over $max_um um apart)"
+  close $out
+  global_connect
+  puts "cts: split $count clock leaves whose sinks spanned over $max_um um"
+}
+
+# Every leaf's sinks within max_um, or the stage stops
+proc check_clock_leaf_spans { max_um file } {
+  set block [ord::get_db_block]
+  set out [open $file a]
+  set leaves 0
+  set widest 0
+  set over {}
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] } {
+      continue
+    }
+    set sinks [leaf_sinks $inst]
+    if { [llength $sinks] == 0 } {
+      continue
+    }
+    incr leaves
+    set span [pin_span_um $sinks]
+    set widest [expr { max($widest, $span) }]
+    if { $span > $max_um } {
+      lappend over "[$inst getName] [format %.1f $span] um"
+    }
+  }
+  puts $out "leaf span check: $leaves leaves, widest [format %.1f $widest] um, limit $max_um um, [llength $over] over"
+  foreach line $over {
+    puts $out "  $line"
+  }
+  close $out
+  if { $leaves == 0 } {
+    error "cts: no clock leaves found"
+  }
+  if { [llength $over] } {
+    error "cts: [llength $over] clock leaves span more than $max_um um"
+  }
+  puts "cts: $leaves clock leaves, widest sink span [format %.1f $widest] um (limit $max_um um)"
+}

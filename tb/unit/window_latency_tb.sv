@@ -1,4 +1,4 @@
-// Window read latency, measured at the window buffer's ports under a real workload
+// Window read latency, measured at the window buffer's ports on the workload run
 `timescale 1ps / 1ps
 
 module window_latency_tb;
@@ -28,9 +28,9 @@ endtask
 
 // Sampled at the falling edge: data valid now was registered by the last rising edge, and a
 // request present now is registered by the next one.
-always @(negedge clk) begin
-  if (rst_n) begin
-    if (dut.u_window_buffer.read_data_valid === 1'b1) begin
+always @(negedge bench.clk) begin
+  if (bench.rst_n) begin
+    if (bench.dut.u_window_buffer.read_data_valid === 1'b1) begin
       if (requests.size() == 0) begin
         order_misses++;
         report_miss($sformatf("read data at edge %0d without a request", edge_count));
@@ -48,13 +48,13 @@ always @(negedge clk) begin
           report_miss($sformatf("read requested at edge %0d returned at edge %0d, %0d edges",
                                 request.edge_number, edge_count, latency));
         end
-        if (dut.u_window_buffer.read_data_context !== request.context_id ||
-            dut.u_window_buffer.read_data_first !== request.first ||
-            dut.u_window_buffer.read_data_last !== request.last) begin
+        if (bench.dut.u_window_buffer.read_data_context !== request.context_id ||
+            bench.dut.u_window_buffer.read_data_first !== request.first ||
+            bench.dut.u_window_buffer.read_data_last !== request.last) begin
           order_misses++;
           report_miss($sformatf("read data at edge %0d has context/first/last %b%b%b, its request %b%b%b",
-                                edge_count, dut.u_window_buffer.read_data_context,
-                                dut.u_window_buffer.read_data_first, dut.u_window_buffer.read_data_last,
+                                edge_count, bench.dut.u_window_buffer.read_data_context,
+                                bench.dut.u_window_buffer.read_data_first, bench.dut.u_window_buffer.read_data_last,
                                 request.context_id, request.first, request.last));
         end
       end
@@ -69,27 +69,30 @@ always @(negedge clk) begin
                             edge_count));
     end
 
-    if (dut.u_window_buffer.read_enable === 1'b1) begin
+    if (bench.dut.u_window_buffer.read_enable === 1'b1) begin
       request_t request;
       request.edge_number = edge_count + 1;
-      request.context_id = dut.u_window_buffer.read_context;
-      request.first = dut.u_window_buffer.read_first;
-      request.last = dut.u_window_buffer.read_last;
+      request.context_id = bench.dut.u_window_buffer.read_context;
+      request.first = bench.dut.u_window_buffer.read_first;
+      request.last = bench.dut.u_window_buffer.read_last;
       requests.push_back(request);
-    end else if (dut.u_window_buffer.read_enable !== 1'b0) begin
+    end else if (bench.dut.u_window_buffer.read_enable !== 1'b0) begin
       order_misses++;
-      report_miss($sformatf("read_enable is %b at edge %0d", dut.u_window_buffer.read_enable, edge_count + 1));
+      report_miss($sformatf("read_enable is %b at edge %0d", bench.dut.u_window_buffer.read_enable,
+                            edge_count + 1));
     end
   end
 end
 
 initial begin
+  bit ok;
   bit pass;
 
   if ($value$plusargs("latency=%d", expected_latency))
     $display("NOTE expected window read latency set to %0d", expected_latency);
-  run_workload();
+  wait_for_workload();
 
+  ok = workload_ok();
   if (requests.size() != 0) begin
     latency_misses += requests.size();
     $display("MISS %0d reads never returned data, the oldest requested at edge %0d", requests.size(),
@@ -98,16 +101,15 @@ initial begin
 
   foreach (histogram[latency]) $display("NOTE latency %0d edges: %0d reads", latency, histogram[latency]);
   if (latency_count > 0) $display("FIGURE window_read_latency_cycles %0d", latency_worst);
-  pass = workload_ok && latency_count > 0 && latency_misses == 0 && order_misses == 0;
+  pass = ok && latency_count > 0 && latency_misses == 0 && order_misses == 0;
   if (latency_count == 0)
     $display("FAIL window read latency: no read was measured");
   else if (pass)
     $display("PASS window read latency: %0d reads, every one %0d edges", latency_count, expected_latency);
   else
-    $display("FAIL window read latency: %0d reads, %0d to %0d edges, %0d latency misses, %0d order misses",
-             latency_count, latency_best, latency_worst, latency_misses, order_misses);
+    $display("FAIL window read latency: %0d reads, %0d to %0d edges against %0d, %0d latency misses, %0d order misses",
+             latency_count, latency_best, latency_worst, expected_latency, latency_misses, order_misses);
   if (!pass) $fatal(1, "window read latency");
-  $finish;
 end
 
 endmodule

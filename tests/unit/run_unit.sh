@@ -4,7 +4,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-build=build/unit
+build=${UNIT_BUILD:-build/unit}
 mkdir -p "$build"
 
 fail() {
@@ -53,30 +53,45 @@ grep -qs "module *fakeram_256x128\b" "${design_files[@]}" "${model_files[@]}" ||
 cell_files=()
 grep -qs "module *ICGx2_ASAP7_75t_L\b" "${design_files[@]}" "${model_files[@]}" || cell_files+=(tb/fourstate/icg_lvt_cell.v)
 
-# the bench follows the top's CANDIDATES unless it is given
-candidates=${CANDIDATES:-$(sed -n 's/.*parameter[^=]*\bCANDIDATES *= *\([0-9]\+\).*/\1/p' rtl/brezice_gdr.sv | head -1)}
-[ -n "$candidates" ] || fail "CANDIDATES not found in rtl/brezice_gdr.sv"
+# the top-level bench and the vectors of its workload run, which follow the top's CANDIDATES
+[ -z "${CANDIDATES:-}" ] || fail "CANDIDATES=$CANDIDATES is set, but the workload vectors follow the top's default"
+mapfile -t bench_files < <(python3 -c '
+import json
+d = json.load(open("design.json"))
+for f in d["bench"]["files"]:
+    print(f)
+') || fail "design.json has no bench file list"
+[ ${#bench_files[@]} -gt 0 ] || fail "design.json lists no bench files"
+for file in "${bench_files[@]}"; do
+  [ -f "$file" ] || fail "missing bench file $file"
+done
+grep -qs "module *brezice_gdr_tb\b" "${bench_files[@]}" || fail "no brezice_gdr_tb in ${bench_files[*]}"
+for file in counts seed cur fetch result filter config gaps; do
+  [ -f "tests/cases/workload/$file.hex" ] || fail "missing tests/cases/workload/$file.hex, run make cases"
+done
+[ -f tests/cases/strips.hex ] || fail "missing tests/cases/strips.hex, run make cases"
 
+# The first +test wins, so the benches always measure on the workload run.
 status=0
 for bench in window_latency pass_loop; do
   top=${bench}_tb
   log=$build/$bench.log
-  echo "== $bench (CANDIDATES $candidates)"
+  echo "== $bench"
   if ! timeout 1200 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-      --timescale 1ps/1ps --top-module "$top" -GCANDIDATES="$candidates" \
+      --timescale 1ps/1ps --top-module "$top" \
       --Mdir "$build/$bench" -Itb/unit "${design_options[@]}" \
-      "tb/unit/$top.sv" "${design_files[@]}" "${model_files[@]}" "${cell_files[@]}" -v "$kit_seq" \
-      > "$build/$bench.build.log" 2>&1; then
+      "tb/unit/$top.sv" "${bench_files[@]}" "${design_files[@]}" "${model_files[@]}" "${cell_files[@]}" \
+      -v "$kit_seq" > "$build/$bench.build.log" 2>&1; then
     echo "UNIT FAIL: $bench does not build, see $build/$bench.build.log"
     grep -m 20 "%Error" "$build/$bench.build.log"
     status=1
     continue
   fi
 
-  timeout 600 "$build/$bench/V$top" "$@" > "$log" 2>&1
+  timeout 600 "$build/$bench/V$top" +test=workload "$@" > "$log" 2>&1
   rc=$?
-  grep -E "^(FIGURE|PASS|FAIL|MISS|NOTE)" "$log"
-  if [ $rc -ne 0 ] || ! grep -q "^PASS" "$log" || grep -q "^FAIL" "$log"; then
+  grep -E "^(FIGURE|PASS|FAIL|MISS|NOTE|BENCH|test )" "$log"
+  if [ $rc -ne 0 ] || ! grep -q "^PASS" "$log" || grep -q "^FAIL" "$log" || ! grep -q "^BENCH PASS" "$log"; then
     echo "UNIT FAIL: $bench (exit $rc), see $log"
     status=1
   fi
