@@ -10,6 +10,7 @@ CONFIG := signoff/brezice_gdr.toml
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # test vectors from the reference model
 cases:

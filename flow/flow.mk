@@ -166,8 +166,10 @@ bump-sources: $(FINAL_ODB)
 signoff: $(FINAL_GDS) bump-sources
 
 # Checks of the placed design
+# Withdrawn macro: the placed stage in CI, the final views otherwise
+WITHDRAWN_STAGE ?= final
 check-withdrawn:
-	$(PYTHON) scripts/check_withdrawn.py $(SYNTH_NETLIST) $(FLOW_RESULTS)
+	$(PYTHON) scripts/check_withdrawn.py --stage $(WITHDRAWN_STAGE) $(SYNTH_NETLIST) $(FLOW_RESULTS)
 
 flow-check: $(GLOBAL_PLACED_ODB)
 	openroad -python -exit -no_splash scripts/check_floorplan.py \
@@ -177,7 +179,7 @@ flow-check: $(GLOBAL_PLACED_ODB)
 ci-flow: kit
 	$(MAKE) global-place
 	$(MAKE) flow-check
-	$(MAKE) check-withdrawn
+	$(MAKE) check-withdrawn WITHDRAWN_STAGE=placed
 
 flow-image: $(PLACED_ODB)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" RUN_SCRIPT=flow/layout_image.tcl run
