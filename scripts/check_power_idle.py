@@ -76,10 +76,11 @@ def simulate(netlist, folder, window, timeout):
 
 def read_simulation(run, status, vcd, log, window):
     text = log.read_text()
+    fill = re.search(r"^POWER scan fill (\d+) cycles", text, re.M)
     start = re.search(r"^POWER window from ([\d.]+) ns, cycle (\d+), result (\d+)", text, re.M)
     end = re.search(r"^POWER window to ([\d.]+) ns, (\d+) cycles of ([\d.]+) ns, result (\d+)", text, re.M)
     checked = re.search(r"^POWER results (\d+), mismatches (\d+)", text, re.M)
-    if status != 0 or "POWER end" not in text or not (start and end and checked):
+    if status != 0 or "POWER end" not in text or not (fill and start and end and checked):
         raise SimError(f"the {run} simulation did not finish, see {log}")
     if not vcd.is_file() or vcd.stat().st_size == 0:
         raise SimError(f"the {run} simulation wrote no activity file {vcd}")
@@ -92,8 +93,9 @@ def read_simulation(run, status, vcd, log, window):
         raise SimError(f"no result beat left in the {run} window")
     if run == "idle" and int(checked.group(1)) != 0:
         raise SimError(f"the {run} run gave {checked.group(1)} result beats with the ports idle")
-    return {"run": run, "vcd": vcd, "from_ns": float(start.group(1)), "to_ns": float(end.group(1)),
-            "cycles": int(end.group(2)), "period_ns": float(end.group(3)), "beats": beats}
+    return {"run": run, "vcd": vcd, "fill": int(fill.group(1)), "from_ns": float(start.group(1)),
+            "to_ns": float(end.group(1)), "cycles": int(end.group(2)), "period_ns": float(end.group(3)),
+            "beats": beats}
 
 
 def power_groups(text, after=0):
@@ -177,7 +179,8 @@ def main():
         share = power["annotated"] / power["pins"] if power["pins"] else 0.0
         print(f"{key:4} load: run {simulation['run']} (tests/cases/{simulation['run']}), "
               f"{simulation['from_ns']:.1f} to {simulation['to_ns']:.1f} ns, {simulation['cycles']} cycles of "
-              f"{simulation['period_ns']} ns, {simulation['beats']} result beats")
+              f"{simulation['period_ns']} ns, {simulation['beats']} result beats, "
+              f"scan fill {simulation['fill']} cycles")
         print(f"          standard cells {power['cells_mw']:.4f} mW (all {power['total_mw']:.4f} mW, "
               f"SRAMs {power['macro_mw']:.4f} mW), {power['annotated']} of {power['pins']} pins "
               f"annotated ({100 * share:.1f}%)")

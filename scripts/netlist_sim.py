@@ -39,10 +39,9 @@ class SimError(Exception):
 
 
 def default_design():
-    """The newest of the ECO round's, the final, routed, clock-tree and placed databases.
+    """The newest of the final, routed, clock-tree and placed databases.
     A final database left over from an earlier run is older than a new placement, so it is not taken."""
-    candidates = [RESULTS.parent / "eco" / "6_final.odb"]
-    candidates += [RESULTS / name for name in ("6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb")]
+    candidates = [RESULTS / name for name in ("6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb")]
     found = [path for path in candidates if path.is_file()]
     if not found:
         return RESULTS / "6_final.odb"

@@ -22,6 +22,7 @@ module power_tb;
 
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
+  logic scan_en = 1'b0;
   logic fetch_valid = 1'b0;
   logic fetch_ready;
   logic [255:0] fetch_data = '0;
@@ -48,7 +49,7 @@ module power_tb;
   brezice_gdr dut (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .scan_in        (16'd0),
     .scan_out       (scan_out),
     .fetch_valid    (fetch_valid),
@@ -169,6 +170,23 @@ module power_tb;
     $readmemh({cases, "/", run, "/fetch.hex"}, fetch_mem);
     $readmemh({cases, "/", run, "/result.hex"}, result_mem);
     $readmemh({cases, "/strips.hex"}, strip_mem);
+
+    // Registers without a reset start unknown, and the netlist's gates do not
+    // mask them where the RTL does (the fill guard reads the pass tags before
+    // they are loaded), so we shift zeros through every scan chain with both
+    // resets held until all chain outputs are known. scan_en changes on a
+    // falling edge of ring_clk, which never meets a rising edge of clk.
+    // Icarus gives $isunknown of a concatenation as 1, hence the reduction.
+    scan_en = 1'b1;
+    do begin
+      @(negedge ring_clk);
+      if (cycle > 10000) begin
+        $display("POWER ERROR: scan outputs still unknown at cycle %0d", cycle);
+        $finish;
+      end
+    end while ((^{ring_scan_out, scan_out}) === 1'bx);
+    scan_en = 1'b0;
+    $display("POWER scan fill %0d cycles", cycle);
 
     // both resets, then the run's first configuration set and its pull
     repeat (6) @(posedge ring_clk);
