@@ -31,11 +31,14 @@ strip_gaps         seed-port gaps at every strip change with the fetch port ahea
 block_order        blocks outside the block order, clamped or rejected (R4)
 picture_behind     a ``PICTURE`` beat right behind the last block of a fully clean picture (R5)
 core_reset         core reset alone in mid-picture, with beats offered in the first cycle after it;
-                   the next picture runs on the ring's committed set (R6, S5)
+                   the next picture runs on the ring's committed set (R6, S5); then core resets of
+                   one cycle at each of the nine phases of a slot, each while both contexts search
 ring_reset         ring resets in mid-frame and mid-traffic, a frame in the first cycle after reset,
                    defaults and then the new set at the following pictures (R6, R7)
 idle               ports idle with the clock running: nothing comes out, nothing toggles at the ports
-ring_registers     register map, read-back, frames for other nodes, partial frames, ring back-pressure
+ring_registers     register map, read-back, frames for other nodes, partial frames, ring back-pressure;
+                   ten ``PICTURE`` beats released 13 to 22 cycles after the ``COMMIT`` of a new set,
+                   each picture matching the model on the old set or on the new set throughout
 stream_rules       reserved and stray ``MERGE`` beats, long and cut-short merge lists, junk in unused bits
 =================  ==================================================================================
 
@@ -47,12 +50,17 @@ out.
 Own checks
 ----------
 
-``tests/unit/run_unit.sh`` builds two unit benches that run a short
-workload on the whole block and watch the window buffer's ports. One
+``tests/unit/run_unit.sh`` builds two unit benches on Verilator. Each one
+instantiates the top-level bench and runs its ``workload`` run, so we
+measure on the same sustained stream, with every output ready, that gives
+the block interval. The benches watch the window buffer's ports. One
 measures the window read latency of every read (exactly 2), the other the
-pass loop of every pass of every block (at most 9). Either fails when it
-measures nothing. Both were seen to fail with the bound moved by a plusarg
-(``+latency=3``, ``+max_loop=8``).
+pass loop of every pass of every block (at most 9). On the workload they
+see 20,480 reads, all at 2 cycles, and 2,560 passes with 1,920 pass loops,
+all at 9 cycles. Either bench fails when it measures nothing, when the
+top-level bench fails the run, or when an output was held back. Both were
+seen to fail with the bound moved by a plusarg (``+latency=3``,
+``+max_loop=8``) and with their probes cut so that nothing was measured.
 
 ``tests/fourstate/run_fourstate.sh`` runs the block in Icarus Verilog with
 four-state values. It holds both resets for a few cycles and fails when a
@@ -69,42 +77,82 @@ failing when a chain does not show the pattern after exactly its recorded
 length. ``scripts/check_power_idle.py`` simulates the netlist on the
 workload and on the idle run, reads the activity into OpenROAD and
 compares the standard-cell power of the two at the typical corner against
-the 15% limit of the specification. ``scripts/check_vt_mix.py`` counts
-instances by threshold flavour and fails above 28% SLVT. They were seen to
-fail on a chain cut in a scratch netlist, on a chain record one flop short,
-on a netlist with too few annotated pins, and on a netlist with every RVT
-cell swapped to SLVT. ``make own-checks`` runs them with the floorplan and
+the 15% limit of the specification. Before the resets act, its bench
+shifts zeros through every scan chain until all chain outputs are known.
+Registers without a reset would otherwise start unknown in the four-state
+simulation, and the gates of a netlist do not always mask them the way the
+RTL does. On ``final-r2`` the window buffer's fill guard went unknown at
+the reset release because of pass tags that were not yet loaded, and the
+workload gave no result in 100,000 cycles. With the fill, the idle run
+takes 9.33% of the full-load standard-cell power on ``final-r2``, and
+9.14% on ``final-r1``, where the earlier bench gave 8.74% with part of the
+idle logic held unknown. ``scripts/check_vt_mix.py`` counts instances by
+threshold flavour and fails above 28% SLVT. They were seen to fail on a
+chain cut in a scratch netlist, on a chain record one flop short, on a
+netlist with too few annotated pins, on a netlist with one chain cut before
+the power simulation, and on a netlist with every RVT cell swapped to SLVT.
+``make own-checks`` runs them with the four-state, floorplan and
 withdrawn-macro checks.
 
 Mutants and coverage
 --------------------
 
 The sign-off command draws mutants from the RTL and runs the bench on each.
-The bench catches at least the bars (26 of 30 over all modules and 14 of 20
-in control logic). Lines and branches are covered in full. The survivors
-and why no test catches them:
+With the current bench it catches 29 of the 30 mutants drawn over all modules
+and all 20 in control logic, against bars of 26 and 14. Lines and branches are
+covered in full. Two mutants that survived the earlier bench are caught by
+tests built for them:
 
 =====================================================  ===================================================================
-survivor                                               reason
+mutant                                                 test that catches it
 =====================================================  ===================================================================
-``config_sync`` pending flag stuck at 1                the set is applied again at every ``PICTURE`` beat, but the pulled
-                                                       registers change only when a pull completes, which sets the flag
-                                                       anyway, so the applied set never differs
-``config_sync`` capture of ``HEIGHT`` inverted         shows only when a ``PICTURE`` beat meets a second pull after the
-                                                       ring side has taken its copy and before the core has. Which set
-                                                       that picture takes depends on the pull's exact timing, which the
-                                                       specification leaves open, so the bench cannot expect one
-reset value of ``search_array`` alignment valid        the first row of every pass loads the accumulators, so a stale
-                                                       valid after a core reset changes no result
+``config_sync`` capture of ``HEIGHT`` inverted         ring_registers. The pulled ``HEIGHT`` then follows the ring
+                                                       side's copy, so a ``PICTURE`` beat that comes after the ring
+                                                       side has taken the new set and before the core has gets the new
+                                                       ``HEIGHT`` with the old ``FILTER_ENABLE``. The pictures released
+                                                       16 and 17 cycles after the ``COMMIT`` match neither set.
+reset of ``search_array`` alignment valid lost         core_reset. A reset of one cycle that meets the last row of a
+                                                       pass lets that row through, and its pass leaves a running best
+                                                       of cost 0 in the empty context. The first probe block in that
+                                                       context then returns the bait block's position with cost 0.
+                                                       One of the nine phases meets the last row.
 =====================================================  ===================================================================
+
+The one survivor is the ``config_sync`` pending flag stuck at 1, and it is
+equivalent. With the flag stuck, the tracker applies the pulled set at every
+``PICTURE`` beat. The pulled registers change only when a pull completes, which
+sets the flag in the original too, and the seed port takes no ``PICTURE`` beat
+before the first pull after a core reset has completed, so the applied set never
+differs. Two SymbiYosys proofs with ``abc pdr`` show this from a state of zeros
+for every input sequence. The first shows that ``seed_intake`` raises
+``picture_start`` only after ``config_valid`` has been high since the last core
+reset. The second compares the original and the mutated ``config_sync``, each
+with its own ``boundary_tracker``, on every output of the pair, under every
+interleaving of the two clocks and with ``picture_start`` following that rule.
+No other unit reads the pair's internal signals, so the top's outputs are equal
+as well. The second proof passed in 7 minutes, and it failed as expected when
+the rule was left out and when the inverted capture of ``HEIGHT`` took the
+place of the mutant. The proofs are in ``tests/formal/`` and
+``tests/formal/run_proofs.sh`` runs both in about 8 minutes. They are not
+part of CI.
 
 Known limits of the tests
 -------------------------
 
 * The bench runs only the top's default of 18 candidates, because the
-  bench may not override parameters. The unit benches also ran at 24 candidates.
-* A ``PICTURE`` beat that meets a configuration pull in flight is not
-  tested, for the reason above.
+  bench may not override parameters. The unit benches run the top bench's
+  workload, so they run only that default too.
+* The ``PICTURE`` beats that meet a pull are released at delays fitted to
+  the pull's timing at the bench's clock periods, where a beat released 18
+  cycles or more after the ``COMMIT`` takes the new set. The run fails when
+  the first two pictures do not take the old set or the last does not take the
+  new one, and the delays must then be moved.
+* The lost reset of the alignment valid shows only under a core reset of
+  exactly one cycle that meets the last row of a pass. The bench cannot see
+  the passes, so it resets at every phase of the slot and keeps both contexts
+  busy with queued blocks, and only one of the nine resets catches the mutant.
+* The equivalence of the stuck pending flag rests on proofs from a state of
+  zeros, not from every state that a core reset leaves.
 * The four-state simulation samples on the falling edge of zero-delay RTL
   and checks only control outputs and output beats, not internal state.
 * The latency benches judge the valid, first and last flags of a read, not

@@ -13,6 +13,10 @@ module brezice_gdr_tb;
   localparam logic [15:0] ID_VALUE = 16'h6D47;
   localparam logic [31:0] DEFAULT_SET = {8'd30, 8'd17, 8'd1, 8'd7};
 
+  // At the bench's clock periods a PICTURE beat released 18 or more cycles after the last
+  // COMMIT byte takes the new set, so the beats that meet the pull start at 13.
+  localparam int PULL_FIRST_DELAY = 13;
+
   // clocks
 
   real period_ns;
@@ -95,17 +99,19 @@ module brezice_gdr_tb;
 
   string test;
   string folder;
-  logic [31:0] counts_mem [64];
+  logic [31:0] counts_mem [512];
   logic [95:0] seed_mem [SEED_DEPTH];
   logic [127:0] cur_mem [CUR_DEPTH];
   logic [255:0] strip_mem [STRIP_DEPTH];
   logic [15:0] fetch_mem [FETCH_DEPTH];
   logic [127:0] result_mem [RESULT_DEPTH];
   logic [31:0] filter_mem [RESULT_DEPTH];
-  logic [31:0] config_mem [64];
+  logic [31:0] config_mem [256];
   logic [31:0] gaps_mem [4096];
 
   int segments;
+  int alternate_results = 0;
+  int alternate_configs = 0;
 
   function automatic int segment_word(int segment, int index);
     return int'(counts_mem[8 + 12 * segment + index]);
@@ -207,6 +213,45 @@ module brezice_gdr_tb;
     $display("filter %0d of block (%0d, %0d): got %h expected %h (edges %b%b, off %b, clean %b)", index,
              8 * want[8:0], 8 * want[17:9], got, want, got[19], got[18], got[22:20], got[23]);
     mismatch("filter beat differs from the model");
+  endtask
+
+  // A picture whose PICTURE beat met a pull may run on the old or the new set, but on one of
+  // them throughout: its beats match either the expected list or the alternate list.
+  bit [1:0] picture_sets [256];
+
+  function automatic int picture_of(int index);
+    int picture;
+    picture = 0;
+    while (counts_mem[257 + picture] != 32'hFFFF_FFFF && int'(counts_mem[257 + picture]) <= index) picture++;
+    return picture;
+  endfunction
+
+  task automatic check_result(int index, logic [127:0] got);
+    int picture;
+    bit [1:0] fits;
+    if (alternate_results == 0) begin
+      compare_result(index, got, result_mem[index]);
+      return;
+    end
+    picture = picture_of(index);
+    fits = {got === result_mem[alternate_results + index], got === result_mem[index]};
+    if ((fits & picture_sets[picture]) != 2'b00) picture_sets[picture] &= fits;
+    else if (fits != 2'b00) mismatch($sformatf("result %0d: picture %0d mixes the old and the new set", index, picture));
+    else compare_result(index, got, result_mem[picture_sets[picture][0] ? index : alternate_results + index]);
+  endtask
+
+  task automatic check_filter(int index, logic [31:0] got);
+    int picture;
+    bit [1:0] fits;
+    if (alternate_results == 0) begin
+      compare_filter(index, got, filter_mem[index]);
+      return;
+    end
+    picture = picture_of(index);
+    fits = {got === filter_mem[alternate_results + index], got === filter_mem[index]};
+    if ((fits & picture_sets[picture]) != 2'b00) picture_sets[picture] &= fits;
+    else if (fits != 2'b00) mismatch($sformatf("filter %0d: picture %0d mixes the old and the new set", index, picture));
+    else compare_filter(index, got, filter_mem[picture_sets[picture][0] ? index : alternate_results + index]);
   endtask
 
   // core-side streams and monitors: beats change on falling edges and move on rising edges
@@ -325,14 +370,14 @@ module brezice_gdr_tb;
     end else begin
       if (result_valid && result_ready) begin
         if (result_index >= result_end) fail("result beat beyond the expected list");
-        compare_result(result_index, result_data, result_mem[result_index]);
+        check_result(result_index, result_data);
         result_cycle[result_index] = cycle;
         result_index++;
         last_progress = cycle;
       end
       if (filter_valid && filter_ready) begin
         if (filter_index >= filter_end) fail("filter beat beyond the expected list");
-        compare_filter(filter_index, filter_data, filter_mem[filter_index]);
+        check_filter(filter_index, filter_data);
         filter_index++;
         last_progress = cycle;
       end
@@ -670,6 +715,24 @@ module brezice_gdr_tb;
     $display("FIGURE cycles %0d", result_cycle[last_result - 1]);
   endtask
 
+  int released = 0;
+
+  // rst_n is low at exactly one rising edge, and the streams stay halted until the synchronized
+  // reset has acted, so no beat is taken by the core just before it.
+  task automatic pulse_reset(int segment);
+    halt = 1'b1;
+    rst_n = 1'b0;
+    core_step();
+    rst_n = 1'b1;
+    released = cycle;
+    core_step(3);
+    if (committed != config_mem[segment_word(segment, 8)]) fail("the ring set differs from the set after reset");
+    load_segment(segment);
+    pictures_allowed = 1;
+    halt = 1'b0;
+    last_progress = cycle;
+  endtask
+
   task automatic run_core_reset();
     int trigger;
     trigger = int'(counts_mem[1]);
@@ -711,6 +774,17 @@ module brezice_gdr_tb;
     join_none
     wait_results();
     check_status();
+
+    // one-cycle resets at each phase of the 9-cycle slot, while both contexts search
+    pulse_reset(2);
+    for (int phase = 0; phase < 9; phase++) begin
+      while (result_index < segment_word(2 + phase, 6) + int'(counts_mem[2])) core_step();
+      while ((cycle - released) % 9 != phase) core_step();
+      $display("one-cycle core reset at slot phase %0d, cycle %0d", phase, cycle);
+      pulse_reset(3 + phase);
+    end
+    wait_results();
+    check_status();
   endtask
 
   // a frame cut after `length` bytes by a ring reset, then a frame offered in the first cycle after it
@@ -749,6 +823,27 @@ module brezice_gdr_tb;
     gate_picture(3);
     wait_results();
     check_status();
+  endtask
+
+  // Picture k waits at its PICTURE beat, with the port idle, until the old set has been pulled,
+  // and is released `delay` cycles after the last byte of the COMMIT of the new set went in.
+  int meeting_delay [256];
+
+  task automatic meet_pull(int k, int delay);
+    int commit_end;
+    int picture;
+    picture = segment_pictures_start + k;
+    while (!(seed_at_picture && pictures_sent == k && cycle > picture_cycle + 400 &&
+             result_index >= int'(counts_mem[256 + picture]) && filter_index >= int'(counts_mem[256 + picture])))
+      core_step();
+    program_set(config_mem[picture]);
+    wait_pull();
+    program_set(config_mem[alternate_configs + picture]);
+    commit_end = tx_write;
+    while (tx_read < commit_end) core_step();
+    core_step(delay);
+    pictures_allowed = k + 1;
+    meeting_delay[picture] = delay;
   endtask
 
   task automatic run_ring_registers();
@@ -801,7 +896,40 @@ module brezice_gdr_tb;
     core_step();
     pictures_allowed = 2;
     gate_picture(2);
-    wait_results();
+
+    // PICTURE beats that meet the pull of a new set, one cycle later each time
+    begin
+      int delay;
+      int picture;
+      int meetings;
+      bit [1:0] first_sets [2];
+      bit [1:0] last_sets;
+      delay = PULL_FIRST_DELAY;
+      for (int k = 3; k < segment_pictures_end - segment_pictures_start; k++) begin
+        picture = segment_pictures_start + k;
+        meeting_delay[picture] = -1;
+        if (config_mem[picture] == config_mem[alternate_configs + picture]) gate_picture(k);
+        else begin
+          meet_pull(k, delay);
+          delay++;
+        end
+      end
+      while (seed_index < seed_end) core_step();
+      wait_results();
+      meetings = 0;
+      for (int k = 3; k < segment_pictures_end - segment_pictures_start; k++) begin
+        picture = segment_pictures_start + k;
+        if (meeting_delay[picture] < 0) continue;
+        $display("picture %0d, released %0d cycles after the COMMIT: %s", picture, meeting_delay[picture],
+                 picture_sets[picture] == 2'b01 ? "old set" : picture_sets[picture] == 2'b10 ? "new set" : "either");
+        if (meetings < 2) first_sets[meetings] = picture_sets[picture];
+        last_sets = picture_sets[picture];
+        meetings++;
+      end
+      // the sweep must start at least two cycles ahead of the pull
+      if (meetings < 3 || first_sets[0] != 2'b01 || first_sets[1] != 2'b01 || last_sets != 2'b10)
+        fail("the released PICTURE beats do not straddle the pull");
+    end
     check_status();
   endtask
 
@@ -839,7 +967,10 @@ module brezice_gdr_tb;
     $readmemh({folder, "gaps.hex"}, gaps_mem);
     $readmemh("tests/cases/strips.hex", strip_mem);
     segments = int'(counts_mem[0]);
-    if (segments < 1 || segments > 2) fail({"no vectors for test ", test});
+    alternate_results = int'(counts_mem[4]);
+    alternate_configs = int'(counts_mem[5]);
+    for (int i = 0; i < 256; i++) picture_sets[i] = 2'b11;
+    if (segments < 1 || segments > 20) fail({"no vectors for test ", test});
     $display("test %s: %0d segment(s), clock period %0.3f ns", test, segments, period_ns);
 
     if (test == "backpressure") backpressure = 1'b1;

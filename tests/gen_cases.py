@@ -31,6 +31,7 @@ CANDIDATES = top_candidates()
 PICTURE_WIDTH = 384
 PICTURE_HEIGHT = 256
 LIBRARY_SHAPES = ((1, 12), (2, 8))
+PULL_MEETINGS = 10
 
 
 # beat encoders
@@ -138,6 +139,8 @@ class Segment:
         self.fetch = []
         self.gaps = {}
         self.configs = []
+        self.alternates = {}
+        self.picture_blocks = []
         self.first = 0
         self.strips_sent = 0
         self.last_tag = None
@@ -194,8 +197,11 @@ class Segment:
             mv_x = motion[0] + self.rng.randint(-4, 4)
         return (mv_x, motion[1] + self.rng.randint(-2, 2), valid)
 
-    def begin_picture(self, config, gap=0):
+    def begin_picture(self, config, gap=0, alternate=None):
+        if alternate is not None:
+            self.alternates[len(self.configs)] = alternate
         self.configs.append(config)
+        self.picture_blocks.append(len(self.block_beats))
         self.add(picture_beat(self.junk(93)), gap)
 
     def band(self, width, height, band, blocks, gap_before=None):
@@ -265,6 +271,20 @@ class Segment:
         self.results = results
         self.filters = filters
         self.status = status
+
+        # the same stream with the alternate sets, which must change only their own pictures
+        self.alternate_configs = [self.alternates.get(i, c) for i, c in enumerate(self.configs)]
+        self.alternate_results, self.alternate_filters = results, filters
+        if self.alternates:
+            self.alternate_results, self.alternate_filters, other_status, _ = model.run(
+                self.seed, self.cur, strips, self.alternate_configs, CANDIDATES)
+            assert other_status == status
+            starts = self.picture_blocks + [len(results)]
+            for index in range(len(results)):
+                picture_index = max(i for i, start in enumerate(starts[:-1]) if start <= index)
+                if picture_index not in self.alternates:
+                    assert results[index] == self.alternate_results[index]
+                    assert filters[index] == self.alternate_filters[index]
         return results, filters
 
 
@@ -307,6 +327,7 @@ def write_case(name, segments, knobs=(0, 0, 0)):
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
     seed, cur, fetch, results, filters, configs, gaps = [], [], [], [], [], [], []
+    alternate_results, alternate_filters, alternate_configs, picture_starts = [], [], [], []
     counts = [len(segments)] + list(knobs) + [0] * 4
     for segment in segments:
         segment.run_model()
@@ -318,10 +339,26 @@ def write_case(name, segments, knobs=(0, 0, 0)):
         seed += segment.seed
         cur += segment.cur
         fetch += segment.fetch
+        picture_starts += [len(results) + start for start in segment.picture_blocks]
         results += segment.results
         filters += segment.filters
         configs += [config_word(c) for c in segment.configs]
+        alternate_results += segment.alternate_results
+        alternate_filters += segment.alternate_filters
+        alternate_configs += [config_word(c) for c in segment.alternate_configs]
     gaps.append(0xFFFFFFFF)
+
+    blocks, pictures = len(results), len(configs)
+
+    # alternate beats and sets after the expected ones, first result of each picture from word 256
+    if any(segment.alternates for segment in segments):
+        counts[4] = len(results)
+        counts[5] = len(configs)
+        results += alternate_results
+        filters += alternate_filters
+        configs += alternate_configs
+        assert len(counts) <= 256
+        counts += [0] * (256 - len(counts)) + picture_starts + [0xFFFFFFFF]
     write_hex(os.path.join(folder, "counts.hex"), counts, 8)
     write_hex(os.path.join(folder, "seed.hex"), seed, 24)
     write_hex(os.path.join(folder, "cur.hex"), cur, 32)
@@ -330,9 +367,7 @@ def write_case(name, segments, knobs=(0, 0, 0)):
     write_hex(os.path.join(folder, "filter.hex"), filters, 8)
     write_hex(os.path.join(folder, "config.hex"), configs, 8)
     write_hex(os.path.join(folder, "gaps.hex"), gaps, 8)
-    blocks = len(results)
-    print("%-16s %5d blocks %6d seed beats %4d strips %3d pictures" % (name, blocks, len(seed), len(fetch),
-                                                                        len(configs)))
+    print("%-16s %5d blocks %6d seed beats %4d strips %3d pictures" % (name, blocks, len(seed), len(fetch), pictures))
 
 
 # cases
@@ -503,7 +538,25 @@ def case_core_reset(picture_data, library):
     second = Segment(picture_data, library, random.Random(9))
     for index in range(3):
         picture(second, set_b, 3, 1, lambda band, index=index: sparse(3, band, (index + 1) % 4))
-    write_case("core_reset", [first, second], knobs=(trigger, 0, 0))
+
+    # One-cycle resets while both contexts search bait blocks in the flat patch, where every
+    # pass costs 0. A running best left over from a bait pass would then beat every candidate
+    # of the textured probe blocks that come first after the reset.
+    probes = [Block(264, 16), Block(272, 8), Block(280, 24)]
+    bait = [Block(bx, 8 * ry, motion=(0, 0), seed=(0, 0)) for bx in (344, 352) for ry in range(8)]
+    trials = []
+    for index in range(10):
+        segment = Segment(picture_data, library, random.Random(20 + index))
+        segment.begin_picture(set_b)
+        segment.band(3, 1, 0, probes + bait)
+        segment.run_model()
+        for beat in segment.results[:len(probes)]:
+            assert result_fields(beat)["cost"] > 0 and not result_fields(beat)["no_legal"]
+        for beat in segment.results[len(probes):]:
+            assert result_fields(beat)["cost"] == 0
+        trials.append(segment)
+    pulse_after = len(probes) + 6
+    write_case("core_reset", [first, second] + trials, knobs=(trigger, pulse_after, 0))
 
 
 def case_ring_reset(picture_data, library):
@@ -539,7 +592,48 @@ def case_ring_registers(picture_data, library):
     picture(segment, set_a, 3, 1, lambda band: sparse(3, band, 1))
     picture(segment, set_y, 3, 1, lambda band: sparse(3, band, 3))
     picture(segment, set_y, 3, 1, lambda band: sparse(3, band, 0))
+
+    # PICTURE beats that meet the pull of a new set. Both sets have the same WIDTH and STEP,
+    # so the boundaries after the picture do not depend on the set it took. HEIGHT shows in
+    # the merges from the CTU row below, FILTER_ENABLE on the virtual boundary.
+    old_set = Config(4, 1, 1, 5)
+    new_set = Config(4, 2, 1, 2)
+
+    def meeting_blocks(boundary):
+        columns = (1, 9, 17, 25, 31) if boundary == 2 else (1, 9, 17, 25, 33, 41, 47)
+        chosen = []
+        for cx in columns:
+            for ry in (1, 5):
+                bx, by = 8 * cx, 8 * ry
+                motion = default_motion(bx, by)
+                merges = [(bx - 1, 130 + by, -bx, 0), (bx + 7, max(by - 1, 0), motion[0], motion[1])]
+                chosen.append(Block(bx, by, merges=merges))
+        if boundary == 2:
+            chosen += [Block(256, 8), Block(256, 40), Block(344, 16)]
+        return chosen
+
+    segment.begin_picture(new_set)
+    segment.begin_picture(new_set)
+    for index in range(PULL_MEETINGS):
+        boundary = 2 + index % 2
+        segment.begin_picture(old_set, alternate=new_set)
+        segment.band(3, 1, 0, meeting_blocks(boundary))
+        if boundary == 3 and index + 1 < PULL_MEETINGS:
+            segment.begin_picture(new_set)
+            segment.begin_picture(new_set)
     write_case("ring_registers", [segment])
+
+    # a picture that mixes the two sets must differ from both in its own beats
+    strips = [library.arrays[i] for i in segment.fetch]
+    starts = segment.picture_blocks + [len(segment.results)]
+    for mixed_set in (old_set._replace(height=new_set.height), new_set._replace(height=old_set.height)):
+        configs = [mixed_set if i in segment.alternates else c for i, c in enumerate(segment.configs)]
+        results, filters, _, _ = model.run(segment.seed, segment.cur, strips, configs, CANDIDATES)
+        for picture_index in segment.alternates:
+            beats = slice(starts[picture_index], starts[picture_index + 1])
+            mixed = (results[beats], filters[beats])
+            assert mixed != (segment.results[beats], segment.filters[beats])
+            assert mixed != (segment.alternate_results[beats], segment.alternate_filters[beats])
 
 
 def case_stream_rules(picture_data, library):
