@@ -24,26 +24,17 @@ proc register_arrival_ps { pin } {
   error "scan reorder: no clock arrival at $pin"
 }
 
-# The input pin, on the last register's output net, of the path to scan_out
-proc scan_out_pin { block port last } {
-  set net [[$block findBTerm $port] getNet]
-  for { set depth 0 } { $depth < 16 } { incr depth } {
-    set driver [net_driver $net]
-    if { $driver == "NULL" } {
-      break
-    }
-    set inst [$driver getInst]
-    if { ![string match BUF* [[$inst getMaster] getName]] } {
-      break
-    }
-    set input [$inst findITerm A]
-    set net [$input getNet]
-    set source [net_driver $net]
-    if { $source != "NULL" && [$source getInst] == $last } {
-      return $input
-    }
+# Input of the buffer that the stitch step put in front of a scan output.
+# Placement may have buffered the last register's output net between it and
+# this buffer, and those buffers can also drive the register's functional
+# loads, so the chain is rejoined at this buffer and nowhere before it.
+proc scan_out_pin { block port } {
+  set name "[string map {[ _ ] {}} [plain_name $port]]_scan_buffer"
+  set buffer [$block findInst $name]
+  if { $buffer == "NULL" } {
+    error "scan reorder: no buffer $name in front of $port"
   }
-  error "scan reorder: no buffered path from [$last getName] to $port"
+  return [$buffer findITerm A]
 }
 
 set stream [open $::env(RESULTS_DIR)/scan_chains.json]
@@ -63,9 +54,8 @@ foreach chain [dict get $record chains] {
     error "scan reorder: a register of [dict get $chain scan_in] is missing"
   }
   set first [lindex $flops 0]
-  set last [lindex $flops end]
   set in_net [[$first findITerm SI] getNet]
-  set out_pin [scan_out_pin $block [dict get $chain scan_out] $last]
+  set out_pin [scan_out_pin $block [dict get $chain scan_out]]
 
   # Leaves with their mean arrival (slow corner) and centre
   set leaves [dict create]
@@ -124,6 +114,7 @@ foreach chain [dict get $record chains] {
       error "scan reorder: [$flop getName]/QN is not connected"
     }
   }
+  lappend old_nets [$out_pin getNet]
   $out_pin disconnect
   $out_pin connect $net
 
