@@ -38,9 +38,9 @@ proc eco_figures { label } {
     incr ends
   }
   set out [open $::eco_report a]
-  puts $out [format "%-7s setup WNS %7.1f ps  hold WNS %7.1f ps  hold endpoints under %d ps: %d" $label \
-    [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }] \
-    $::eco_hold_margin $ends]
+  puts $out [format "%-7s setup WNS %7.1f ps  hold WNS %7.1f ps  hold endpoints under %d ps: %d  slew violations: %d" \
+    $label [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }] \
+    $::eco_hold_margin $ends [sta::max_slew_violation_count]]
   close $out
 }
 
@@ -54,13 +54,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Slew and load first, since the clean run of commit a39a094 (final-r3) left
+# 10 pins of the scan enable tree over the slew limit on extracted wires,
+# then hold. The routing session has not read the flow's cell restrictions.
+set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
+repair_design_helper
 repair_timing -hold -hold_margin $::eco_hold_margin -verbose
 
-# Only new cells move in legalisation
+# Only new and resized cells move in legalisation
 set held {}
 foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
