@@ -21,9 +21,8 @@ target             what the stage does
 ``make floorplan`` outline, SRAM rows, taps, grid, scan flop swap
 ``make place``     global placement, scan chains stitched by location, detailed placement
 ``make cts``       clock tree, SRAM clocks on the register tree, repair at both corners
-``make route``     global route with repair, detailed route, fill cells
+``make route``     global route with repair, detailed route, the ECO round (below), fill cells
 ``make final``     final report on extracted wires at both corners, GDS
-``make eco``       metal-free ECO round on the final database (below), then its final report and GDS
 ``make views``     the hand-off views (below)
 ``make signoff``   the sign-off command on the final layout, the own checks and the drop maps
 =================  ==========================================================
@@ -43,23 +42,46 @@ The tree is built of BUFx12 cells from the clock port. The registers stand
 behind two levels of clock gates: the coarse gates of the RTL and the fine
 gates that synthesis puts on shared enables. In run ``cts-r1`` the coarse
 gates sat 3 to 6 buffers below the clock port, not at the root itself, and
-the tree builder balanced the gated subtrees with delay buffers. While the tree is built, the SRAM clock pins are off it; afterwards each
+the tree builder balanced the gated subtrees with delay buffers.
+
+While the tree is built, the SRAM clock pins are off it. Afterwards each
 SRAM hangs on a tree net whose arrival lies about 50 ps before the mean
 register arrival at the slow corner, which lowers the hold repair on the
-SRAM inputs (design review, item R11). Leaf buffers whose farthest sink
-lies more than 25 um away are moved to the centre of their sinks. The SDC
-is read again once the tree is built, so that port budgets count from the
-mean clock arrival.
+SRAM inputs (design review, item R11). The SDC is read again once the tree
+is built, so that port budgets count from the mean clock arrival.
+
+A small gated group can have its registers in two places far apart, and
+the tree builder then gives both places one leaf buffer. In ``final-r2``
+two such leaves drove sinks 140 and 146 um apart and read 85 and 55 ps of
+slew at TT, against the 60 ps limit, while the 893 leaves whose sinks lay
+within 70 um read at most 36 ps. So a leaf whose sinks span more than
+60 um is cut at the widest gap between them, and the far part gets its own
+copy of the buffer on the same input net. The stage stops if any leaf is
+still wider (``4_cts_leaf_spans.rpt``). Leaf buffers whose farthest sink
+lies more than 25 um away are then moved to the centre of their sinks.
 
 Scan
 ----
 
-Sixteen core chains and one chain in the ``ring_clk`` domain, stitched by
-location after global placement (``flow/scan_stitch.tcl``). No chain crosses
-a clock domain or ends on a synchronizer's first stage. The scan flops
-have only an inverting output, so every chain inverts at each stage; the
-scan shift simulation (``scripts/check_scan.py``) flushes a pattern
-through every chain of the final netlist.
+Sixteen core chains of 552 or 553 registers and one chain of 158 in the
+``ring_clk`` domain. After global placement the core is cut into 16
+vertical strips, and each chain takes the registers of one strip
+(``flow/scan_stitch.tcl``). No chain crosses a clock domain or ends on a
+synchronizer's first stage. The scan flops have only an inverting output,
+so every chain inverts at each stage.
+
+Once the tree is built, each chain is put in a new order
+(``flow/scan_reorder.tcl``): its leaves are walked from the latest mean
+arrival to the earliest, in 5 ps bins, and by location within a bin. A
+shift then never goes to a register clocked more than one bin later than
+the one that launches it. In ``final-r2``, where the chains followed only
+location, 5,659 of the 9,310 hold buffers sat on shift paths between leaves
+of different gate groups. With the new order the clock tree stage of
+``cts-r3`` needed 473 on shift paths and 3,140 in all, for 22 mm more
+shift wire (``runs/hold_classes.txt``). The order is written to
+``scan_chains_cts.json``, which the scan shift simulation
+(``scripts/check_scan.py``) reads for every database from the clock tree
+on.
 
 Constraints and modes
 ---------------------
@@ -73,25 +95,26 @@ paths get hold repair. Every exception carries its reason in the SDC.
 ECO round
 ---------
 
-``make eco`` runs ``flow/eco.tcl`` on a copy of the flow's final database,
-as the flow variant ``eco``. It extracts the wires, reads them at the slow
-and fast corner, and mends hold misses and slacks under 5 ps by swapping
-cells of the path to a slower threshold flavour (SLVT to LVT, LVT to RVT),
-as long as the worst setup slack stays above 10 ps. The flavours of a cell
-share footprint and pins, so no wire changes; the flow's final report and
-GDS steps then run in the variant. Figures before and after are in
-``6_eco.rpt`` of the variant.
+Hold is repaired once more on extracted wires right after detailed
+routing, in the routing session itself (``flow/hooks/drt_post.tcl``).
+The wires are extracted with OpenRCX from a copy of the routed database,
+since extraction drops the router's patches, and read at the slow and fast
+corner. ``repair_timing -hold`` then works to a margin of 5 ps, which
+covers the 1.8 ps by which sign-off's extraction read the worst hold path
+of ``final-r2`` worse than the flow's. Every cell that was placed before
+is locked while the new buffers are legalized, the nets of new cells lose
+their wires, and a second ``detailed_route`` in the same session routes
+only those nets, as the flow does after inserting antenna diodes. Fill
+cells are placed after this step, so no site has to be freed. Figures
+before and after are in ``5_2_eco.rpt``.
 
-On ``final-r2`` the round found no cell to swap: the paths under the margin
-run from a scan input port or a register's output through hold buffers
-that have no slower flavour. Swapping the launching register stopped
-OpenROAD with an assertion in its timing graph (run ``eco-r2``), so
-registers are left out. An earlier version that added cells and routed the
-touched nets again did not converge (run ``eco-r1``): with every other
-net's guide cleared, its first detailed routing pass reported some
-700,000 violations a third of the way through. So the round is not part
-of ``make signoff``, which judges the flow's final layout, and the one
-hold miss left is listed in ``signoff/pending``.
+A round on the finished database in a session of its own did not work:
+a router started afresh takes every net with a guide as its own, and its
+first pass reported 1.65 million violations (run ``eco-r1``), and about
+700,000 with the other nets' guides cleared. Swapping cells to a slower
+threshold flavour needs no wires, but swapping a register stopped
+OpenROAD with an assertion (``eco-r2``), and without registers the round
+found no cell to swap on ``final-r2`` (``eco-r3``).
 
 Hand-off views
 --------------

@@ -24,6 +24,10 @@ final-r2    GDS                  +41.8 ps    0           -0.9 ps     0         0
 eco-r1      ECO, stopped         n/a         n/a         n/a         n/a       698,954    n/a
 eco-r2      ECO, stopped         n/a         n/a         n/a         n/a       n/a        n/a
 eco-r3      ECO, no change       +41.8 ps    0           -0.9 ps     0         0          17,421 um2 (60%)
+cts-r3      clock tree           -11.2 ps    -251 ps     +9.8 ps     n/a       n/a        n/a
+grt-r4      global route         -22.2 ps    -1,308 ps   +9.8 ps     0         n/a        17,003 um2 (59%)
+eco-t1      ECO on gcd example   n/a         n/a         +61.1 ps    n/a       0          n/a
+ir-r2       sign-off power, ir   n/a         n/a         n/a         n/a       n/a        n/a
 ==========  ===================  ==========  ==========  ==========  ========  =========  ==================
 
 The misses of ``grt-r1``, ``cts-r2`` and ``grt-r3`` are all in the
