@@ -8,33 +8,35 @@ written for the chip team that places and connects it. The function and the
 ports are described in *Brezice-GDR specification* and *Brezice-GDR
 interface*, and the way the layout is made in *Brezice-GDR implementation*.
 
-The figures come from run ``final-r2``, the layout that the flow of commit
-2a00b93 made from the RTL of commit c34d9fc. Each table names the run or
-the source of its figures in its last column, and a later run replaces
-the rows one by one. The block is not signed off. Its sign-off run on
-``final-r2`` ends open on three items that the chip sees: one hold
-endpoint at FF behind ``scan_in[5]`` misses by 2.7 ps, 3 register clock
-pins exceed the 60 ps clock slew limit at TT, and 7 port registers lie up
-to 63.0 ps from the mean clock arrival at SS against a limit of 55.6 ps.
+The figures come from run ``final-r4``, the layout that a clean run of
+``make signoff`` built from commit e87afea, with the RTL of commit
+c34d9fc. Where a table still names ``final-r2``, its figure comes from the
+earlier layout, which has the same floorplan, pins and grid, and was not
+measured again. The block is not signed off. Its sign-off run on
+``final-r4`` ends open on two items that the chip sees: one register clock
+pin exceeds the 60 ps clock slew limit at TT (69.2 ps), and 8 port
+registers lie up to 75.8 ps from the mean clock arrival at SS against a
+limit of 55.6 ps. Setup and hold pass at every corner in both modes.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the flow's final layout into
-``build/views``. Those of ``final-r2`` are kept with the run.
+``build/views``. Those of ``final-r4`` were built in the clone of the
+clean run.
 
 ======================  ====================================================  ========
 view                    content                                               run
 ======================  ====================================================  ========
-``brezice_gdr.lef``     abstract with outline, pins and obstructions          final-r2
-``brezice_gdr_SS.lib``  timing model at SS (0.63 V, 100 C)                    final-r2
-``brezice_gdr_TT.lib``  timing model at TT (0.70 V, 0 C)                      final-r2
-``brezice_gdr_FF.lib``  timing model at FF (0.77 V, 25 C)                     final-r2
-``brezice_gdr.gds``     full layout                                           final-r2
-``brezice_gdr.def``     placed and routed layout with the supply grid         final-r2
-``brezice_gdr.v``       netlist without physical cells                        final-r2
-``brezice_gdr.spef``    parasitics from the platform's extraction rules       final-r2
-``constraints/``        the SDC of the ``func`` and ``shift`` modes           final-r2
+``brezice_gdr.lef``     abstract with outline, pins and obstructions          final-r4
+``brezice_gdr_SS.lib``  timing model at SS (0.63 V, 100 C)                    final-r4
+``brezice_gdr_TT.lib``  timing model at TT (0.70 V, 0 C)                      final-r4
+``brezice_gdr_FF.lib``  timing model at FF (0.77 V, 25 C)                     final-r4
+``brezice_gdr.gds``     full layout                                           final-r4
+``brezice_gdr.def``     placed and routed layout with the supply grid         final-r4
+``brezice_gdr.v``       netlist without physical cells                        final-r4
+``brezice_gdr.spef``    parasitics from the platform's extraction rules       final-r4
+``constraints/``        the SDC of the ``func`` and ``shift`` modes           final-r4
 ======================  ====================================================  ========
 
 The Liberty models describe the ``func`` mode only. They were written with
@@ -95,17 +97,18 @@ clock         period    edge   position (um)        run
 The two clocks are asynchronous to each other, and both trees are built
 inside the block from its clock pins. The next table gives their insertion
 delay in two forms. The mean arrival at the registers is what the port
-budgets rest on. The range is what the Liberty models carry as their
-clock tree path, for the rising edge and without derates. The means come
+budgets rest on. The means come
 from the flat timing of the views (``make handoff-views``, described
-below) and agree with the sign-off run of ``final-r2`` to 0.1 ps.
+below) and agree with the sign-off run of ``final-r4`` to 0.1 ps. The
+range here is the earliest and latest arrival at the register clock pins
+(``flow/report_clocks.tcl`` with sign-off's parasitics of each corner).
 
 ======  ============  ==========  =================  ==========  ========
 corner  ``clk`` mean  range (ps)  ``ring_clk`` mean  range (ps)  run
 ======  ============  ==========  =================  ==========  ========
-SS      462.6 ps      392 to 545  152.9 ps           145 to 166  final-r2
-TT      340.6 ps      286 to 401  110.6 ps           105 to 120  final-r2
-FF      272.5 ps      226 to 320  86.5 ps            82 to 94    final-r2
+SS      460.6 ps      447 to 571  153.1 ps           160 to 174  final-r4
+TT      339.3 ps      331 to 432  110.8 ps           115 to 125  final-r4
+FF      271.4 ps      265 to 359  86.8 ps            90 to 98    final-r4
 ======  ============  ==========  =================  ==========  ========
 
 Port budgets
@@ -121,10 +124,10 @@ gets ``B`` from the pin to a register that is clocked at the mean arrival.
 These figures are easiest to meet when the chip clocks the registers that
 talk to the block at the block's mean arrival.
 
-For example, at SS the ``clk`` edge reaches the block's registers 462.6 ps
+For example, at SS the ``clk`` edge reaches the block's registers 460.6 ps
 after it reaches the ``clk`` pin, on average. ``fetch_data`` then has to
-be at its pins no later than 462.6 + 555 = 1017.6 ps after the edge at the ``clk`` pin,
-and has to keep its old value until 462.6 ps after it.
+be at its pins no later than 460.6 + 555 = 1015.6 ps after the edge at the ``clk`` pin,
+and has to keep its old value until 460.6 ps after it.
 
 ===================  ============  ======  =============  ==========================
 interface            clock         budget  block's share  source
@@ -141,10 +144,10 @@ scan, ``shift``      both, 10 ns   3 ns    7 ns           constraints, 30% of pe
 ===================  ============  ======  =============  ==========================
 
 The budgets hold for a port register only while its clock arrives near the
-mean. The limit is 55.6 ps, 5% of the core period. In ``final-r2`` 7 of
-1,050 port registers exceed it at SS, the worst by 63.0 ps at
-``u_constraint_checker.distance_reference_q[12]_reg``, while TT (46.4 ps)
-and FF (37.6 ps) are within it. The flat timing of the views uses the true
+mean. The limit is 55.6 ps, 5% of the core period. In ``final-r4`` 8 of
+1,049 port registers exceed it at SS, the worst by 75.8 ps at
+``u_constraint_checker.legal_mask0[7]_reg``, while TT (55.2 ps) and FF
+(43.8 ps) are within it. The flat timing of the views uses the true
 arrival at each register, and the sign-off slacks already carry this.
 
 Resets
@@ -217,14 +220,15 @@ ring            ``ring_scan_in``  ``ring_scan_out``  ``ring_clk``  158    true  
 
 The chain lengths are those of ``scan_chains.json`` of the run. All 17
 chains, 8,991 scan flops, shift in the scan shift check on the final
-netlist of ``final-r2`` (``scripts/check_scan.py``).
+netlist of ``final-r4`` (``scripts/check_scan.py``). The order of the flops
+along a chain is set after the clock tree (``scan_chains_cts.json``), so it
+differs between runs, and the chip's test patterns must be written from
+the record of the run that is taped out.
 
-The ``shift`` mode runs both clocks at 10 ns with ``scan_en`` at 1. The
-one hold miss of ``final-r2`` is on a scan input, ``scan_in[5]`` into
-``u_merge_filter_gate.u_flag_map0.address_q[6]_reg``, by 2.7 ps at FF in
-both modes. Until the block closes it, the chip should change
-``scan_in[5]`` no earlier than 3 ps after the block's mean clock arrival,
-for example with one delay cell on the chip's side.
+The ``shift`` mode runs both clocks at 10 ns with ``scan_en`` at 1. Hold
+passes in both modes at every corner in ``final-r4``; the worst endpoint
+is a scan input, ``scan_in[3]`` into ``u_window_buffer.read_data[167]_reg``,
+with 3.8 ps at FF.
 
 ``scan_en`` drives the scan enable of the scan flops in both domains and
 the test enable of the clock gates. Sign-off holds it constant in both
@@ -280,21 +284,22 @@ VSS     x at 40, 80, 120, 160, 200 and y at 40, 80, 120       15     8 of 20    
 ==============================  ====================  ==================
 figure                          value                 run
 ==============================  ====================  ==================
-power on the workload at TT     45.24 mW (estimate)   final-r2, sign-off
-of it in the eleven SRAMs       28.47 mW (estimate)   final-r2, sign-off
-static drop of VDD at TT        0.75% (5.22 mV)       final-r2, sign-off
-static drop of VSS at TT        0.67% (4.70 mV)       final-r2, sign-off
+power on the workload at TT     82.24 mW (estimate)   final-r4, sign-off
+of it in the eleven SRAMs       65.47 mW (estimate)   final-r4, sign-off
+static drop of VDD at TT        1.47% (10.3 mV)       final-r4, sign-off
+static drop of VSS at TT        1.38% (9.7 mV)        final-r4, sign-off
 limit for the block, each rail  3% (21 mV at 0.70 V)  specification
 ==============================  ====================  ==================
 
-The worst point of both rails lies at an SRAM clock buffer on the north
-edge, under the bank row, which is the densest part of the block. The
+With the specification's macro power, the worst VDD drop lies at window
+bank 7 in the north-east corner (202.4, 119.6 um) and the worst VSS drop
+at flag map 0 on the west edge (10.5, 44.1 um), the two macro groups. The
 SRAM power rests on the kit's abstract SRAM models, and with it the total
 and the drop, so these figures are estimates. The specification counts
 3 mW for each of the eight window banks, 5 mW for each of the two flag
 maps and 2 mW for the vector store, 36 mW in all, which is an estimate on
-the same abstract models. With those in place of the 28.47 mW of the
-Liberty views, the block would draw about 53 mW on the workload at TT,
+the same abstract models. The sign-off run of ``final-r4`` counts them on
+top of the 28.47 mW of the Liberty views, which gives the 82.24 mW above,
 and we suggest the chip's power plan uses that figure.
 
 Share of the drop
@@ -304,7 +309,7 @@ In the chip, the drop of the chip's grid from its bumps down to the
 block's M9 straps adds to the drop inside the block. The block keeps its
 3% per rail only if the chip's budget leaves it that much. With a chip
 budget of 5% per rail, for example, the chip's grid may take at most 2%
-(14 mV at 0.70 V) down to the block's straps. The 0.75% of ``final-r2``
+(14 mV at 0.70 V) down to the block's straps. The 1.47% of ``final-r4``
 holds for feeds at the points above. If the chip feeds fewer straps, or
 feeds them farther apart, the drop inside the block rises. The chip's
 drop run should then take the block's DEF with its grid rather than the
@@ -344,8 +349,9 @@ Configuration ring
 Shared supplies
   Both instances hang on the same VDD and VSS. Each needs its 3% per rail,
   with the chip's drop computed for both loads together, about 90 mW on
-  the workload at TT by ``final-r2`` or about 106 mW with the macro
-  figures of the specification (estimates). The drop of ``final-r2`` is
+  the workload at TT by ``final-r4``, with the macro figures of the
+  specification counted on top of the SRAMs' Liberty power (estimates).
+  The drop of ``final-r4`` is
   highest by the bank row along the north edge, and feeds near the north
   edges help most.
 
@@ -355,8 +361,9 @@ Checks of the views
 ``make handoff-views`` (``scripts/handoff.mk`` and
 ``flow/views_load.tcl``) loads the views the way a chip would and writes
 its results to ``build/handoff``. ``HANDOFF_VIEWS`` names the views, by
-default ``build/views``. For ``final-r2`` it was run on the kept views of
-the run, as ``make handoff-views HANDOFF_VIEWS=build/keep/final-r2/views``.
+default ``build/views``. For ``final-r4`` it ran in the clone of the clean
+run after ``make views``, and its table is kept in
+``runs/final-r4_port_timing.txt``.
 
 Load
 ~~~~
@@ -375,9 +382,9 @@ copy of the LEF with the ``clk`` shape moved 1 um into the block.
 =======================  ==================================  ========
 figure                   value                               run
 =======================  ==================================  ========
-block pins reachable     711 of 711                          final-r2
-supply pins              VDD 19 and VSS 20 straps on M9      final-r2
-placement check          no fault                            final-r2
+block pins reachable     711 of 711                          final-r4
+supply pins              VDD 19 and VSS 20 straps on M9      final-r4
+placement check          no fault                            final-r4
 global route of the top  711 nets, no overflow, 18,642 um    final-r2
 =======================  ==================================  ========
 
@@ -396,35 +403,35 @@ at the block's clock pin, and the latest and earliest change of an output
 after that edge into 4 fF. The table gives the worst port of each group
 and the difference, flat minus Liberty, in ps. A positive difference on
 setup, hold or latest, and a negative one on earliest, means that the
-Liberty is optimistic. The run is ``final-r2``.
+Liberty is optimistic. The run is ``final-r4``.
 
 =======  ========  =====  ==========================  ==========================  ==========================
 group    arc       ports  SS Liberty / flat / diff    TT Liberty / flat / diff    FF Liberty / flat / diff
 =======  ========  =====  ==========================  ==========================  ==========================
-fetch    setup       129    -97.5 /   -67.3 /  +30.2    -88.8 /   -67.3 /  +21.5    -84.9 /   -68.3 /  +16.6
-fetch    hold        129    339.6 /   372.2 /  +32.6    259.9 /   283.8 /  +23.9    216.0 /   235.0 /  +19.0
-fetch    latest        1    716.8 /   741.6 /  +24.9    514.9 /   533.5 /  +18.6    401.6 /   417.0 /  +15.4
-fetch    earliest      1    702.7 /   638.7 /  -64.0    511.4 /   465.3 /  -46.1    401.5 /   365.9 /  -35.7
-cur      setup        65     18.9 /    51.6 /  +32.8    -12.5 /    10.7 /  +23.3    -27.2 /    -9.2 /  +18.0
-cur      hold         65    362.9 /   397.0 /  +34.1    267.3 /   292.3 /  +24.9    219.4 /   239.1 /  +19.7
-cur      latest        1    714.0 /   739.0 /  +25.0    519.4 /   538.4 /  +19.0    409.5 /   425.1 /  +15.6
-cur      earliest      1    696.7 /   632.9 /  -63.7    512.1 /   465.5 /  -46.6    406.7 /   370.7 /  -35.9
-seed     setup        63   -176.7 /  -138.3 /  +38.5   -153.6 /  -126.0 /  +27.6   -134.1 /  -117.5 /  +16.6
-seed     hold         63    340.0 /   373.1 /  +33.0    263.9 /   288.1 /  +24.2    221.8 /   241.0 /  +19.1
-seed     latest        1    664.0 /   686.4 /  +22.4    483.9 /   501.0 /  +17.2    382.2 /   396.4 /  +14.2
-seed     earliest      1    655.2 /   596.5 /  -58.7    480.6 /   437.6 /  -43.0    381.3 /   347.8 /  -33.5
-result   setup         1     -9.0 /    36.3 /  +45.3    -24.2 /     8.4 /  +32.7    -30.7 /    -5.2 /  +25.5
-result   hold          1    326.5 /   358.5 /  +32.1    250.9 /   274.1 /  +23.1    210.2 /   228.2 /  +18.1
-result   latest       91    696.8 /   719.8 /  +23.0    497.8 /   515.0 /  +17.2    385.5 /   399.3 /  +13.7
-result   earliest     91    603.7 /   544.0 /  -59.7    441.7 /   398.6 /  -43.1    348.6 /   316.6 /  -32.0
-filter   setup         1    -60.0 /   -17.2 /  +42.8    -58.8 /   -27.9 /  +31.0    -55.6 /   -31.3 /  +24.3
-filter   hold          1    321.6 /   354.0 /  +32.3    249.6 /   272.8 /  +23.2    210.2 /   228.3 /  +18.1
-filter   latest       25    624.0 /   643.3 /  +19.3    454.3 /   469.3 /  +14.9    359.4 /   372.1 /  +12.6
-filter   earliest     25    606.2 /   546.7 /  -59.5    442.2 /   400.8 /  -41.4    347.9 /   316.5 /  -31.4
-ring     setup        11    306.6 /   336.1 /  +29.5    202.1 /   221.9 /  +19.8    154.6 /   170.0 /  +15.3
-ring     hold         11     83.7 /    96.0 /  +12.3     60.7 /    69.4 /   +8.8     52.5 /    59.3 /   +6.7
-ring     latest       11    288.7 /   291.3 /   +2.7    202.9 /   205.4 /   +2.5    154.4 /   156.9 /   +2.5
-ring     earliest     11    276.1 /   240.9 /  -35.2    196.4 /   171.6 /  -24.9    149.5 /   131.3 /  -18.2
+fetch    setup       129    -55.2 /   -22.6 /  +32.6    -60.6 /   -37.5 /  +23.1    -63.7 /   -45.9 /  +17.8
+fetch    hold        129    328.9 /   363.1 /  +34.2    253.9 /   278.6 /  +24.7    214.2 /   233.5 /  +19.3
+fetch    latest        1    713.1 /   737.5 /  +24.3    512.1 /   530.4 /  +18.3    399.6 /   414.7 /  +15.0
+fetch    earliest      1    700.1 /   635.5 /  -64.6    509.3 /   462.9 /  -46.4    399.4 /   363.6 /  -35.8
+cur      setup        65     28.2 /    61.0 /  +32.9     -4.2 /    19.2 /  +23.4    -20.0 /    -1.8 /  +18.1
+cur      hold         65    360.4 /   394.4 /  +33.9    265.9 /   290.7 /  +24.8    218.2 /   237.8 /  +19.6
+cur      latest        1    704.9 /   729.4 /  +24.5    512.5 /   531.2 /  +18.7    403.7 /   419.1 /  +15.3
+cur      earliest      1    689.1 /   625.5 /  -63.6    505.7 /   459.5 /  -46.1    401.1 /   365.5 /  -35.6
+seed     setup        63   -169.4 /  -131.1 /  +38.4   -148.1 /  -120.6 /  +27.6   -129.8 /  -113.2 /  +16.6
+seed     hold         63    335.5 /   368.4 /  +32.9    260.0 /   284.1 /  +24.0    218.7 /   237.8 /  +19.0
+seed     latest        1    659.7 /   681.9 /  +22.2    480.8 /   497.8 /  +17.0    379.7 /   393.8 /  +14.0
+seed     earliest      1    651.6 /   592.9 /  -58.7    477.8 /   434.9 /  -42.9    378.9 /   345.5 /  -33.4
+result   setup         1    -12.4 /    32.7 /  +45.1    -27.6 /     4.9 /  +32.5    -33.8 /    -8.4 /  +25.4
+result   hold          1    325.5 /   357.6 /  +32.1    250.4 /   273.5 /  +23.1    210.0 /   228.0 /  +18.1
+result   latest       91    661.1 /   683.9 /  +22.7    477.0 /   493.7 /  +16.7    372.5 /   385.6 /  +13.1
+result   earliest     91    601.7 /   542.8 /  -58.9    439.2 /   397.1 /  -42.0    346.4 /   314.3 /  -32.2
+filter   setup         1    -64.2 /   -21.7 /  +42.5    -62.8 /   -32.0 /  +30.7    -59.1 /   -34.9 /  +24.1
+filter   hold          1    320.9 /   353.2 /  +32.3    249.2 /   272.3 /  +23.2    210.1 /   228.2 /  +18.0
+filter   latest       25    634.9 /   656.1 /  +21.2    459.9 /   475.1 /  +15.2    360.3 /   372.8 /  +12.6
+filter   earliest     25    602.7 /   543.8 /  -58.9    439.6 /   397.7 /  -41.9    346.7 /   314.6 /  -32.1
+ring     setup        11    310.0 /   339.7 /  +29.7    204.9 /   224.9 /  +20.0    156.6 /   172.2 /  +15.5
+ring     hold         11     83.1 /    95.4 /  +12.3     61.3 /    69.7 /   +8.4     53.6 /    60.0 /   +6.4
+ring     latest       11    322.8 /   329.1 /   +6.3    226.0 /   230.2 /   +4.2    170.3 /   173.4 /   +3.1
+ring     earliest     11    277.2 /   242.4 /  -34.8    197.5 /   173.1 /  -24.4    150.8 /   132.7 /  -18.1
 =======  ========  =====  ==========================  ==========================  ==========================
 
 Bits that are not read or that are tied have no arc on either side, and

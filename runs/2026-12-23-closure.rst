@@ -203,3 +203,97 @@ Commit e87afea runs ``repair_design`` in the ECO round before hold repair.
 Bounding ``scan_en`` by the shift period in the flow's constraints would
 take the pressure off the tree at its cause, but it changes every stage
 from synthesis on, and was not tried in this pass.
+
+Port skew traced (final-r3)
+---------------------------
+
+The capture clock path of the worst port register at SS, from
+``report_checks -format full_clock_expanded`` on the layout of
+``final-r3`` with sign-off's SS parasitics (times in ps):
+
+::
+
+   56.1 1167.1 ^ clk (in)
+   44.6 1211.7 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+   32.3 1244.1 ^ clkbuf_1_1_0_clk/Y (BUFx12_ASAP7_75t_L)
+   24.6 1268.7 ^ delaybuf_29_clk/Y (BUFx12_ASAP7_75t_L)
+        ...       delaybuf_30, 31, 32, 26, 27, 28, 24 and 25
+   28.2 1523.3 ^ clkbuf_leaf_0_clk/Y (BUFx12_ASAP7_75t_L)
+   23.8 1547.1 ^ delaybuf_23_clk/Y (BUFx12_ASAP7_75t_L)
+   17.4 1564.6 ^ _76430_/GCLK (ICGx1_ASAP7_75t_L)
+   23.5 1588.1 ^ clkbuf_0__39645_/Y (BUFx12_ASAP7_75t_L)
+   23.7 1611.8 ^ clkbuf_1_0__f__39645_/Y (BUFx12_ASAP7_75t_L)
+    0.6 1612.4 ^ u_constraint_checker.legal_mask0[7]_reg/CLK (SDFHx1_ASAP7_75t_L)
+
+The fine gate ``_76430_`` (18 registers) stands behind ten of the tree
+builder's delay buffers, which its latency balancing (CTS-0033, 74 delay
+buffers on ``clk``) put in front of the gate's small subtree. The group
+arrives last of all fine-gate groups, as it already did in ``final-r2``
+(335.6 ps at FF against 268 to 330 ps for the others). The balancing
+overshoots for this gate, so the fix belongs after the tree is built:
+move such a gate's clock input up its delay chain until its group's mean
+arrival meets the mean of all registers, and remove the buffers left
+without load. This was not done in this pass.
+
+Clean run of commit e87afea (``final-r4``)
+------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record FLOW_CORES=12 FLOW_CPUS=0-11`` in a
+fresh clone of commit e87afea with an empty ``build/``, which took 2 hours
+and 3 minutes (03:08 to 05:11). Before the sign-off step began, the clone
+was fast-forwarded to commit 0a39175, whose changes touch only documents,
+the run records, a reporting script that no stage reads, and
+``signoff/pending``, from which the rows for hold and the idle power check
+had been taken. So the flow ran on the inputs of e87afea and the checks on
+those of 0a39175, and no stage of the flow reads a file that differs
+between the two.
+
+Detailed routing ended with 0 violations. The ECO round repaired 10 slew
+misses on extracted wires (13 buffers on 9 nets) and 10 hold endpoints,
+and the second detailed route started from 1,076 violations and ended
+clean after four passes:
+
+::
+
+  before  setup WNS    28.2 ps  hold WNS    -1.2 ps  hold endpoints under 5 ps: 10  slew violations: 10
+  changes: 23 cells added, 0 resized or moved, 42 nets routed again
+  after   setup WNS    41.4 ps  hold WNS     5.1 ps  hold endpoints under 5 ps: 0  slew violations: 0
+
+Sign-off: SIGNOFF OPEN, 26 checks pass, and only ``clocks`` stays open on
+the two pending rows. Every own check of ``make own-checks`` passed:
+withdrawn macro, floorplan and scan plan, four-state reset, Vt mix, scan
+shift through all 17 chains, and idle power.
+
+==================================  ==================  ==================
+figure                              final-r2            final-r4
+==================================  ==================  ==================
+placed cells (sign-off)             57,015              51,691
+hold buffers                        9,310               3,944
+placed instances with taps          61,217              55,893
+setup, func, SS                     +46.0 ps            +51.9 ps
+hold, func, FF / TT / SS            -2.7 / +4.7 /       +3.8 / +9.1 /
+                                    +4.6 ps             +8.5 ps
+clock slew, TT                      85.4 ps (3 pins)    69.2 ps (1 pin)
+port skew, SS                       63.0 ps (7)         75.8 ps (8)
+data slew and load                  pass                pass
+power, TT, workload                 45.24 mW            82.24 mW (with the
+                                                        specification's
+                                                        macro power)
+IR drop VDD / VSS                   0.75% / 0.67%       1.47% / 1.38%
+idle / full standard-cell power     failed to run       9.36%
+SLVT share                          12.6%               13.9%
+wire length                         n/a                 419 mm
+==================================  ==================  ==================
+
+The hold buffers by class are in ``hold_classes.txt``: 604 on scan
+shifts (5,659 in ``final-r2``), 756 behind ports, 2,472 on functional paths
+between gate groups. The functional class grew from 1,397, since the
+shifts no longer hide part of the skew between groups behind shared
+buffers. Clock insertion, spread and slew at each corner are in
+``final-r4_clocks.txt``. The drop maps of this run are
+``final-r4_drop_VDD.png`` and ``final-r4_drop_VSS.png``.
+
+What stays open, with its cause: the clock slew pin on a branch net of
+the tree, and the port registers behind fine gate ``_76430_`` and other
+late gate groups. Both need work in the clock tree stage. The functional
+hold buffers would also fall with balanced fine gates.

@@ -28,6 +28,9 @@ cts-r3      clock tree           -11.2 ps    -251 ps     +9.8 ps     n/a       n
 grt-r4      global route         -22.2 ps    -1,308 ps   +9.8 ps     0         n/a        17,003 um2 (59%)
 eco-t1      ECO on gcd example   n/a         n/a         +61.1 ps    n/a       0          n/a
 ir-r2       sign-off power, ir   n/a         n/a         n/a         n/a       n/a        n/a
+final-r3    GDS, sign-off fail   +25.5 ps    0           +2.0 ps     0         0          17,005 um2 (59%)
+cts-r5      clock tree           -11.2 ps    -251 ps     +9.8 ps     n/a       n/a        n/a
+final-r4    GDS, sign-off open   +41.4 ps    0           +5.1 ps     0         0          17,036 um2 (59%)
 ==========  ===================  ==========  ==========  ==========  ========  =========  ==================
 
 The misses of ``grt-r1``, ``cts-r2`` and ``grt-r3`` are all in the
@@ -39,12 +42,16 @@ record).
 bank 0); ``eco-r1`` stopped in detailed routing, whose first pass counted
 the violations in the DRC column; ``eco-r2`` stopped on an assertion in
 OpenROAD. From ``cts-r2`` on, the runs come from the netlist of the RTL
-change after the freeze. Sign-off judged ``final-r1`` and ``final-r2``;
-``runs/signoff.csv`` holds the recorded figures.
+change after the freeze. Sign-off judged ``final-r1``, ``final-r2``,
+``final-r3`` and ``final-r4``; ``runs/signoff.csv`` holds the figures
+recorded from ``final-r4``. ``final-r3`` and ``final-r4`` are clean runs of
+``make signoff`` in a fresh clone, and ``eco-t1`` ran on the platform's own
+``gcd`` example.
 
 ``place-r2`` repeated ``trial-c18`` after the SRAM derate change and gave
 the same database. Records: ``2026-12-22-candidates.rst``,
 ``2026-12-22-trial-placement.rst``, ``2026-12-22-early-constraints.rst``,
 ``2026-12-22-cts.rst``, ``2026-12-22-global-route.rst``,
 ``2026-12-22-detailed-route.rst``, ``2026-12-22-final.rst``,
-``2026-12-22-signoff.rst`` and ``2026-12-22-second-pass.rst``.
+``2026-12-22-signoff.rst``, ``2026-12-22-second-pass.rst`` and
+``2026-12-23-closure.rst``.
