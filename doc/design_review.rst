@@ -96,18 +96,20 @@ bench run or flow run that covers it. Bench runs are named by their
      - medium
      - Bumps as the source points under a 16 um pad, and wider M8 and M9
        over both macro groups.
-     - sign-off ``ir`` on run final-r2, fed at the bump points: VDD 0.75%,
-       VSS 0.67%; drop maps in ``runs/``
+     - sign-off ``ir`` on run final-r4, fed at the bump points, with the
+       specification's macro power on top of the SRAMs' Liberty power:
+       VDD 1.47%, VSS 1.38%; drop maps in ``runs/``
    * - R11
      - The macros need 50 ps of hold on every input, which would take about
        4,700 hold buffers near the banks.
      - medium
      - Input registers next to the macro pins and a planned early clock
        offset of about 50 ps at the macro clock pins.
-     - runs cts-r1 and final-r2: 13 hold buffers on SRAM inputs in cts-r1,
-       SRAM clocks 35 to 69 ps early at SS in cts-r2; in final-r2, 3,170
-       of 9,310 hold buffers lie within 10 um of an SRAM (in cts-r1, 5,776
-       of 8,360 ended on scan inputs); records in ``runs/``
+     - runs cts-r1, cts-r3 and final-r4: 13 hold buffers on SRAM inputs in
+       cts-r1, 9 in cts-r3 with the SRAM clocks 35 to 69 ps early at SS;
+       in final-r4, 1,655 of 3,944 hold buffers lie within 10 um of an
+       SRAM (3,170 of 9,310 in final-r2, most of them on scan shifts);
+       records in ``runs/``
    * - S1
      - A strip needs 128 fill cycles and a full band gives exactly 128 free
        cycles, so the fill has no margin and the last band of a 2160-row

@@ -13,19 +13,19 @@ The flow is OpenROAD-flow-scripts on its ASAP7 platform, driven by
 ``flow/flow.mk``. Each stage runs again only when the content of its inputs
 changes, and each saves its database under ``build/flow``.
 
-=================  ==========================================================
-target             what the stage does
-=================  ==========================================================
-``make kit``       run-time copy of the platform without the withdrawn macro
-``make synth``     flat synthesis at the slow corner (``flow/synth.tcl``), register names kept
-``make floorplan`` outline, SRAM rows, taps, grid, scan flop swap
-``make place``     global placement, scan chains stitched by location, detailed placement
-``make cts``       clock tree, SRAM clocks on the register tree, repair at both corners
-``make route``     global route with repair, detailed route, the ECO round (below), fill cells
-``make final``     final report on extracted wires at both corners, GDS
-``make views``     the hand-off views (below)
-``make signoff``   the sign-off command on the final layout, the own checks and the drop maps
-=================  ==========================================================
+=================== ===========================================================================
+target              what the stage does
+=================== ===========================================================================
+``make kit``        run-time copy of the platform without the withdrawn macro
+``make synth``      flat synthesis at the slow corner (``flow/synth.tcl``), register names kept
+``make floorplan``  outline, SRAM rows, taps, grid, scan flop swap
+``make place``      global placement, scan chains stitched by location, detailed placement
+``make cts``        clock tree, SRAM clocks on the register tree, repair at both corners
+``make route``      global route with repair, detailed route, the ECO round (below), fill cells
+``make final``      final report on extracted wires at both corners, GDS
+``make views``      the hand-off views (below)
+``make signoff``    the sign-off command on the final layout, the own checks and the drop maps
+=================== ===========================================================================
 
 Outline
 -------
@@ -95,18 +95,23 @@ paths get hold repair. Every exception carries its reason in the SDC.
 ECO round
 ---------
 
-Hold is repaired once more on extracted wires right after detailed
-routing, in the routing session itself (``flow/hooks/drt_post.tcl``).
-The wires are extracted with OpenRCX from a copy of the routed database,
-since extraction drops the router's patches, and read at the slow and fast
-corner. ``repair_timing -hold`` then works to a margin of 5 ps, which
-covers the 1.8 ps by which sign-off's extraction read the worst hold path
-of ``final-r2`` worse than the flow's. Every cell that was placed before
-is locked while the new buffers are legalized, the nets of new cells lose
-their wires, and a second ``detailed_route`` in the same session routes
-only those nets, as the flow does after inserting antenna diodes. Fill
-cells are placed after this step, so no site has to be freed. Figures
-before and after are in ``5_2_eco.rpt``.
+Slew, load and hold are repaired once more on extracted wires right after
+detailed routing, in the routing session itself
+(``flow/hooks/drt_post.tcl``). The wires are extracted with OpenRCX from
+a copy of the routed database, since extraction drops the router's
+patches, and read at the slow and fast corner. ``repair_design`` then
+works with the flow's margins, and ``repair_timing -hold`` to a margin of
+5 ps, which covers the 1.8 ps by which sign-off's extraction read the
+worst hold path of ``final-r2`` worse than the flow's. Every cell that
+was placed before keeps its place while the new cells are legalized, the
+nets of new cells lose their wires, and a second ``detailed_route`` in the
+same session routes them, as the flow does after inserting antenna
+diodes. That route starts from the first one's solution and runs its
+passes over the whole block again, which took 22 minutes in ``final-r4``.
+Fill cells are placed after this step, so no site has to be freed.
+Figures before and after are in ``5_2_eco.rpt``. In ``final-r4`` the round
+added 23 cells on 42 nets, repaired 10 slew misses and 10 hold endpoints,
+and left the router clean.
 
 A round on the finished database in a session of its own did not work:
 a router started afresh takes every net with a guide as its own, and its
@@ -128,7 +133,7 @@ file                                  content
 ``brezice_gdr.def``, ``.v``           placed and routed DEF, and the netlist without physical cells
 ``brezice_gdr.spef``                  parasitics of the extraction rules of the platform
 ``brezice_gdr.lef``                   abstract with pins and obstructions
-``brezice_gdr_SS.lib``, ``_TT``, ``_FF``  timing models, one corner a session
+``brezice_gdr_{SS,TT,FF}.lib``        timing models, one corner a session
 ``constraints/``                      the SDC of both modes
 ====================================  =============================================
 
