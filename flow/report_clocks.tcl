@@ -51,3 +51,20 @@ foreach clock {clk ring_clk} {
   puts [format "CLOCKS %s %s registers %d mean %.1f ps earliest %.1f ps latest %.1f ps spread %.1f ps worst slew %.1f ps at %s" \
     $corner $clock $count [expr { $sum / $count }] $earliest $latest [expr { $latest - $earliest }] $slew $slew_pin]
 }
+
+# Sinks other than buffers on branch nets of the tree (nets that also drive
+# buffers): distance from the driver and slew, for the branch sink limit of
+# the clock tree stage
+source flow/hooks/clock_procs.tcl
+set branch_sinks 0
+foreach net [[ord::get_db_block] getNets] {
+  foreach entry [lindex [branch_net_sinks $net] 2] {
+    lassign $entry iterm distance
+    set pin [iterm_name $iterm]
+    puts [format "BRANCH %s net %s buffers %d distance %.1f um slew %.1f ps %s" $corner [$net getName] \
+      [llength [lindex [branch_net_sinks $net] 1]] $distance [get_property [get_pins $pin] slew_max] \
+      [[[$iterm getInst] getMaster] getName]]
+    incr branch_sinks
+  }
+}
+puts "BRANCH $corner sinks on branch nets: $branch_sinks"

@@ -92,3 +92,53 @@ proc flow_check_placement { stage } {
     error "$stage: $violations placement violations"
   }
 }
+
+# scan_en reaches only SE pins of scan flops and clock gates, through
+# buffers and inverters, or the stage stops: the flow's SDC bounds its paths
+# by the shift period on that ground
+proc check_scan_enable_loads { stage } {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_en]
+  if { $port == "NULL" || [$port getNet] == "NULL" } {
+    error "$stage: no scan_en port or net"
+  }
+  set todo [list [$port getNet]]
+  set seen {}
+  set loads 0
+  set faults {}
+  while { [llength $todo] } {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if { $net in $seen } {
+      continue
+    }
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if { [regexp {^(BUF|INV|HB)} $master] } {
+        foreach out [$inst getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+            lappend todo [$out getNet]
+          }
+        }
+      } elseif { $pin eq "SE" && [regexp {^(SDF|ICG)} $master] } {
+        incr loads
+      } else {
+        lappend faults "[$inst getName]/$pin ($master)"
+      }
+    }
+  }
+  if { [llength $faults] } {
+    puts [join [lrange $faults 0 19] "\n"]
+    error "$stage: scan_en reaches [llength $faults] pins other than scan and clock gate SE pins"
+  }
+  if { $loads == 0 } {
+    error "$stage: scan_en reaches no SE pin"
+  }
+  puts "$stage: scan_en reaches $loads SE pins and nothing else"
+}

@@ -348,6 +348,24 @@ proc pin_centroid { iterms } {
   return [list [expr { round($sx / double([llength $iterms])) }] [expr { round($sy / double([llength $iterms])) }]]
 }
 
+# A copy of a clock buffer on the same input net, driving the given sinks
+# from their centre (clkbuf_SUFFIX on clknet_SUFFIX)
+proc copy_clock_driver { inst suffix sinks } {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_$suffix]
+  set net [odb::dbNet_create $block clknet_$suffix]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation {*}[pin_centroid $sinks]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
 # Leaves whose sinks span more than max_um. A small gated group can have its
 # registers in two places far apart, and one leaf buffer then drives both
 # (final-r2: 10 sinks over 140 um read 85 ps of slew at TT). Such a leaf is
@@ -394,19 +412,9 @@ proc split_clock_leaves { max_um file } {
     set near [lmap entry [lrange $sorted 0 [expr { $cut - 1 }]] { lindex $entry 0 }]
     set far [lmap entry [lrange $sorted $cut end] { lindex $entry 0 }]
 
-    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$count]
-    set net [odb::dbNet_create $block clknet_split_$count]
-    $net setSigType CLOCK
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    [$copy findITerm Y] connect $net
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $net
-    }
+    set copy [copy_clock_driver $inst split_$count $far]
     $inst setLocation {*}[pin_centroid $near]
     $inst setPlacementStatus PLACED
-    $copy setLocation {*}[pin_centroid $far]
-    $copy setPlacementStatus PLACED
     puts $out [format "%-36s %6d %10.1f %d + %d" [$inst getName] [llength $sinks] $span [llength $near] [llength $far]]
     lappend todo $inst $copy
     incr count
@@ -451,4 +459,299 @@ proc check_clock_leaf_spans { max_um file } {
     error "cts: [llength $over] clock leaves span more than $max_um um"
   }
   puts "cts: $leaves clock leaves, widest sink span [format %.1f $widest] um (limit $max_um um)"
+}
+
+# A clock net driven by a buffer that also drives buffers: its driver, its
+# buffer sinks and its other sinks (SRAMs left out), each with its distance
+# from the driver in um; an empty list for any other net
+proc branch_net_sinks { net } {
+  if { [$net getSigType] ne "CLOCK" } {
+    return {}
+  }
+  set driver [net_driver $net]
+  if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    return {}
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$driver getAvgXY] found x0 y0
+  set buffers {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm getIoType] ne "INPUT" || [$master isBlock] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set entry [list $iterm [expr { (abs($x - $x0) + abs($y - $y0)) / double($dbu) }]]
+    if { [string match BUF* [$master getName]] } {
+      lappend buffers $entry
+    } else {
+      lappend others $entry
+    }
+  }
+  if { [llength $buffers] == 0 } {
+    return {}
+  }
+  return [list $driver $buffers $others]
+}
+
+# Registers and clock gates hung on a branch net of the tree (a net that also
+# drives buffers) see the slew of the whole branch wire. In final-r4 at TT on
+# sign-off's parasitics, such sinks up to 31 um from their driver read at
+# most 19 ps, and one register 61 um away read 69 ps against the 60 ps limit
+# (runs/final-r4_branch_sinks.txt). A register farther than max_um from the
+# driver moves to the nearest leaf buffer on the same net, if one lies within
+# max_um, so that it arrives with the registers of that leaf; in final-r4 the
+# register on the branch net arrived 43 ps before the mean, a buffer stage
+# ahead of its neighbours. Other far sinks (clock gates, and registers with
+# no leaf near) move to a copy of the driver on the same input net, placed at
+# their centre, so that they keep their depth. Legalisation follows in the
+# caller.
+proc split_branch_sinks { max_um file } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set out [open $file w]
+  puts $out [format "%-36s %6s %6s %10s" driver buffers moved farthest_um]
+  set count 0
+  foreach net [$block getNets] {
+    set found [branch_net_sinks $net]
+    if { [llength $found] == 0 } {
+      continue
+    }
+    lassign $found driver buffers others
+    set far {}
+    set farthest 0
+    foreach entry $others {
+      lassign $entry iterm distance
+      if { $distance > $max_um } {
+        lappend far $iterm
+        set farthest [expr { max($farthest, $distance) }]
+      }
+    }
+    if { [llength $far] == 0 } {
+      continue
+    }
+    set inst [$driver getInst]
+    set leaves {}
+    foreach entry $buffers {
+      set leaf [[lindex $entry 0] getInst]
+      if { [llength [leaf_sinks $leaf]] } {
+        lappend leaves $leaf
+      }
+    }
+    set rest {}
+    foreach iterm $far {
+      set master [[[$iterm getInst] getMaster] getName]
+      set nearest NULL
+      set nearest_um inf
+      lassign [$iterm getAvgXY] found x y
+      foreach leaf $leaves {
+        lassign [[$leaf findITerm Y] getAvgXY] found lx ly
+        set distance [expr { (abs($x - $lx) + abs($y - $ly)) / double($dbu) }]
+        if { $distance < $nearest_um } {
+          set nearest $leaf
+          set nearest_um $distance
+        }
+      }
+      if { [string match ICG* $master] || $nearest == "NULL" || $nearest_um > $max_um } {
+        lappend rest $iterm
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm Y] getNet]
+      puts $out [format "%-36s %6d %6d %10.1f  register to leaf %s, %.1f um" [$inst getName] [llength $buffers] 1 \
+        $farthest [$nearest getName] $nearest_um]
+    }
+    set far $rest
+    if { [llength $far] == 0 } {
+      continue
+    }
+    copy_clock_driver $inst branch_$count $far
+    puts $out [format "%-36s %6d %6d %10.1f" [$inst getName] [llength $buffers] [llength $far] $farthest]
+    incr count
+  }
+  puts $out "split $count branch nets (registers or gates over $max_um um from the driver)"
+  close $out
+  global_connect
+  puts "cts: $count branch nets gave their far sinks a leaf of their own"
+}
+
+# Every non-buffer sink of a branch net within max_um of the driver, or the
+# stage stops
+proc check_branch_sinks { max_um file } {
+  set block [ord::get_db_block]
+  set out [open $file a]
+  set sinks 0
+  set farthest 0
+  set over {}
+  foreach net [$block getNets] {
+    set found [branch_net_sinks $net]
+    if { [llength $found] == 0 } {
+      continue
+    }
+    foreach entry [lindex $found 2] {
+      lassign $entry iterm distance
+      incr sinks
+      set farthest [expr { max($farthest, $distance) }]
+      if { $distance > $max_um } {
+        lappend over "[iterm_name $iterm] on [$net getName] [format %.1f $distance] um"
+      }
+    }
+  }
+  puts $out "branch sink check: $sinks sinks on branch nets, farthest [format %.1f $farthest] um, limit $max_um um, [llength $over] over"
+  foreach line $over {
+    puts $out "  $line"
+  }
+  close $out
+  if { [llength $over] } {
+    error "cts: [llength $over] sinks of branch nets lie more than $max_um um from their driver"
+  }
+  puts "cts: $sinks sinks on branch nets, farthest [format %.1f $farthest] um from the driver (limit $max_um um)"
+}
+
+# Registers behind each clock gate, through buffers, as instance names
+proc gate_registers { gate } {
+  set names {}
+  set net [[$gate findITerm GCLK] getNet]
+  if { $net == "NULL" } {
+    return {}
+  }
+  foreach tree_net [buffer_tree_nets $net] {
+    foreach iterm [$tree_net getITerms] {
+      if { [$iterm getIoType] ne "INPUT" } {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if { [string match ICG* $master] } {
+        return {}
+      }
+      if { ![string match BUF* $master] } {
+        lappend names [[$iterm getInst] getName]
+      }
+    }
+  }
+  return $names
+}
+
+# Fine clock gates whose registers arrive late. The tree builder balances a
+# gated branch against the rest by strings of delay buffers, chosen before
+# its own tree under the gate is placed and wired, and in final-r4 it left
+# gate groups up to 76 ps after the mean register arrival at SS (port skew,
+# u_constraint_checker.legal_mask0[7]_reg behind gate _76430_ and ten delay
+# buffers). A gate whose registers' mean arrival lies more than late_ps
+# after the mean of all registers (slow corner) moves its clock input up
+# the buffers that feed it, to the net whose arrival brings the group
+# nearest the mean, among nets with a pin within max_um of the gate. A
+# buffer left without a load is removed. The moves are measured again for
+# a few rounds, since each changes the loads of the nets it touches.
+proc balance_clock_gates { late_ps max_um rounds file } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set out [open $file w]
+  puts $out [format "%-5s %-28s %5s %9s %-28s %-28s %9s" round gate regs late_ps from to shift_ps]
+  set total 0
+  set removed 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [expr { [dict get $means slow] * 1e12 }]
+    set arrival {}
+    dict for {pin corners} $pins {
+      dict set arrival [[sta::sta_to_db_inst [$pin instance]] getName] [expr { [dict get $corners slow] * 1e12 }]
+    }
+    set moves {}
+    foreach gate [$block getInsts] {
+      if { ![string match ICG* [[$gate getMaster] getName]] } {
+        continue
+      }
+      set sum 0.0
+      set count 0
+      foreach reg [gate_registers $gate] {
+        if { [dict exists $arrival $reg] } {
+          set sum [expr { $sum + [dict get $arrival $reg] }]
+          incr count
+        }
+      }
+      if { $count == 0 } {
+        continue
+      }
+      set late [expr { $sum / $count - $mean }]
+      if { $late <= $late_ps } {
+        continue
+      }
+      set input [$gate findITerm CLK]
+      lassign [$input getAvgXY] found gx gy
+      set net [$input getNet]
+      set start [clock_arrival_ps [iterm_name [net_driver $net]] slow]
+      set best NULL
+      set best_left [expr { abs($late) }]
+      set best_shift 0
+      for { set level 0 } { $level < 8 } { incr level } {
+        set driver [net_driver $net]
+        if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        set upper [net_driver $net]
+        if { $upper == "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]] } {
+          break
+        }
+        set near inf
+        foreach iterm [$net getITerms] {
+          lassign [$iterm getAvgXY] found x y
+          set near [expr { min($near, (abs($x - $gx) + abs($y - $gy)) / double($dbu)) }]
+        }
+        if { $near > $max_um } {
+          continue
+        }
+        set shift [expr { $start - [clock_arrival_ps [iterm_name $upper] slow] }]
+        set left [expr { abs($late - $shift) }]
+        if { $left < $best_left } {
+          set best $net
+          set best_left $left
+          set best_shift $shift
+        }
+      }
+      if { $best != "NULL" } {
+        lappend moves [list $gate $input $best $count $late $best_shift]
+      }
+    }
+    if { [llength $moves] == 0 } {
+      break
+    }
+    foreach move $moves {
+      lassign $move gate input net count late shift
+      set from [[$input getNet] getName]
+      $input disconnect
+      $input connect $net
+      puts $out [format "%-5d %-28s %5d %+9.1f %-28s %-28s %9.1f" $round [$gate getName] $count $late $from [$net getName] $shift]
+      incr total
+    }
+    # Buffers of the tree left without a load
+    set found 1
+    while { $found } {
+      set found 0
+      foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if { ![string match BUF* $master] } {
+          continue
+        }
+        set y [$inst findITerm Y]
+        set net [$y getNet]
+        if { $net == "NULL" || [$net getSigType] ne "CLOCK" } {
+          continue
+        }
+        if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $net
+          incr removed
+          set found 1
+        }
+      }
+    }
+  }
+  puts $out "moved $total gate clock inputs, removed $removed unloaded clock buffers (groups over $late_ps ps late, nets within $max_um um)"
+  close $out
+  estimate_parasitics -placement
+  puts "cts: moved $total clock gate inputs up the tree, removed $removed unloaded clock buffers"
 }

@@ -12,11 +12,21 @@ estimate_parasitics -placement
 # to 70 um read at most 36 ps at their sinks; the two that spanned 140 and
 # 146 um read 85 and 55 ps against the 60 ps limit. 60 um keeps every leaf
 # in the range that was measured safe.
+# Far sinks of branch nets first get a leaf of their own, which the split
+# and the move below then treat like any other leaf.
+split_branch_sinks 30 $::env(REPORTS_DIR)/4_cts_branch_sinks.rpt
 split_clock_leaves 60 $::env(REPORTS_DIR)/4_cts_leaf_spans.rpt
 pull_clock_leaves 25 $::env(REPORTS_DIR)/4_cts_clock_leaves.rpt
 detailed_placement
 check_clock_leaf_spans 60 $::env(REPORTS_DIR)/4_cts_leaf_spans.rpt
+check_branch_sinks 30 $::env(REPORTS_DIR)/4_cts_branch_sinks.rpt
 estimate_parasitics -placement
+
+# Late gate groups moved up the tree. Port registers must arrive within 5%
+# of the period (55.6 ps) of the mean; groups over 20 ps late are moved, which
+# leaves room for the later stages and for the difference between the flow's
+# placement parasitics and sign-off's extraction.
+balance_clock_gates 20 30 3 $::env(REPORTS_DIR)/4_cts_gate_balance.rpt
 
 # SRAM clocks
 hang_srams_on_register_tree $::sram_clock_pins 50 BUFx4_ASAP7_75t_L 25 4

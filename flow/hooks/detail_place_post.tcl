@@ -3,6 +3,7 @@
 source flow/hooks/checks.tcl
 flow_check_placement detail_place
 flow_check_constraints detail_place
+check_scan_enable_loads detail_place
 check_power_grid -net VDD
 check_power_grid -net VSS
 
