@@ -2,16 +2,7 @@
 # openroad -exit -no_splash flow/report_clocks.tcl, with CLOCKS_ODB, CLOCKS_SPEF and CLOCKS_CORNER (SS, TT or FF)
 
 set corner $::env(CLOCKS_CORNER)
-set kit build/kit/asap7/lib/NLDM
-foreach flavour {LVT RVT SLVT} {
-  foreach pattern [list AO_${flavour}_${corner}_nldm_211120.lib.gz INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
-                     OA_${flavour}_${corner}_nldm_211120.lib.gz SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz] {
-    read_liberty $kit/asap7sc7p5t_$pattern
-  }
-  read_liberty [lindex [glob $kit/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib] 0]
-}
-read_liberty $kit/fakeram_256x64.lib
-read_liberty $kit/fakeram_256x128.lib
+source flow/corner_libs.tcl
 read_db $::env(CLOCKS_ODB)
 read_spef $::env(CLOCKS_SPEF)
 set ::clock_tree_built 1

@@ -75,10 +75,30 @@ proc choose_tap_net { root target_ps x y } {
   return $chosen
 }
 
-# Each SRAM gets its own clock buffer beside its clock pin, fed from the
-# ungated tree net whose arrival lets the pin see the clock offset_ps ahead of
-# the mean register arrival. The tap wire's delay is not known beforehand, so
-# the taps are moved in a few rounds by the offset that was measured.
+# The pin of net closest to x y, as its location
+proc nearest_pin_xy { net x y } {
+  set best {}
+  set best_distance inf
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [expr { abs($pin_x - $x) + abs($pin_y - $y) }]
+    if { $distance < $best_distance } {
+      set best [list $pin_x $pin_y]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Each SRAM gets its own clock buffer, fed from the ungated tree net whose
+# arrival lets the pin see the clock offset_ps ahead of the mean register
+# arrival. The buffer stands at that net's pin nearest the SRAM, so that the
+# wire to the SRAM hangs on the buffer and not on the tree: with the buffer
+# at the SRAM's pin, four SRAMs put their wires on one delay net of the tree
+# (the first clean run of the gate balance), slowing every gate group below
+# it by up to 60 ps after the groups had been balanced. The tap wire's delay
+# is not known beforehand, so the taps are moved in a few rounds by the
+# offset that was measured.
 proc hang_srams_on_register_tree { pins offset_ps buffer_cell buffer_ps rounds } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
@@ -98,13 +118,14 @@ proc hang_srams_on_register_tree { pins offset_ps buffer_cell buffer_ps rounds }
   set index 0
   foreach choice $choices {
     lassign $choice inst_name pin net_name tap x y
+    set location [nearest_pin_xy $tap $x $y]
     set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
     set net [odb::dbNet_create $block sram_clk_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $tap
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    $buffer setLocation $x $y
+    $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     lappend ::sram_clock_taps [list $inst_name sram_clkbuf_$index $net_name]
     incr index
@@ -128,17 +149,20 @@ proc hang_srams_on_register_tree { pins offset_ps buffer_cell buffer_ps rounds }
       }
       set input [[$block findInst $buffer_name] findITerm A]
       set tap_arrival [clock_arrival_ps [iterm_name [net_driver [$input getNet]]] slow]
-      lassign [[$block findInst $buffer_name] getLocation] x y
-      lappend moves [list $input [choose_tap_net [$block findNet $net_name] [expr { $tap_arrival - $late }] $x $y]]
+      lassign [[[$block findInst $inst_name] findITerm clk] getAvgXY] found x y
+      lappend moves [list $input [choose_tap_net [$block findNet $net_name] [expr { $tap_arrival - $late }] $x $y] $x $y]
     }
     if { [llength $moves] == 0 || $round == $rounds } {
       break
     }
     foreach move $moves {
-      lassign $move input tap
+      lassign $move input tap x y
       $input disconnect
+      set location [nearest_pin_xy $tap $x $y]
       $input connect $tap
+      [$input getInst] setLocation {*}$location
     }
+    detailed_placement
   }
   estimate_parasitics -placement
   foreach tap $::sram_clock_taps {
@@ -633,111 +657,135 @@ proc gate_registers { gate } {
   return $names
 }
 
+# Mean arrival of each clock gate's registers after the mean of all
+# registers (slow corner, ps), as a dict of gate instance to {late count}
+proc gate_group_lateness { } {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [expr { [dict get $means slow] * 1e12 }]
+  set arrival {}
+  dict for {pin corners} $pins {
+    dict set arrival [[sta::sta_to_db_inst [$pin instance]] getName] [expr { [dict get $corners slow] * 1e12 }]
+  }
+  set groups {}
+  foreach gate [[ord::get_db_block] getInsts] {
+    if { ![string match ICG* [[$gate getMaster] getName]] } {
+      continue
+    }
+    set sum 0.0
+    set count 0
+    foreach reg [gate_registers $gate] {
+      if { [dict exists $arrival $reg] } {
+        set sum [expr { $sum + [dict get $arrival $reg] }]
+        incr count
+      }
+    }
+    if { $count } {
+      dict set groups $gate [list [expr { $sum / $count - $mean }] $count]
+    }
+  }
+  return $groups
+}
+
 # Fine clock gates whose registers arrive late. The tree builder balances a
 # gated branch against the rest by strings of delay buffers, chosen before
 # its own tree under the gate is placed and wired, and in final-r4 it left
 # gate groups up to 76 ps after the mean register arrival at SS (port skew,
 # u_constraint_checker.legal_mask0[7]_reg behind gate _76430_ and ten delay
 # buffers). A gate whose registers' mean arrival lies more than late_ps
-# after the mean of all registers (slow corner) moves its clock input up
-# the buffers that feed it, to the net whose arrival brings the group
-# nearest the mean, among nets with a pin within max_um of the gate. A
-# buffer left without a load is removed. The moves are measured again for
-# a few rounds, since each changes the loads of the nets it touches.
-proc balance_clock_gates { late_ps max_um rounds file } {
+# after the mean of all registers (slow corner) is fed instead from a copy
+# of one of the buffers ahead of it, placed beside that buffer and driven
+# from the same net: the gate then arrives with that buffer's output. Of
+# the buffers within max_um of the gate, the one whose arrival brings the
+# group nearest the mean is chosen. The copy adds one buffer input to the
+# net above, where the gate itself on that net would add its wire: when
+# gates were put straight on the nets above (cts-r9), 14 of them on one
+# net, their load slowed the nets and every group below them, and the
+# latest group went from 69 to 86 ps over eight rounds; with copies it
+# stayed at 69 ps while each round mended the groups it moved (cts-r10).
+# Each net takes at most per_net copies a round, the latest groups first,
+# and the arrivals are measured again before the next round. Buffers left
+# without a load are removed. Legalisation follows in the caller.
+proc balance_clock_gates { late_ps max_um per_net rounds file } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set out [open $file w]
   puts $out [format "%-5s %-28s %5s %9s %-28s %-28s %9s" round gate regs late_ps from to shift_ps]
   set total 0
   set removed 0
-  for { set round 1 } { $round <= $rounds } { incr round } {
+  for { set round 1 } { 1 } { incr round } {
     estimate_parasitics -placement
-    lassign [::clock_arrival::measure clk] name pins means
-    set mean [expr { [dict get $means slow] * 1e12 }]
-    set arrival {}
-    dict for {pin corners} $pins {
-      dict set arrival [[sta::sta_to_db_inst [$pin instance]] getName] [expr { [dict get $corners slow] * 1e12 }]
+    set groups [gate_group_lateness]
+    set worst [lindex [lsort -real -decreasing -index 1 [lmap {gate entry} $groups { list [$gate getName] [lindex $entry 0] }]] 0]
+    puts $out [format "round %d: latest group %s at %+.1f ps" $round {*}$worst]
+    if { $round > $rounds } {
+      break
     }
-    set moves {}
-    foreach gate [$block getInsts] {
-      if { ![string match ICG* [[$gate getMaster] getName]] } {
-        continue
-      }
-      set sum 0.0
-      set count 0
-      foreach reg [gate_registers $gate] {
-        if { [dict exists $arrival $reg] } {
-          set sum [expr { $sum + [dict get $arrival $reg] }]
-          incr count
-        }
-      }
-      if { $count == 0 } {
-        continue
-      }
-      set late [expr { $sum / $count - $mean }]
+    set candidates {}
+    dict for {gate entry} $groups {
+      lassign $entry late count
       if { $late <= $late_ps } {
         continue
       }
       set input [$gate findITerm CLK]
       lassign [$input getAvgXY] found gx gy
-      set net [$input getNet]
-      set start [clock_arrival_ps [iterm_name [net_driver $net]] slow]
+      set driver [net_driver [$input getNet]]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set start [clock_arrival_ps [iterm_name $driver] slow]
       set best NULL
       set best_left [expr { abs($late) }]
       set best_shift 0
-      for { set level 0 } { $level < 8 } { incr level } {
-        set driver [net_driver $net]
-        if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-          break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-        set upper [net_driver $net]
+      for { set level 0 } { $level < 10 } { incr level } {
+        set upper [net_driver [[[$driver getInst] findITerm A] getNet]]
         if { $upper == "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]] } {
           break
         }
-        set near inf
-        foreach iterm [$net getITerms] {
-          lassign [$iterm getAvgXY] found x y
-          set near [expr { min($near, (abs($x - $gx) + abs($y - $gy)) / double($dbu)) }]
-        }
-        if { $near > $max_um } {
+        set driver $upper
+        lassign [$driver getAvgXY] found x y
+        if { (abs($x - $gx) + abs($y - $gy)) / double($dbu) > $max_um } {
           continue
         }
-        set shift [expr { $start - [clock_arrival_ps [iterm_name $upper] slow] }]
+        set shift [expr { $start - [clock_arrival_ps [iterm_name $driver] slow] }]
         set left [expr { abs($late - $shift) }]
         if { $left < $best_left } {
-          set best $net
+          set best [$driver getInst]
           set best_left $left
           set best_shift $shift
         }
       }
       if { $best != "NULL" } {
-        lappend moves [list $gate $input $best $count $late $best_shift]
+        lappend candidates [list $late $gate $input $best $count $best_shift]
       }
     }
-    if { [llength $moves] == 0 } {
-      break
-    }
-    foreach move $moves {
-      lassign $move gate input net count late shift
+    set taken {}
+    set moved 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      lassign $candidate late gate input buffer count shift
+      set above [[$buffer findITerm A] getNet]
+      if { [dict exists $taken $above] && [dict get $taken $above] >= $per_net } {
+        continue
+      }
+      dict incr taken $above
       set from [[$input getNet] getName]
-      $input disconnect
-      $input connect $net
-      puts $out [format "%-5d %-28s %5d %+9.1f %-28s %-28s %9.1f" $round [$gate getName] $count $late $from [$net getName] $shift]
+      set copy [copy_clock_driver $buffer gate_$total [list $input]]
+      $copy setLocation {*}[$buffer getLocation]
+      puts $out [format "%-5d %-28s %5d %+9.1f %-28s %-28s %9.1f" $round [$gate getName] $count $late $from "copy of [$buffer getName]" $shift]
+      incr moved
       incr total
+    }
+    if { $moved == 0 } {
+      break
     }
     # Buffers of the tree left without a load
     set found 1
     while { $found } {
       set found 0
       foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if { ![string match BUF* $master] } {
+        if { ![string match BUF* [[$inst getMaster] getName]] } {
           continue
         }
-        set y [$inst findITerm Y]
-        set net [$y getNet]
+        set net [[$inst findITerm Y] getNet]
         if { $net == "NULL" || [$net getSigType] ne "CLOCK" } {
           continue
         }
@@ -750,8 +798,24 @@ proc balance_clock_gates { late_ps max_um rounds file } {
       }
     }
   }
-  puts $out "moved $total gate clock inputs, removed $removed unloaded clock buffers (groups over $late_ps ps late, nets within $max_um um)"
+  puts $out "fed $total gates from copies of buffers ahead of them, removed $removed unloaded clock buffers (groups over $late_ps ps late, buffers within $max_um um, $per_net copies a net a round)"
   close $out
-  estimate_parasitics -placement
-  puts "cts: moved $total clock gate inputs up the tree, removed $removed unloaded clock buffers"
+  global_connect
+  puts "cts: fed $total late clock gates from copies of buffers ahead of them, removed $removed unloaded clock buffers"
+}
+
+# The latest gate groups at a step of the stage, appended to file
+proc report_gate_groups { label late_ps file } {
+  set groups [gate_group_lateness]
+  set ranked [lsort -real -decreasing -index 1 [lmap {gate entry} $groups { list [$gate getName] [lindex $entry 0] }]]
+  set over 0
+  foreach entry $ranked {
+    if { [lindex $entry 1] > $late_ps } {
+      incr over
+    }
+  }
+  set out [open $file a]
+  puts $out [format "%s: %d gate groups, %d over %d ps late, latest %s" $label [llength $ranked] $over $late_ps \
+    [join [lmap entry [lrange $ranked 0 2] { format "%s %+.1f ps" {*}$entry }] ", "]]
+  close $out
 }

@@ -22,15 +22,23 @@ check_clock_leaf_spans 60 $::env(REPORTS_DIR)/4_cts_leaf_spans.rpt
 check_branch_sinks 30 $::env(REPORTS_DIR)/4_cts_branch_sinks.rpt
 estimate_parasitics -placement
 
-# Late gate groups moved up the tree. Port registers must arrive within 5%
-# of the period (55.6 ps) of the mean; groups over 20 ps late are moved, which
-# leaves room for the later stages and for the difference between the flow's
-# placement parasitics and sign-off's extraction.
-balance_clock_gates 20 30 3 $::env(REPORTS_DIR)/4_cts_gate_balance.rpt
+# Late gate groups fed from earlier in the tree. Port registers must arrive
+# within 5% of the period (55.6 ps) of the mean; groups over 20 ps late are
+# moved, which leaves room for the later stages and for the difference
+# between the flow's placement parasitics and sign-off's extraction. The
+# tree builder's delay buffers can stand far from the gates they feed (68 um
+# in cts-r12, where no buffer within 40 um was left to copy for the latest
+# group), and one copy drives a single gate pin, so buffers up to 80 um away
+# are used. Four copies a net a round, for eight rounds.
+balance_clock_gates 20 80 4 8 $::env(REPORTS_DIR)/4_cts_gate_balance.rpt
+detailed_placement
+estimate_parasitics -placement
+report_gate_groups "after legalisation" 20 $::env(REPORTS_DIR)/4_cts_gate_balance.rpt
 
 # SRAM clocks
 hang_srams_on_register_tree $::sram_clock_pins 50 BUFx4_ASAP7_75t_L 25 4
 report_sram_clock_offsets $::env(REPORTS_DIR)/4_cts_sram_clock.rpt
+report_gate_groups "after the SRAM taps" 20 $::env(REPORTS_DIR)/4_cts_gate_balance.rpt
 
 # Scan chains in order of clock arrival
 source flow/scan_reorder.tcl
@@ -41,5 +49,6 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_gate_groups "after repair" 20 $::env(REPORTS_DIR)/4_cts_gate_balance.rpt
 
 report_stage_timing 4_cts
