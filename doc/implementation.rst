@@ -60,6 +60,49 @@ copy of the buffer on the same input net. The stage stops if any leaf is
 still wider (``4_cts_leaf_spans.rpt``). Leaf buffers whose farthest sink
 lies more than 25 um away are then moved to the centre of their sinks.
 
+Registers and gates can also hang on a branch net, one that drives leaf
+buffers too, and they then see the slew of the whole branch wire. In
+``final-r4`` at TT such sinks up to 31 um from their driver read at most
+19 ps, and one register 61 um away read 69.2 ps, the only clock pin over
+the limit (``runs/final-r4_branch_sinks.txt``). Before the leaves are
+split, a register more than 30 um from its branch net's driver moves to the
+nearest leaf of that net, and a gate, or a register with no leaf within
+30 um, to a copy of the driver at the centre of those sinks. The stage
+stops if a branch net keeps a sink further away (``4_cts_branch_sinks.rpt``).
+
+The tree builder balances each gated branch against the rest with strings
+of delay buffers chosen before the tree under the gate is placed and wired,
+and in ``final-r4`` this left gate groups up to 76 ps after the mean arrival
+at SS: 8 of 1,049 port registers missed the port skew limit of 55.6 ps,
+all behind four fine gates, the worst behind ten delay buffers. After the
+leaves are settled, every gate whose registers arrive on average more than
+20 ps after the mean register arrival (slow corner) is fed from a copy of
+one of the buffers ahead of it, placed beside that buffer and driven from
+the same net: the gate then arrives with that buffer's output. Of the
+buffers within 80 um of the gate, the one whose arrival brings its group
+nearest the mean is chosen; buffers left without a load are removed. Each
+net takes at most four copies a round, the latest groups first, and the
+arrivals are measured again for eight rounds (``4_cts_gate_balance.rpt``,
+which also gives the latest groups after legalisation, after the SRAM taps
+and after repair). Putting the gates themselves on the nets above loaded
+those nets and slowed every group below them, and copies within 40 um left
+the latest groups without a candidate, since the delay buffers can stand
+68 um from the gates that they feed (runs ``final-r5`` and ``cts-r9`` to
+``cts-r13``). On the placement of ``final-r5``, ``cts-r13`` fed 60 gates
+from copies and removed 38 buffers, and ``flow/report_port_skew.tcl`` (SS,
+the flow's placement parasitics, the port registers of the sign-off of
+``final-r4``) reads the port registers from 32 ps before to 40 ps after the
+mean, none over the limit, against up to 67 ps after it in ``final-r5``
+itself. On the routed ``final-r4`` with sign-off's parasitics the same
+report gives the sign-off's figures (mean 460.7 ps, latest +75.8 ps, 8
+over). Nine gate groups without port registers stay over 20 ps late (at
+most +57 ps), and gates whose registers arrive early are left alone.
+
+Each SRAM clock buffer stands at its tap net's pin nearest the SRAM, so
+that the wire to the SRAM hangs on the buffer, not on the tree. With the
+buffers at the SRAM pins, the first tap round read the SRAMs 30 to 126 ps
+from the wanted arrival, four of them on one delay net of the tree.
+
 Scan
 ----
 
@@ -91,6 +134,17 @@ at 1 with 10 ns shift clocks. Both source the clocks, the interface
 budgets and the crossing bounds. The flow itself reads
 ``constraints/flow.sdc``, which leaves ``scan_en`` free so that the shift
 paths get hold repair. Every exception carries its reason in the SDC.
+
+In ``constraints/flow.sdc`` the paths from ``scan_en`` are bounded by the
+10 ns shift period, not by the core period: ``scan_en`` changes only
+between shift and capture, and sign-off holds it constant in both of its
+modes. Timed at the core period it had the flow build a fast ``scan_en``
+tree and left the flow's path delay group failing (-21.9 ps at global route
+in ``final-r4``). The bound rests on ``scan_en`` reaching nothing but the SE
+pins of scan flops and clock gates; ``check_scan_enable_loads`` stops the
+placement and global route stages otherwise, and it fails when a D pin is
+put on the ``scan_en`` net. Hold on ``scan_en`` keeps the core clock's
+check.
 
 ECO round
 ---------

@@ -31,6 +31,15 @@ ir-r2       sign-off power, ir   n/a         n/a         n/a         n/a       n
 final-r3    GDS, sign-off fail   +25.5 ps    0           +2.0 ps     0         0          17,005 um2 (59%)
 cts-r5      clock tree           -11.2 ps    -251 ps     +9.8 ps     n/a       n/a        n/a
 final-r4    GDS, sign-off open   +41.4 ps    0           +5.1 ps     0         0          17,036 um2 (59%)
+cts-r6      clock tree           -26.4 ps    -2,086 ps   +9.2 ps     n/a       n/a        16,967 um2 (59%)
+cts-r7      clock tree           -42.8 ps    -4,794 ps   +9.5 ps     n/a       n/a        16,982 um2 (59%)
+cts-r8      clock tree           +7.4 ps     0           +9.5 ps     n/a       n/a        16,975 um2 (59%)
+final-r5    clock tree, stopped  +19.5 ps    0           +9.7 ps     n/a       n/a        17,050 um2 (59%)
+cts-r9      clock tree           +19.7 ps    0           +9.7 ps     n/a       n/a        17,038 um2 (59%)
+cts-r10     clock tree           +19.7 ps    0           +9.8 ps     n/a       n/a        17,049 um2 (59%)
+cts-r11     clock tree           +20.4 ps    0           +8.4 ps     n/a       n/a        17,030 um2 (59%)
+cts-r12     clock tree           +20.4 ps    0           +9.9 ps     n/a       n/a        17,059 um2 (59%)
+cts-r13     clock tree           +18.4 ps    0           +9.7 ps     n/a       n/a        17,031 um2 (59%)
 ==========  ===================  ==========  ==========  ==========  ========  =========  ==================
 
 The misses of ``grt-r1``, ``cts-r2`` and ``grt-r3`` are all in the
@@ -53,5 +62,11 @@ the same database. Records: ``2026-12-22-candidates.rst``,
 ``2026-12-22-trial-placement.rst``, ``2026-12-22-early-constraints.rst``,
 ``2026-12-22-cts.rst``, ``2026-12-22-global-route.rst``,
 ``2026-12-22-detailed-route.rst``, ``2026-12-22-final.rst``,
-``2026-12-22-signoff.rst``, ``2026-12-22-second-pass.rst`` and
-``2026-12-23-closure.rst``.
+``2026-12-22-signoff.rst``, ``2026-12-22-second-pass.rst``,
+``2026-12-23-closure.rst`` and ``2026-12-23-clock-balance.rst``.
+
+``cts-r6`` to ``cts-r8`` ran the clock tree stage on the placement of
+``final-r4``, ``cts-r9`` to ``cts-r13`` on that of ``final-r5``, a clean run
+of commit b660943 that was stopped after its clock tree stage, once the
+port skew there was seen to be unmended. From ``cts-r8`` on, the flow's SDC
+bounds ``scan_en`` by the shift period.
