@@ -26,11 +26,14 @@ estimate_parasitics -placement
 # within 5% of the period (55.6 ps) of the mean; groups over 20 ps late are
 # moved, which leaves room for the later stages and for the difference
 # between the flow's placement parasitics and sign-off's extraction. The
-# tree builder's delay buffers can stand far from the gates they feed (68 um
-# in cts-r12, where no buffer within 40 um was left to copy for the latest
-# group), and one copy drives a single gate pin, so buffers up to 80 um away
-# are used. Four copies a net a round, for eight rounds.
-balance_clock_gates 20 80 4 8 $::env(REPORTS_DIR)/4_cts_gate_balance.rpt
+# tree builder's delay buffers can stand far from the gates they feed, and
+# one copy drives a single gate pin, so distant buffers are used: 68 um in
+# cts-r12, where no buffer within 40 um was left to copy for the latest
+# group, and 84 um in final-r6, where gate _76366_ had nothing within 80 um,
+# its group stayed 57 ps late in the flow's figures and sign-off read one of
+# its port registers 70.2 ps after the mean. Buffers up to 120 um away, four
+# copies a net a round, for eight rounds.
+balance_clock_gates 20 120 4 8 $::env(REPORTS_DIR)/4_cts_gate_balance.rpt
 detailed_placement
 estimate_parasitics -placement
 report_gate_groups "after legalisation" 20 $::env(REPORTS_DIR)/4_cts_gate_balance.rpt
