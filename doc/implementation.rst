@@ -79,7 +79,7 @@ leaves are settled, every gate whose registers arrive on average more than
 20 ps after the mean register arrival (slow corner) is fed from a copy of
 one of the buffers ahead of it, placed beside that buffer and driven from
 the same net: the gate then arrives with that buffer's output. Of the
-buffers within 80 um of the gate, the one whose arrival brings its group
+buffers within 120 um of the gate, the one whose arrival brings its group
 nearest the mean is chosen; buffers left without a load are removed. Each
 net takes at most four copies a round, the latest groups first, and the
 arrivals are measured again for eight rounds (``4_cts_gate_balance.rpt``,
@@ -88,7 +88,9 @@ and after repair). Putting the gates themselves on the nets above loaded
 those nets and slowed every group below them, and copies within 40 um left
 the latest groups without a candidate, since the delay buffers can stand
 68 um from the gates that they feed (runs ``final-r5`` and ``cts-r9`` to
-``cts-r13``). On the placement of ``final-r5``, ``cts-r13`` fed 60 gates
+``cts-r13``). At a reach of 80 um one gate of ``final-r6`` had no candidate
+84 um away, and sign-off read one of its port registers 70.2 ps after the
+mean; with 120 um (``cts-r14``) every gate group ends within 21.4 ps. On the placement of ``final-r5``, ``cts-r13`` fed 60 gates
 from copies and removed 38 buffers, and ``flow/report_port_skew.tcl`` (SS,
 the flow's placement parasitics, the port registers of the sign-off of
 ``final-r4``) reads the port registers from 32 ps before to 40 ps after the

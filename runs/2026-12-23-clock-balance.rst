@@ -123,3 +123,51 @@ flops and clock gates (9,071 on ``cts-r8``; it failed when one register's
 with this SDC: the clock tree came out the same as in ``cts-r7``, the path
 delay group at +932 ps and the worst setup slack of the stage at +7.4 ps
 (TNS 0).
+
+Clean run of commit 2b7ddd1 (``final-r6``)
+------------------------------------------
+
+A clean ``make signoff`` in a fresh clone, 1 hour 49 minutes at 12
+threads. Its clock tree stage equals ``cts-r13``. Global route had no
+overflow; the ECO round of the routing stage inserted 13 buffers for slew
+and 20 hold buffers (hold WNS -10.0 ps to +5.1 ps at FF on extracted
+wires). Sign-off ended SIGNOFF FAIL with 26 checks passing; ``clocks``
+failed on two items:
+
+- ``pending/slew/*``: nothing fails under the pending row of clock slew.
+  The worst register clock pin reads 31.4 ps at TT, against 69.2 ps in
+  ``final-r4``; the row is removed.
+- ``port_skew/func/SS/clk``: 70.2 ps at 1 of 1,050 port registers,
+  ``u_result_packer.done_queue_q[3][7]_reg`` (528.3 ps against a mean of
+  458.0 ps).
+
+That register stands behind gate ``_76366_``, one of the nine gate groups
+that ``cts-r13`` left over 20 ps late (+56.6 ps). The nearest buffer ahead
+of the gate, ``delaybuf_31_clk``, stood 84 um away, past the 80 um reach,
+so the gate had no candidate. The group was left because the port
+registers were judged with the port register list of the sign-off of
+``final-r4``, against which ``flow/report_port_skew.tcl`` counted 1,049
+registers in the clock tree stages above; with the list of ``final-r6`` it
+counts 1,050 and finds this one. Which register the older list lacked was
+not traced.
+
+Figures (``runs/final-r6_clocks.txt``, ``runs/signoff.csv``): setup +37.8 ps
+at SS, hold +20.9, +12.6 and +5.1 ps at SS, TT and FF, 52,574 placed cells
+of which 4,834 hold buffers, power 82.47 mW, IR 1.46% on VDD and 1.38% on
+VSS (``final-r6_drop_VDD.png``, ``final-r6_drop_VSS.png``). Own checks all
+pass: SLVT 13.6%, idle 10.32%, scan shift on 17 chains, four-state reset,
+withdrawn macro, floorplan and scan plan. ``make views`` and
+``make handoff-views`` ran on it (``final-r6_port_timing.txt``): the Liberty
+models differ from flat timing as in ``final-r4`` (earliest output change
+up to 63.2 ps later than flat at SS).
+
+Reach of 120 um (``cts-r14``)
+-----------------------------
+
+Commit 688da97 lets the gate balance copy buffers up to 120 um from the
+gate. On the placement of ``final-r6`` the clock tree stage fed 73 gates
+from copies and removed 49 buffers; after repair 3 of 71 gate groups are
+over 20 ps late (the latest +21.4 ps), the port registers lie within
+-34.0 to +42.2 ps of the mean at SS with the port list of ``final-r6``
+(flow parasitics), and the stage has 3,587 hold buffers against 4,056 in
+``cts-r13``. No clean run of this commit has been made.

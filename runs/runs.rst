@@ -40,6 +40,8 @@ cts-r10     clock tree           +19.7 ps    0           +9.8 ps     n/a       n
 cts-r11     clock tree           +20.4 ps    0           +8.4 ps     n/a       n/a        17,030 um2 (59%)
 cts-r12     clock tree           +20.4 ps    0           +9.9 ps     n/a       n/a        17,059 um2 (59%)
 cts-r13     clock tree           +18.4 ps    0           +9.7 ps     n/a       n/a        17,031 um2 (59%)
+final-r6    GDS, sign-off fail   +34.2 ps    0           +5.1 ps     0         0          n/a
+cts-r14     clock tree           +18.5 ps    0           +8.7 ps     n/a       n/a        n/a
 ==========  ===================  ==========  ==========  ==========  ========  =========  ==================
 
 The misses of ``grt-r1``, ``cts-r2`` and ``grt-r3`` are all in the
@@ -69,4 +71,7 @@ the same database. Records: ``2026-12-22-candidates.rst``,
 ``final-r4``, ``cts-r9`` to ``cts-r13`` on that of ``final-r5``, a clean run
 of commit b660943 that was stopped after its clock tree stage, once the
 port skew there was seen to be unmended. From ``cts-r8`` on, the flow's SDC
-bounds ``scan_en`` by the shift period.
+bounds ``scan_en`` by the shift period. ``final-r6`` is a clean run of
+commit 2b7ddd1 (1 hour 49 minutes); ``cts-r14`` ran the clock tree stage of
+commit 688da97 on its placement. A clean run of 688da97 was started and
+stopped during synthesis, to land within the session.

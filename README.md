@@ -10,72 +10,80 @@ boundary for the loop filter. The block is hardened flat on ASAP7 at
 
 ![Routed layout, run final-r4](runs/brezice_gdr_routed.png)
 
-The block is **not signed off**. Its best layout, run final-r4, is a clean
-`make signoff` from a fresh clone of commit e87afea, with the checks run
-on commit 0a39175, whose changes touch no input of the flow (record in
-`runs/2026-12-23-closure.rst`, figures in `runs/signoff.csv`). The
-sign-off command ends SIGNOFF OPEN: 26 checks pass, and `clocks` stays
-open on two items listed in `signoff/pending`:
+The block is **not signed off**. Its newest layout, run final-r6, is a clean
+`make signoff` from a fresh clone of commit 2b7ddd1 (record in
+`runs/2026-12-23-clock-balance.rst`, figures in `runs/signoff.csv`; the
+picture above is still that of final-r4). The sign-off command ends
+SIGNOFF FAIL with 26 checks passing and `clocks` failing on two items:
 
-- clock slew of 69.2 ps at TT, against 60 ps, at one of 9,005 register
-  clock pins (`u_window_buffer.gen_bank[6].u_bank.write_data_q[44]_reg`),
-  which hangs on a branch net of the tree 60 um from its driver;
-- port skew of 75.8 ps at SS, against 55.6 ps, at 8 of 1,049 port
-  registers, behind a fine clock gate that the tree builder put behind ten
-  delay buffers.
+- port skew of 70.2 ps at SS, against 55.6 ps, at one of 1,050 port
+  registers (`u_result_packer.done_queue_q[3][7]_reg`), whose clock gate
+  had no buffer ahead within the reach of the clock tree stage's gate
+  balance; listed in `signoff/pending`;
+- the pending row of clock slew, which no longer matches a failure: clock
+  slew passes at every register clock pin (31.4 ps at TT, limit 60 ps), so
+  the row has been removed.
 
-Every project script passes on final-r4: scan shift, four-state reset,
-idle power, Vt mix, the floorplan and scan plan check and the
-withdrawn-macro check. Release 1.0 is not tagged, since the block is not
-signed off.
+Commit 688da97 widens the reach of the gate balance from 80 to 120 um. Its
+clock tree stage on the same placement (run cts-r14) leaves every gate group
+within 21.4 ps of the mean and the port registers within -34.0 to +42.2 ps
+in the flow's figures, but no clean run of it has been made, so the block's
+figures below are those of final-r6. Every project script passes on
+final-r6: scan shift, four-state reset, idle power, Vt mix, the floorplan
+and scan plan check and the withdrawn-macro check. Release 1.0 is not
+tagged, since the block is not signed off.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 900 MHz, setup slack >= 0 | +51.9 ps (func, SS); shift +5.46 ns | final-r4, sign-off |
-| hold at SS, TT and FF | slack >= 0 in both modes | +8.5 ps, +9.1 ps, +3.8 ps | final-r4, sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 900 MHz, setup slack >= 0 | +37.8 ps (func, SS); shift +5.47 ns | final-r6, sign-off |
+| hold at SS, TT and FF | slack >= 0 in both modes | +20.9 ps, +12.6 ps, +5.1 ps | final-r6, sign-off |
 | block throughput | one block every 36 cycles | 36.00 cycles | bench `workload` (sign-off `bench`) |
 | window read latency | 2 cycles, bank mux included | 2 on all 20,480 reads of the workload | unit bench on the workload run |
 | pass loop | at most 9 cycles | 9 on all 1,920 loops of the workload | unit bench on the workload run |
-| placed instances | about 50,000 | 51,691 cells (3,944 of them hold buffers), 4,202 taps, 11 macros | final-r4, sign-off |
-| outline | 3:2 at 54% starting utilization | die 212.922 x 142.560 um (30,354 um2), core aspect 1.509, 59.1% after routing | final-r4, sign-off `goals` |
-| signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | final-r4, sign-off `routing` |
-| clock slew | at most 60 ps at TT | 69.2 ps at 1 of 9,005 register clock pins | final-r4, **open** |
-| port skew | at most 55.6 ps from the mean clock arrival | 75.8 ps at SS (8 of 1,049 registers); 55.2 ps at TT, 43.8 ps at FF | final-r4, **open** |
-| data slew and load | the kit's limits | no miss | final-r4, sign-off `electrical` |
-| RTL to netlist | every register proved | `rtl` and `equiv` pass | final-r4, sign-off |
-| router violations and DRC | none | 0; `routing`, `drc` and `lvs` pass | final-r4, sign-off |
-| static IR drop | at most 3% per rail | VDD 1.47% (10.3 mV), VSS 1.38% (9.7 mV) at TT, with the specification's macro power (estimate) | final-r4, sign-off `ir` |
-| power on the workload | | 82.24 mW at TT, 65.47 mW of it in the SRAMs (estimate) | final-r4, sign-off `power` |
-| idle power | at most 15% of full load | 9.36% of the standard-cell power | final-r4, own check |
-| Vt mix | SLVT on at most 28% of instances | 13.9% (LVT 26.0%, RVT 60.1%) | final-r4, own check |
-| withdrawn macro | no fakeram7_256x256 | none in either netlist, the DEF, the LEF set or the GDS | final-r4, own check |
-| scan | 16 core chains and one ring chain | 16 of 552 to 553 flops and a ring chain of 158, each shifts in simulation of the final netlist | final-r4, own check |
-| reset | no unknown control output after reset | none | four-state simulation (CI) |
-| coverage and mutants | the bars of the limits | 100% of lines and branches; 29 of 30 mutants caught, 20 of 20 in control logic, the survivor proved equivalent | sign-off `coverage`, `mutants`; `tests/formal` |
+| placed instances | about 50,000 | 52,574 cells (4,834 of them hold buffers), 11 macros | final-r6, sign-off |
+| outline | 3:2 at 54% starting utilization | die 212.922 x 142.560 um (30,354 um2), 59.3% after routing | final-r6, sign-off `goals` |
+| signal layers | M1 to M7, M8 and M9 power only | `routing` passes | final-r6, sign-off `routing` |
+| clock slew | at most 60 ps at TT | 31.4 ps worst of 9,005 register clock pins | final-r6, sign-off `clocks` |
+| port skew | at most 55.6 ps from the mean clock arrival | 70.2 ps at SS at 1 of 1,050 registers | final-r6, **open** |
+| data slew and load | the kit's limits | no miss | final-r6, sign-off `electrical` |
+| RTL to netlist | every register proved | `rtl` and `equiv` pass | final-r6, sign-off |
+| router violations and DRC | none | 0; `routing`, `drc` and `lvs` pass | final-r6, sign-off |
+| static IR drop | at most 3% per rail | VDD 1.46% (10.2 mV), VSS 1.38% (9.7 mV) at TT, with the specification's macro power (estimate) | final-r6, sign-off `ir` |
+| power on the workload | | 82.47 mW at TT, 65.47 mW of it in the SRAMs (estimate) | final-r6, sign-off `power` |
+| idle power | at most 15% of full load | 10.32% of the standard-cell power | final-r6, own check |
+| Vt mix | SLVT on at most 28% of instances | 13.6% | final-r6, own check |
+| withdrawn macro | no fakeram7_256x256 | none in either netlist, the DEF, the LEF set or the GDS | final-r6, own check |
+| scan | 16 core chains and one ring chain | 16 of 552 to 553 flops and a ring chain of 158, each shifts in simulation of the final netlist | final-r6, own check |
+| reset | no unknown control output after reset | none | four-state simulation (final-r6, CI) |
+| coverage and mutants | the bars of the limits | 100% of lines and branches; `mutants` passes, the survivor proved equivalent | sign-off `coverage`, `mutants`; `tests/formal` |
 
 Figures through an SRAM rest on the kit's typical-only SRAM views and are
-estimates. Detailed tables of timing, clocks, power, IR and Vt mix are in
-`doc/results.rst`, and the notes for chip integration in
-`doc/integration.rst`.
+estimates. `doc/results.rst` holds the detailed tables of final-r4, the
+layout before this pass; the clock figures of final-r6 at each corner are
+in `runs/final-r6_clocks.txt`, its drop maps in `runs/final-r6_drop_*.png`,
+and its hand-off port timing in `runs/final-r6_port_timing.txt`. The notes
+for chip integration are in `doc/integration.rst` (figures of final-r4).
 
 ## What is closed and what is open
 
-Closed by the runs of `runs/2026-12-23-closure.rst`: hold at every corner
-(scan chains reordered by clock arrival after the tree, and an ECO round
-on extracted wires in the routing session), clock slew at the three pins of
-final-r2 (wide clock leaves split), the idle power check (its simulation
-now fills the scan chains under reset), data slew on the scan enable tree
-(the ECO round repairs slew too), and IR with the specification's macro
-power. Hold buffers fell from 9,310 to 3,944.
+Closed by the runs of `runs/2026-12-23-clock-balance.rst`: clock slew
+(register and gate sinks far out on branch nets of the tree get a leaf of
+their own), and the flow's `scan_en` timing (bounded by the shift period in
+`constraints/flow.sdc`, backed by a stage check that `scan_en` reaches only
+scan enable pins). Earlier passes closed hold at every corner, the idle
+power check and IR with the specification's macro power
+(`runs/2026-12-23-closure.rst`).
 
-Open: the two `clocks` items above; bounding `scan_en` by the shift
-period in the flow's constraints, which would stop the flow's repair from
-working on the scan enable tree; and the hand-off Liberty models, whose
-earliest output change is taken from the late path, so that a chip's hold
-checks on the block's outputs are optimistic by up to 65 ps at SS
-(`doc/integration.rst`).
+Open: port skew at one register (above), with its fix at the clock tree
+stage not yet run to GDS; and the hand-off Liberty models, which carry no
+on-chip variation derate (`write_timing_model` leaves it out: the SS model
+came out byte-identical with and without the derates) and hold one
+clock-to-output table per edge, so that a chip's checks on the block's
+ports are optimistic by up to about 65 ps at SS (`doc/integration.rst`).
+The hold buffers rose from 3,944 (final-r4) to 4,834 with the gate balance;
+at the clock tree stage of 688da97 they are 3,587.
 
 ## RTL freeze
 
@@ -115,8 +123,8 @@ placed database. Other targets:
 | `make signoff` | builds the layout, then the whole sign-off run beside the own checks, and the drop maps (`SIGNOFF_FLAGS=--record` records it) |
 | `tests/formal/run_proofs.sh` | the equivalence proofs of the surviving mutant (about 8 minutes) |
 
-Everything is written under `build/`. A clean `make signoff` took 2 hours
-and 3 minutes with `FLOW_CORES=12`.
+Everything is written under `build/`. A clean `make signoff` took 1 hour
+and 49 minutes with `FLOW_CORES=12` (final-r6).
 
 ## What it needs
 
