@@ -19,7 +19,8 @@ SIGNOFF FAIL with 26 checks passing and `clocks` failing on two items:
 - port skew of 70.2 ps at SS, against 55.6 ps, at one of 1,050 port
   registers (`u_result_packer.done_queue_q[3][7]_reg`), whose clock gate
   had no buffer ahead within the reach of the clock tree stage's gate
-  balance; listed in `signoff/pending`;
+  balance; listed in `signoff/pending` for final-r6, and taken off the
+  list for the clean run of the widened gate balance below;
 - the pending row of clock slew, which no longer matches a failure: clock
   slew passes at every register clock pin (31.4 ps at TT, limit 60 ps), so
   the row has been removed.
