@@ -90,7 +90,14 @@ the latest groups without a candidate, since the delay buffers can stand
 68 um from the gates that they feed (runs ``final-r5`` and ``cts-r9`` to
 ``cts-r13``). At a reach of 80 um one gate of ``final-r6`` had no candidate
 84 um away, and sign-off read one of its port registers 70.2 ps after the
-mean; with 120 um (``cts-r14``) every gate group ends within 21.4 ps. On the placement of ``final-r5``, ``cts-r13`` fed 60 gates
+mean; with 120 um (``cts-r14``) every gate group ends within 21.4 ps,
+and in ``final-r7``, the clean run of that setting, sign-off reads every
+port register within 45.5 ps of the mean at SS. The cost falls on the
+gates' enables: a gate fed from a copy early in the tree takes its clock
+early, and its enable has that much less time. In ``final-r7`` the worst
+setup path of the block at SS, +0.5 ps in sign-off, runs from the input
+``fetch_valid`` to the enable of gate ``_76391_``, clocked 137 ps before
+the mean register arrival. On the placement of ``final-r5``, ``cts-r13`` fed 60 gates
 from copies and removed 38 buffers, and ``flow/report_port_skew.tcl`` (SS,
 the flow's placement parasitics, the port registers of the sign-off of
 ``final-r4``) reads the port registers from 32 ps before to 40 ps after the

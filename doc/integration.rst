@@ -8,35 +8,35 @@ written for the chip team that places and connects it. The function and the
 ports are described in *Brezice-GDR specification* and *Brezice-GDR
 interface*, and the way the layout is made in *Brezice-GDR implementation*.
 
-The figures come from run ``final-r4``, the layout that a clean run of
-``make signoff`` built from commit e87afea, with the RTL of commit
-c34d9fc. Where a table still names ``final-r2``, its figure comes from the
+The figures come from run ``final-r7``, the layout that a clean run of
+``make signoff`` built from commit ca47dea, with the RTL of commit
+c34d9fc. Where a table still names ``final-r2``, its figure comes from an
 earlier layout, which has the same floorplan, pins and grid, and was not
-measured again. The block is not signed off. Its sign-off run on
-``final-r4`` ends open on two items that the chip sees: one register clock
-pin exceeds the 60 ps clock slew limit at TT (69.2 ps), and 8 port
-registers lie up to 75.8 ps from the mean clock arrival at SS against a
-limit of 55.6 ps. Setup and hold pass at every corner in both modes.
+measured again. The block is signed off: the sign-off run of ``final-r7``
+ends SIGNOFF PASS, with setup and hold met at every corner in both modes,
+clock slew at most 33.1 ps at TT and every port register within 45.5 ps
+of the mean clock arrival at SS. Its setup margin at SS is 0.5 ps, on an
+input path (see *Port timing* below).
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the flow's final layout into
-``build/views``. Those of ``final-r4`` were built in the clone of the
+``build/views``. Those of ``final-r7`` were built in the clone of the
 clean run.
 
 ======================  ====================================================  ========
 view                    content                                               run
 ======================  ====================================================  ========
-``brezice_gdr.lef``     abstract with outline, pins and obstructions          final-r4
-``brezice_gdr_SS.lib``  timing model at SS (0.63 V, 100 C)                    final-r4
-``brezice_gdr_TT.lib``  timing model at TT (0.70 V, 0 C)                      final-r4
-``brezice_gdr_FF.lib``  timing model at FF (0.77 V, 25 C)                     final-r4
-``brezice_gdr.gds``     full layout                                           final-r4
-``brezice_gdr.def``     placed and routed layout with the supply grid         final-r4
-``brezice_gdr.v``       netlist without physical cells                        final-r4
-``brezice_gdr.spef``    parasitics from the platform's extraction rules       final-r4
-``constraints/``        the SDC of the ``func`` and ``shift`` modes           final-r4
+``brezice_gdr.lef``     abstract with outline, pins and obstructions          final-r7
+``brezice_gdr_SS.lib``  timing model at SS (0.63 V, 100 C)                    final-r7
+``brezice_gdr_TT.lib``  timing model at TT (0.70 V, 0 C)                      final-r7
+``brezice_gdr_FF.lib``  timing model at FF (0.77 V, 25 C)                     final-r7
+``brezice_gdr.gds``     full layout                                           final-r7
+``brezice_gdr.def``     placed and routed layout with the supply grid         final-r7
+``brezice_gdr.v``       netlist without physical cells                        final-r7
+``brezice_gdr.spef``    parasitics from the platform's extraction rules       final-r7
+``constraints/``        the SDC of the ``func`` and ``shift`` modes           final-r7
 ======================  ====================================================  ========
 
 The Liberty models describe the ``func`` mode only. They were written with
@@ -99,16 +99,16 @@ inside the block from its clock pins. The next table gives their insertion
 delay in two forms. The mean arrival at the registers is what the port
 budgets rest on. The means come
 from the flat timing of the views (``make handoff-views``, described
-below) and agree with the sign-off run of ``final-r4`` to 0.1 ps. The
+below) and agree with the sign-off run of ``final-r7`` to 0.1 ps. The
 range here is the earliest and latest arrival at the register clock pins
 (``flow/report_clocks.tcl`` with sign-off's parasitics of each corner).
 
 ======  ============  ==========  =================  ==========  ========
 corner  ``clk`` mean  range (ps)  ``ring_clk`` mean  range (ps)  run
 ======  ============  ==========  =================  ==========  ========
-SS      460.6 ps      447 to 571  153.1 ps           160 to 174  final-r4
-TT      339.3 ps      331 to 432  110.8 ps           115 to 125  final-r4
-FF      271.4 ps      265 to 359  86.8 ps            90 to 98    final-r4
+SS      458.5 ps      442 to 556  150.6 ps           158 to 171  final-r7
+TT      337.9 ps      324 to 422  108.9 ps           114 to 123  final-r7
+FF      270.4 ps      258 to 346  85.2 ps            89 to 96    final-r7
 ======  ============  ==========  =================  ==========  ========
 
 Port budgets
@@ -124,10 +124,10 @@ gets ``B`` from the pin to a register that is clocked at the mean arrival.
 These figures are easiest to meet when the chip clocks the registers that
 talk to the block at the block's mean arrival.
 
-For example, at SS the ``clk`` edge reaches the block's registers 460.6 ps
+For example, at SS the ``clk`` edge reaches the block's registers 458.5 ps
 after it reaches the ``clk`` pin, on average. ``fetch_data`` then has to
-be at its pins no later than 460.6 + 555 = 1015.6 ps after the edge at the ``clk`` pin,
-and has to keep its old value until 460.6 ps after it.
+be at its pins no later than 458.5 + 555 = 1013.5 ps after the edge at the ``clk`` pin,
+and has to keep its old value until 458.5 ps after it.
 
 ===================  ============  ======  =============  ==========================
 interface            clock         budget  block's share  source
@@ -144,10 +144,11 @@ scan, ``shift``      both, 10 ns   3 ns    7 ns           constraints, 30% of pe
 ===================  ============  ======  =============  ==========================
 
 The budgets hold for a port register only while its clock arrives near the
-mean. The limit is 55.6 ps, 5% of the core period. In ``final-r4`` 8 of
-1,049 port registers exceed it at SS, the worst by 75.8 ps at
-``u_constraint_checker.legal_mask0[7]_reg``, while TT (55.2 ps) and FF
-(43.8 ps) are within it. The flat timing of the views uses the true
+mean. The limit is 55.6 ps, 5% of the core period. In ``final-r7`` all
+1,049 ``clk`` port registers lie within it: the farthest,
+``u_merge_filter_gate.stage3_q[5]_reg``, arrives 45.5 ps before the mean
+at SS, 34.6 ps at TT and 28.5 ps at FF, and the latest 44.0 ps after it at
+SS. The flat timing of the views uses the true
 arrival at each register, and the sign-off slacks already carry this.
 
 Resets
@@ -220,15 +221,15 @@ ring            ``ring_scan_in``  ``ring_scan_out``  ``ring_clk``  158    true  
 
 The chain lengths are those of ``scan_chains.json`` of the run. All 17
 chains, 8,991 scan flops, shift in the scan shift check on the final
-netlist of ``final-r4`` (``scripts/check_scan.py``). The order of the flops
+netlist of ``final-r7`` (``scripts/check_scan.py``). The order of the flops
 along a chain is set after the clock tree (``scan_chains_cts.json``), so it
 differs between runs, and the chip's test patterns must be written from
 the record of the run that is taped out.
 
 The ``shift`` mode runs both clocks at 10 ns with ``scan_en`` at 1. Hold
-passes in both modes at every corner in ``final-r4``; the worst endpoint
-is a scan input, ``scan_in[3]`` into ``u_window_buffer.read_data[167]_reg``,
-with 3.8 ps at FF.
+passes in both modes at every corner in ``final-r7``; the worst endpoint,
+``u_window_buffer.gen_bank[0].u_bank.write_data_q[61]_reg``, has 5.0 ps at
+FF.
 
 ``scan_en`` drives the scan enable of the scan flops in both domains and
 the test enable of the clock gates. Sign-off holds it constant in both
@@ -284,10 +285,10 @@ VSS     x at 40, 80, 120, 160, 200 and y at 40, 80, 120       15     8 of 20    
 ==============================  ====================  ==================
 figure                          value                 run
 ==============================  ====================  ==================
-power on the workload at TT     82.24 mW (estimate)   final-r4, sign-off
-of it in the eleven SRAMs       65.47 mW (estimate)   final-r4, sign-off
-static drop of VDD at TT        1.47% (10.3 mV)       final-r4, sign-off
-static drop of VSS at TT        1.38% (9.7 mV)        final-r4, sign-off
+power on the workload at TT     82.51 mW (estimate)   final-r7, sign-off
+of it in the eleven SRAMs       65.47 mW (estimate)   final-r7, sign-off
+static drop of VDD at TT        1.46% (10.2 mV)       final-r7, sign-off
+static drop of VSS at TT        1.38% (9.7 mV)        final-r7, sign-off
 limit for the block, each rail  3% (21 mV at 0.70 V)  specification
 ==============================  ====================  ==================
 
@@ -298,8 +299,8 @@ SRAM power rests on the kit's abstract SRAM models, and with it the total
 and the drop, so these figures are estimates. The specification counts
 3 mW for each of the eight window banks, 5 mW for each of the two flag
 maps and 2 mW for the vector store, 36 mW in all, which is an estimate on
-the same abstract models. The sign-off run of ``final-r4`` counts them on
-top of the 28.47 mW of the Liberty views, which gives the 82.24 mW above,
+the same abstract models. The sign-off run of ``final-r7`` counts them on
+top of the 28.47 mW of the Liberty views, which gives the 82.51 mW above,
 and we suggest the chip's power plan uses that figure.
 
 Share of the drop
@@ -309,7 +310,7 @@ In the chip, the drop of the chip's grid from its bumps down to the
 block's M9 straps adds to the drop inside the block. The block keeps its
 3% per rail only if the chip's budget leaves it that much. With a chip
 budget of 5% per rail, for example, the chip's grid may take at most 2%
-(14 mV at 0.70 V) down to the block's straps. The 1.47% of ``final-r4``
+(14 mV at 0.70 V) down to the block's straps. The 1.46% of ``final-r7``
 holds for feeds at the points above. If the chip feeds fewer straps, or
 feeds them farther apart, the drop inside the block rises. The chip's
 drop run should then take the block's DEF with its grid rather than the
@@ -349,9 +350,9 @@ Configuration ring
 Shared supplies
   Both instances hang on the same VDD and VSS. Each needs its 3% per rail,
   with the chip's drop computed for both loads together, about 90 mW on
-  the workload at TT by ``final-r4``, with the macro figures of the
+  the workload at TT by ``final-r7``, with the macro figures of the
   specification counted on top of the SRAMs' Liberty power (estimates).
-  The drop of ``final-r4`` is
+  The drop of ``final-r7`` is
   highest by the bank row along the north edge, and feeds near the north
   edges help most.
 
@@ -361,9 +362,9 @@ Checks of the views
 ``make handoff-views`` (``scripts/handoff.mk`` and
 ``flow/views_load.tcl``) loads the views the way a chip would and writes
 its results to ``build/handoff``. ``HANDOFF_VIEWS`` names the views, by
-default ``build/views``. For ``final-r4`` it ran in the clone of the clean
+default ``build/views``. For ``final-r7`` it ran in the clone of the clean
 run after ``make views``, and its table is kept in
-``runs/final-r4_port_timing.txt``.
+``runs/final-r7_port_timing.txt``.
 
 Load
 ~~~~
@@ -382,10 +383,10 @@ copy of the LEF with the ``clk`` shape moved 1 um into the block.
 =======================  ==================================  ========
 figure                   value                               run
 =======================  ==================================  ========
-block pins reachable     711 of 711                          final-r4
-supply pins              VDD 19 and VSS 20 straps on M9      final-r4
-placement check          no fault                            final-r4
-global route of the top  711 nets, no overflow, 18,642 um    final-r2
+block pins reachable     711 of 711                          final-r7
+supply pins              VDD 19 and VSS 20 straps on M9      final-r7
+placement check          no fault                            final-r7
+global route of the top  711 nets, no overflow, 18,642 um    final-r7
 =======================  ==================================  ========
 
 Port timing
@@ -403,35 +404,35 @@ at the block's clock pin, and the latest and earliest change of an output
 after that edge into 4 fF. The table gives the worst port of each group
 and the difference, flat minus Liberty, in ps. A positive difference on
 setup, hold or latest, and a negative one on earliest, means that the
-Liberty is optimistic. The run is ``final-r4``.
+Liberty is optimistic. The run is ``final-r7``.
 
 =======  ========  =====  ==========================  ==========================  ==========================
 group    arc       ports  SS Liberty / flat / diff    TT Liberty / flat / diff    FF Liberty / flat / diff
 =======  ========  =====  ==========================  ==========================  ==========================
-fetch    setup       129    -55.2 /   -22.6 /  +32.6    -60.6 /   -37.5 /  +23.1    -63.7 /   -45.9 /  +17.8
-fetch    hold        129    328.9 /   363.1 /  +34.2    253.9 /   278.6 /  +24.7    214.2 /   233.5 /  +19.3
-fetch    latest        1    713.1 /   737.5 /  +24.3    512.1 /   530.4 /  +18.3    399.6 /   414.7 /  +15.0
-fetch    earliest      1    700.1 /   635.5 /  -64.6    509.3 /   462.9 /  -46.4    399.4 /   363.6 /  -35.8
-cur      setup        65     28.2 /    61.0 /  +32.9     -4.2 /    19.2 /  +23.4    -20.0 /    -1.8 /  +18.1
-cur      hold         65    360.4 /   394.4 /  +33.9    265.9 /   290.7 /  +24.8    218.2 /   237.8 /  +19.6
-cur      latest        1    704.9 /   729.4 /  +24.5    512.5 /   531.2 /  +18.7    403.7 /   419.1 /  +15.3
-cur      earliest      1    689.1 /   625.5 /  -63.6    505.7 /   459.5 /  -46.1    401.1 /   365.5 /  -35.6
-seed     setup        63   -169.4 /  -131.1 /  +38.4   -148.1 /  -120.6 /  +27.6   -129.8 /  -113.2 /  +16.6
-seed     hold         63    335.5 /   368.4 /  +32.9    260.0 /   284.1 /  +24.0    218.7 /   237.8 /  +19.0
-seed     latest        1    659.7 /   681.9 /  +22.2    480.8 /   497.8 /  +17.0    379.7 /   393.8 /  +14.0
-seed     earliest      1    651.6 /   592.9 /  -58.7    477.8 /   434.9 /  -42.9    378.9 /   345.5 /  -33.4
-result   setup         1    -12.4 /    32.7 /  +45.1    -27.6 /     4.9 /  +32.5    -33.8 /    -8.4 /  +25.4
-result   hold          1    325.5 /   357.6 /  +32.1    250.4 /   273.5 /  +23.1    210.0 /   228.0 /  +18.1
-result   latest       91    661.1 /   683.9 /  +22.7    477.0 /   493.7 /  +16.7    372.5 /   385.6 /  +13.1
-result   earliest     91    601.7 /   542.8 /  -58.9    439.2 /   397.1 /  -42.0    346.4 /   314.3 /  -32.2
-filter   setup         1    -64.2 /   -21.7 /  +42.5    -62.8 /   -32.0 /  +30.7    -59.1 /   -34.9 /  +24.1
-filter   hold          1    320.9 /   353.2 /  +32.3    249.2 /   272.3 /  +23.2    210.1 /   228.2 /  +18.0
-filter   latest       25    634.9 /   656.1 /  +21.2    459.9 /   475.1 /  +15.2    360.3 /   372.8 /  +12.6
-filter   earliest     25    602.7 /   543.8 /  -58.9    439.6 /   397.7 /  -41.9    346.7 /   314.6 /  -32.1
-ring     setup        11    310.0 /   339.7 /  +29.7    204.9 /   224.9 /  +20.0    156.6 /   172.2 /  +15.5
-ring     hold         11     83.1 /    95.4 /  +12.3     61.3 /    69.7 /   +8.4     53.6 /    60.0 /   +6.4
-ring     latest       11    322.8 /   329.1 /   +6.3    226.0 /   230.2 /   +4.2    170.3 /   173.4 /   +3.1
-ring     earliest     11    277.2 /   242.4 /  -34.8    197.5 /   173.1 /  -24.4    150.8 /   132.7 /  -18.1
+fetch    setup       129      2.2 /    33.1 /  +30.9    -20.3 /     1.6 /  +21.9    -32.7 /   -15.8 /  +16.8
+fetch    hold        129    331.1 /   361.7 /  +30.6    254.2 /   277.1 /  +22.9    213.4 /   231.6 /  +18.2
+fetch    latest        1    762.8 /   789.4 /  +26.5    541.5 /   561.1 /  +19.6    419.3 /   435.1 /  +15.9
+fetch    earliest      1    743.8 /   678.8 /  -65.0    537.5 /   491.1 /  -46.4    417.7 /   382.3 /  -35.4
+cur      setup        65     29.9 /    62.1 /  +32.1     -0.3 /    22.4 /  +22.7    -14.9 /     2.5 /  +17.4
+cur      hold         65    368.3 /   397.8 /  +29.5    268.3 /   290.1 /  +21.8    217.5 /   235.1 /  +17.7
+cur      latest        1    713.4 /   738.3 /  +25.0    517.3 /   536.2 /  +18.9    406.6 /   422.0 /  +15.5
+cur      earliest      1    697.4 /   634.6 /  -62.8    510.5 /   465.1 /  -45.4    403.9 /   369.1 /  -34.8
+seed     setup        63   -122.3 /   -94.1 /  +28.2   -107.8 /   -87.7 /  +20.1    -96.6 /   -80.9 /  +15.7
+seed     hold         63    348.2 /   377.6 /  +29.4    261.3 /   282.6 /  +21.3    216.7 /   236.1 /  +19.4
+seed     latest        1    655.3 /   677.1 /  +21.8    476.3 /   492.9 /  +16.6    375.1 /   388.8 /  +13.7
+seed     earliest      1    649.3 /   590.7 /  -58.6    474.1 /   431.9 /  -42.3    374.8 /   341.9 /  -32.9
+result   setup         1     -3.6 /    44.3 /  +47.9    -26.1 /     8.2 /  +34.3    -35.2 /    -8.6 /  +26.6
+result   hold          1    322.4 /   356.9 /  +34.5    249.9 /   274.6 /  +24.8    210.6 /   229.9 /  +19.3
+result   latest       91    672.4 /   695.6 /  +23.2    484.9 /   502.0 /  +17.1    378.8 /   392.1 /  +13.4
+result   earliest     91    602.9 /   542.5 /  -60.4    441.8 /   398.4 /  -43.4    349.7 /   316.5 /  -33.1
+filter   setup         1    -54.6 /    -9.3 /  +45.3    -60.7 /   -28.2 /  +32.6    -60.1 /   -34.7 /  +25.4
+filter   hold          1    331.6 /   365.9 /  +34.2    253.2 /   277.9 /  +24.7    210.4 /   229.8 /  +19.4
+filter   latest       25    634.1 /   654.0 /  +19.9    460.3 /   475.5 /  +15.2    362.6 /   375.4 /  +12.8
+filter   earliest     25    606.5 /   545.8 /  -60.7    444.5 /   401.0 /  -43.5    351.9 /   318.6 /  -33.3
+ring     setup        11    309.0 /   338.4 /  +29.4    202.7 /   223.0 /  +20.3    150.8 /   165.9 /  +15.1
+ring     hold         11     84.3 /    96.3 /  +12.1     61.0 /    69.6 /   +8.6     52.5 /    59.1 /   +6.6
+ring     latest       11    302.6 /   306.1 /   +3.5    212.6 /   215.6 /   +3.0    160.3 /   162.9 /   +2.6
+ring     earliest     11    275.2 /   239.2 /  -36.0    195.7 /   171.0 /  -24.7    149.1 /   131.3 /  -17.8
 =======  ========  =====  ==========================  ==========================  ==========================
 
 Bits that are not read or that are tied have no arc on either side, and
@@ -447,16 +448,18 @@ gave the same setup and hold figures as the Liberty to 0.01 ps. The
 outputs differ more. A model holds one clock-to-output table for each
 edge, made from the late path, so its earliest change is close to its
 latest one. At SS the flat timing lets a result or filter output change
-about 60 ps earlier than the Liberty says.
+about 60 ps earlier than the Liberty says, and a fetch output 65 ps
+earlier.
 
 For the chip this means, port by port:
 
-* Setup into the block is up to 45 ps worse than the Liberty says at SS
-  and up to 26 ps worse at FF. The block's setup slack at SS is 46.0 ps,
-  so a chip path that meets the Liberty by less than the difference may
-  fail in the flat timing.
-* Hold into the block is up to 38 ps worse at SS and 22 ps at FF.
-* A chip register that takes a block output sees it change up to 64 ps
+* Setup into the block is up to 48 ps worse than the Liberty says at SS
+  and up to 27 ps worse at FF. The block's own setup slack at SS is
+  0.5 ps, on the input ``fetch_valid`` into the enable of a clock gate, so
+  the block leaves no room on that port: a chip path that meets the
+  Liberty by less than the difference may fail in the flat timing.
+* Hold into the block is up to 35 ps worse at SS and 20 ps at FF.
+* A chip register that takes a block output sees it change up to 65 ps
   earlier at SS, and 36 ps at FF, than the Liberty says. Hold checks on
   those paths need that margin.
 

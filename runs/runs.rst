@@ -42,6 +42,7 @@ cts-r12     clock tree           +20.4 ps    0           +9.9 ps     n/a       n
 cts-r13     clock tree           +18.4 ps    0           +9.7 ps     n/a       n/a        17,031 um2 (59%)
 final-r6    GDS, sign-off fail   +34.2 ps    0           +5.1 ps     0         0          n/a
 cts-r14     clock tree           +18.5 ps    0           +8.7 ps     n/a       n/a        n/a
+final-r7    GDS, sign-off pass   -5.3 ps     -5.3 ps     +5.0 ps     0         0          17,066 um2 (59%)
 ==========  ===================  ==========  ==========  ==========  ========  =========  ==================
 
 The misses of ``grt-r1``, ``cts-r2`` and ``grt-r3`` are all in the
@@ -53,10 +54,10 @@ record).
 bank 0); ``eco-r1`` stopped in detailed routing, whose first pass counted
 the violations in the DRC column; ``eco-r2`` stopped on an assertion in
 OpenROAD. From ``cts-r2`` on, the runs come from the netlist of the RTL
-change after the freeze. Sign-off judged ``final-r1``, ``final-r2``,
-``final-r3`` and ``final-r4``; ``runs/signoff.csv`` holds the figures
-recorded from ``final-r4``. ``final-r3`` and ``final-r4`` are clean runs of
-``make signoff`` in a fresh clone, and ``eco-t1`` ran on the platform's own
+change after the freeze. Sign-off judged ``final-r1`` to ``final-r4``,
+``final-r6`` and ``final-r7``; ``runs/signoff.csv`` holds the figures
+recorded from ``final-r7``. ``final-r3``, ``final-r4``, ``final-r6`` and
+``final-r7`` are clean runs of ``make signoff`` in a fresh clone, and ``eco-t1`` ran on the platform's own
 ``gcd`` example.
 
 ``place-r2`` repeated ``trial-c18`` after the SRAM derate change and gave
@@ -65,7 +66,8 @@ the same database. Records: ``2026-12-22-candidates.rst``,
 ``2026-12-22-cts.rst``, ``2026-12-22-global-route.rst``,
 ``2026-12-22-detailed-route.rst``, ``2026-12-22-final.rst``,
 ``2026-12-22-signoff.rst``, ``2026-12-22-second-pass.rst``,
-``2026-12-23-closure.rst`` and ``2026-12-23-clock-balance.rst``.
+``2026-12-23-closure.rst``, ``2026-12-23-clock-balance.rst`` and
+``2026-12-23-signoff-pass.rst``.
 
 ``cts-r6`` to ``cts-r8`` ran the clock tree stage on the placement of
 ``final-r4``, ``cts-r9`` to ``cts-r13`` on that of ``final-r5``, a clean run
@@ -74,4 +76,8 @@ port skew there was seen to be unmended. From ``cts-r8`` on, the flow's SDC
 bounds ``scan_en`` by the shift period. ``final-r6`` is a clean run of
 commit 2b7ddd1 (1 hour 49 minutes); ``cts-r14`` ran the clock tree stage of
 commit 688da97 on its placement. A clean run of 688da97 was started and
-stopped during synthesis, to land within the session.
+stopped during synthesis. ``final-r7`` is a clean run of commit ca47dea
+(the clock tree of 688da97 and an empty pending list, 1 hour 38 minutes);
+its clock tree stage equals ``cts-r14``, and sign-off ends SIGNOFF PASS,
+with setup at +0.5 ps where the flow's own figure above reads -5.3 ps on
+the same path (record ``2026-12-23-signoff-pass.rst``).

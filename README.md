@@ -8,83 +8,82 @@ reference picture alone. It also flags the block edges on the virtual
 boundary for the loop filter. The block is hardened flat on ASAP7 at
 900 MHz with eleven SRAM macros.
 
-![Routed layout, run final-r4](runs/brezice_gdr_routed.png)
+![Routed layout, run final-r7](runs/brezice_gdr_routed.png)
 
-The block is **not signed off**. Its newest layout, run final-r6, is a clean
-`make signoff` from a fresh clone of commit 2b7ddd1 (record in
-`runs/2026-12-23-clock-balance.rst`, figures in `runs/signoff.csv`; the
-picture above is still that of final-r4). The sign-off command ends
-SIGNOFF FAIL with 26 checks passing and `clocks` failing on two items:
+**Release 1.0** (tag `v1.0`). The block is **signed off**: run final-r7, a
+clean `make signoff` from a fresh clone of commit ca47dea (build folder
+empty, nothing reused, 1 hour 38 minutes at 12 threads), ends
+**SIGNOFF PASS** with 28 checks passing and none open, and every project
+script passes on it: scan shift, four-state reset, idle power, Vt mix, the
+floorplan and scan plan check and the withdrawn-macro check. The run is
+recorded (`runs/signoff.csv`), and its record is
+`runs/2026-12-23-signoff-pass.rst`. The commits from ca47dea to the release
+change only documents and run records, no input of the flow or of the
+sign-off. The release run itself (a clean `make signoff` of the tagged
+commit, then `signoff run --release`) is recorded in `runs/` in the commit
+after the tag.
 
-- port skew of 70.2 ps at SS, against 55.6 ps, at one of 1,050 port
-  registers (`u_result_packer.done_queue_q[3][7]_reg`), whose clock gate
-  had no buffer ahead within the reach of the clock tree stage's gate
-  balance; listed in `signoff/pending` for final-r6, and taken off the
-  list for the clean run of the widened gate balance below;
-- the pending row of clock slew, which no longer matches a failure: clock
-  slew passes at every register clock pin (31.4 ps at TT, limit 60 ps), so
-  the row has been removed.
-
-Commit 688da97 widens the reach of the gate balance from 80 to 120 um. Its
-clock tree stage on the same placement (run cts-r14) leaves every gate group
-within 21.4 ps of the mean and the port registers within -34.0 to +42.2 ps
-in the flow's figures, but no clean run of it has been made, so the block's
-figures below are those of final-r6. Every project script passes on
-final-r6: scan shift, four-state reset, idle power, Vt mix, the floorplan
-and scan plan check and the withdrawn-macro check. Release 1.0 is not
-tagged, since the block is not signed off.
+The thinnest margin is setup at SS: +0.5 ps in sign-off, from the input
+`fetch_valid` to the enable of fine clock gate `_76391_`, whose clock the
+gate balance of the clock tree stage takes from early in the tree. The
+flow's own final timing, with the flow's extraction, reads -5.3 ps on the
+same path; the sign-off, with its own extraction, is the judge
+(`doc/results.rst`).
 
 ## Targets and results
 
+All figures are from final-r7 unless the row says otherwise.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 900 MHz, setup slack >= 0 | +37.8 ps (func, SS); shift +5.47 ns | final-r6, sign-off |
-| hold at SS, TT and FF | slack >= 0 in both modes | +20.9 ps, +12.6 ps, +5.1 ps | final-r6, sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 900 MHz, setup slack >= 0 | +0.5 ps (func, SS); shift +5.47 ns | final-r7, sign-off |
+| hold at SS, TT and FF | slack >= 0 in both modes | +18.9 ps, +13.3 ps, +5.0 ps | final-r7, sign-off |
 | block throughput | one block every 36 cycles | 36.00 cycles | bench `workload` (sign-off `bench`) |
 | window read latency | 2 cycles, bank mux included | 2 on all 20,480 reads of the workload | unit bench on the workload run |
 | pass loop | at most 9 cycles | 9 on all 1,920 loops of the workload | unit bench on the workload run |
-| placed instances | about 50,000 | 52,574 cells (4,834 of them hold buffers), 11 macros | final-r6, sign-off |
-| outline | 3:2 at 54% starting utilization | die 212.922 x 142.560 um (30,354 um2), 59.3% after routing | final-r6, sign-off `goals` |
-| signal layers | M1 to M7, M8 and M9 power only | `routing` passes | final-r6, sign-off `routing` |
-| clock slew | at most 60 ps at TT | 31.4 ps worst of 9,005 register clock pins | final-r6, sign-off `clocks` |
-| port skew | at most 55.6 ps from the mean clock arrival | 70.2 ps at SS at 1 of 1,050 registers | final-r6, **open** |
-| data slew and load | the kit's limits | no miss | final-r6, sign-off `electrical` |
-| RTL to netlist | every register proved | `rtl` and `equiv` pass | final-r6, sign-off |
-| router violations and DRC | none | 0; `routing`, `drc` and `lvs` pass | final-r6, sign-off |
-| static IR drop | at most 3% per rail | VDD 1.46% (10.2 mV), VSS 1.38% (9.7 mV) at TT, with the specification's macro power (estimate) | final-r6, sign-off `ir` |
-| power on the workload | | 82.47 mW at TT, 65.47 mW of it in the SRAMs (estimate) | final-r6, sign-off `power` |
-| idle power | at most 15% of full load | 10.32% of the standard-cell power | final-r6, own check |
-| Vt mix | SLVT on at most 28% of instances | 13.6% | final-r6, own check |
-| withdrawn macro | no fakeram7_256x256 | none in either netlist, the DEF, the LEF set or the GDS | final-r6, own check |
-| scan | 16 core chains and one ring chain | 16 of 552 to 553 flops and a ring chain of 158, each shifts in simulation of the final netlist | final-r6, own check |
-| reset | no unknown control output after reset | none | four-state simulation (final-r6, CI) |
+| placed instances | about 50,000 | 52,147 cells (4,405 of them hold buffers), 11 macros | final-r7, sign-off |
+| outline | 3:2 at 54% starting utilization | die 212.922 x 142.560 um (30,354 um2), 59.2% after routing | final-r7, sign-off `goals` |
+| signal layers | M1 to M7, M8 and M9 power only | `routing` passes | final-r7, sign-off `routing` |
+| clock slew | at most 60 ps at TT | 33.1 ps worst of 9,005 register clock pins | final-r7, sign-off `clocks` |
+| port skew | at most 55.6 ps from the mean clock arrival | 45.5 ps at SS, earliest of 1,049 `clk` port registers; latest +44.0 ps | final-r7, sign-off `clocks` |
+| data slew and load | the kit's limits | no miss | final-r7, sign-off `electrical` |
+| RTL to netlist | every register proved | `rtl` and `equiv` pass | final-r7, sign-off |
+| router violations and DRC | none | 0; `routing`, `drc` and `lvs` pass | final-r7, sign-off |
+| static IR drop | at most 3% per rail | VDD 1.46% (10.2 mV), VSS 1.38% (9.7 mV) at TT, with the specification's macro power (estimate) | final-r7, sign-off `ir` |
+| power on the workload | | 82.51 mW at TT, 65.47 mW of it in the SRAMs (estimate) | final-r7, sign-off `power` |
+| idle power | at most 15% of full load | 10.52% of the standard-cell power | final-r7, own check |
+| Vt mix | SLVT on at most 28% of instances | 13.7% | final-r7, own check |
+| withdrawn macro | no fakeram7_256x256 | none in either netlist, the DEF, the LEF set or the GDS | final-r7, own check |
+| scan | 16 core chains and one ring chain | 16 of 552 to 553 flops and a ring chain of 158, each shifts in simulation of the final netlist | final-r7, own check |
+| reset | no unknown control output after reset | none | four-state simulation (final-r7, CI) |
 | coverage and mutants | the bars of the limits | 100% of lines and branches; `mutants` passes, the survivor proved equivalent | sign-off `coverage`, `mutants`; `tests/formal` |
 
 Figures through an SRAM rest on the kit's typical-only SRAM views and are
-estimates. `doc/results.rst` holds the detailed tables of final-r4, the
-layout before this pass; the clock figures of final-r6 at each corner are
-in `runs/final-r6_clocks.txt`, its drop maps in `runs/final-r6_drop_*.png`,
-and its hand-off port timing in `runs/final-r6_port_timing.txt`. The notes
-for chip integration are in `doc/integration.rst` (figures of final-r4).
+estimates. `doc/results.rst` holds the detailed tables of final-r7; its
+clock figures at each corner are in `runs/final-r7_clocks.txt`, its drop
+maps in `runs/final-r7_drop_*.png`, and its hand-off port timing in
+`runs/final-r7_port_timing.txt`. The notes for chip integration are in
+`doc/integration.rst`.
 
 ## What is closed and what is open
 
-Closed by the runs of `runs/2026-12-23-clock-balance.rst`: clock slew
-(register and gate sinks far out on branch nets of the tree get a leaf of
-their own), and the flow's `scan_en` timing (bounded by the shift period in
-`constraints/flow.sdc`, backed by a stage check that `scan_en` reaches only
-scan enable pins). Earlier passes closed hold at every corner, the idle
-power check and IR with the specification's macro power
-(`runs/2026-12-23-closure.rst`).
+Closed: every check of the sign-off command, with an empty pending list,
+and every project script, in final-r7. The clock pass
+(`runs/2026-12-23-clock-balance.rst`) closed clock slew and the flow's
+`scan_en` timing; the widened gate balance of commit 688da97 closed port
+skew (`runs/2026-12-23-signoff-pass.rst`). Earlier passes closed hold at
+every corner, the idle power check and IR with the specification's macro
+power (`runs/2026-12-23-closure.rst`).
 
-Open: port skew at one register (above), with its fix at the clock tree
-stage not yet run to GDS; and the hand-off Liberty models, which carry no
-on-chip variation derate (`write_timing_model` leaves it out: the SS model
-came out byte-identical with and without the derates) and hold one
-clock-to-output table per edge, so that a chip's checks on the block's
-ports are optimistic by up to about 65 ps at SS (`doc/integration.rst`).
-The hold buffers rose from 3,944 (final-r4) to 4,834 with the gate balance;
-at the clock tree stage of 688da97 they are 3,587.
+Known weaknesses, none of them a failing check:
+
+- setup at SS has 0.5 ps of margin in sign-off (above);
+- the hand-off Liberty models carry no on-chip variation derate
+  (`write_timing_model` leaves it out: the SS model came out byte-identical
+  with and without the derates) and hold one clock-to-output table per
+  edge, so that a chip's checks on the block's ports are optimistic by up
+  to about 65 ps at SS (`doc/integration.rst`);
+- hold at FF has 5.0 ps of margin, and the block holds 4,405 hold buffers.
 
 ## RTL freeze
 
@@ -125,7 +124,7 @@ placed database. Other targets:
 | `tests/formal/run_proofs.sh` | the equivalence proofs of the surviving mutant (about 8 minutes) |
 
 Everything is written under `build/`. A clean `make signoff` took 1 hour
-and 49 minutes with `FLOW_CORES=12` (final-r6).
+and 38 minutes with `FLOW_CORES=12` (final-r7).
 
 ## What it needs
 
