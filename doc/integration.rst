@@ -12,11 +12,12 @@ The figures come from run ``final-r7``, the layout that a clean run of
 ``make signoff`` built from commit ca47dea, with the RTL of commit
 c34d9fc. Where a table still names ``final-r2``, its figure comes from an
 earlier layout, which has the same floorplan, pins and grid, and was not
-measured again. The block is signed off: the sign-off run of ``final-r7``
-ends SIGNOFF PASS, with setup and hold met at every corner in both modes,
-clock slew at most 33.1 ps at TT and every port register within 45.5 ps
-of the mean clock arrival at SS. Its setup margin at SS is 0.5 ps, on an
-input path (see *Port timing* below).
+measured again. The sign-off run of ``final-r7`` ends SIGNOFF PASS, with
+setup and hold met at every corner in both modes, clock slew at most
+33.1 ps at TT and every port register within 45.5 ps of the mean clock
+arrival at SS. Its setup margin at SS is 0.5 ps, on an input path (see
+*Port timing* below), and the release run of the same flow inputs missed
+it by 2.9 ps, so the block is not released yet.
 
 Views
 -----

@@ -1,9 +1,12 @@
 Brezice-GDR results
 ===================
 
-These are the measured figures of the block's signed-off layout, run
-``final-r7``: a clean ``make signoff`` of commit ca47dea in a fresh clone,
-which ends SIGNOFF PASS (see ``runs/2026-12-23-signoff-pass.rst``). Timing,
+These are the measured figures of run ``final-r7``: a clean
+``make signoff`` of commit ca47dea in a fresh clone, which ends SIGNOFF
+PASS (see ``runs/2026-12-23-signoff-pass.rst``). The release run of the
+same flow inputs, ``release-r1``, ended SIGNOFF FAIL at -2.9 ps of setup on
+the worst path of the table below, since detailed routing did not repeat
+exactly (``runs/2026-12-23-release-r1.rst``). Timing,
 power and IR come from the sign-off run (``runs/signoff.csv`` holds its
 recorded figures). Every figure through an SRAM rests on the kit's
 typical-only SRAM views and is an estimate, which includes the SRAM paths,

@@ -1,6 +1,6 @@
 # ECO round on the routed wires, in the routing session
 #
-# Hold is repaired on extracted wires and the new cells are routed by the
+# Setup and hold are repaired on extracted wires and the new cells are routed by the
 # router that routed the rest, as the flow does after inserting antenna
 # diodes: a second detailed_route in the same session routes only the nets
 # that changed. A router started afresh on a routed database took every net
@@ -15,6 +15,14 @@ close [open $::eco_report w]
 # Margin over OpenRCX, for the difference to sign-off's own extraction
 # (1.8 ps on the worst hold path of final-r2)
 set ::eco_hold_margin 5
+
+# Setup margin over OpenRCX. On the one path near a miss, fetch_valid into
+# the enable of clock gate _76391_, OpenRCX read -5.3 ps where sign-off read
+# +0.5 ps (final-r7), and -7.2 ps where sign-off read -2.9 ps (release-r1):
+# a gap of 4 to 6 ps, and 3 ps of spread between two detailed routes of the
+# same placement. 20 ps covers both with room; in both runs no other
+# endpoint lay within 20 ps of a miss, the next at +38.6 ps.
+set ::eco_setup_margin 20
 
 # extract_parasitics drops the router's patches, so it runs on a copy
 proc eco_extract { name } {
@@ -60,6 +68,11 @@ foreach inst [$block getInsts] {
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_design_helper
+# Setup by resizing and Vt swap only: no new buffers, clones or pin swaps on
+# the routed database. On release-r1's routed database this swapped one
+# inverter to SLVT (_74691_) and gave +22.9 ps at SS in the flow's figures.
+repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -verbose
 repair_timing -hold -hold_margin $::eco_hold_margin -verbose
 
 # Only new and resized cells move in legalisation

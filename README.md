@@ -10,29 +10,36 @@ boundary for the loop filter. The block is hardened flat on ASAP7 at
 
 ![Routed layout, run final-r7](runs/brezice_gdr_routed.png)
 
-**Release 1.0** (tag `v1.0`). The block is **signed off**: run final-r7, a
-clean `make signoff` from a fresh clone of commit ca47dea (build folder
-empty, nothing reused, 1 hour 38 minutes at 12 threads), ends
-**SIGNOFF PASS** with 28 checks passing and none open, and every project
-script passes on it: scan shift, four-state reset, idle power, Vt mix, the
-floorplan and scan plan check and the withdrawn-macro check. The run is
-recorded (`runs/signoff.csv`), and its record is
-`runs/2026-12-23-signoff-pass.rst`. The commits from ca47dea to the release
-change only documents and run records, no input of the flow or of the
-sign-off. The release run itself (a clean `make signoff` of the tagged
-commit, then `signoff run --release`) is recorded in `runs/` in the commit
-after the tag.
+**Not released.** Run final-r7, a clean `make signoff` from a fresh clone
+of commit ca47dea (build folder empty, nothing reused, 1 hour 38 minutes at
+12 threads), ended **SIGNOFF PASS** with 28 checks passing and none open,
+and every project script passed on it: scan shift, four-state reset, idle
+power, Vt mix, the floorplan and scan plan check and the withdrawn-macro
+check. Its figures are recorded (`runs/signoff.csv`) and its record is
+`runs/2026-12-23-signoff-pass.rst`. The release run, a clean `make signoff`
+of commit 78d42cf, whose flow and sign-off inputs equal those of ca47dea
+(run release-r1), ended **SIGNOFF FAIL** on one endpoint: setup -2.9 ps at
+SS on the same path that final-r7 met by 0.5 ps. Everything else passed,
+and every project script passed. The flow repeats exactly up to global
+route, but not in detailed routing at 12 threads, and a margin of 0.5 ps
+lies within that spread. Release 1.0 is therefore not tagged
+(`runs/2026-12-23-release-r1.rst`).
 
-The thinnest margin is setup at SS: +0.5 ps in sign-off, from the input
-`fetch_valid` to the enable of fine clock gate `_76391_`, whose clock the
-gate balance of the clock tree stage takes from early in the tree. The
-flow's own final timing, with the flow's extraction, reads -5.3 ps on the
-same path; the sign-off, with its own extraction, is the judge
-(`doc/results.rst`).
+The path runs from the input `fetch_valid` to the enable of fine clock
+gate `_76391_`, whose clock the gate balance of the clock tree stage takes
+from early in the tree. The flow's own timing, with the flow's extraction,
+reads -5.3 ps (final-r7) and -7.2 ps (release-r1) on it, and it is the only
+endpoint of the block within 20 ps of a miss in the flow's figures. The ECO
+round of the routing stage now also repairs setup, by cell sizing only, to
+a margin of 20 ps on the flow's extraction (`flow/hooks/drt_post.tcl`);
+that change has not yet been judged by a clean run.
 
 ## Targets and results
 
-All figures are from final-r7 unless the row says otherwise.
+All figures are from final-r7 (commit ca47dea), which passed sign-off,
+unless the row says otherwise. The release run release-r1 gave timing
+figures within 1 ps of these, except setup at SS (-2.9 ps), and 52,145
+placed cells.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -67,23 +74,29 @@ maps in `runs/final-r7_drop_*.png`, and its hand-off port timing in
 
 ## What is closed and what is open
 
-Closed: every check of the sign-off command, with an empty pending list,
-and every project script, in final-r7. The clock pass
+Closed in final-r7: every check of the sign-off command, with an empty
+pending list, and every project script. The clock pass
 (`runs/2026-12-23-clock-balance.rst`) closed clock slew and the flow's
 `scan_en` timing; the widened gate balance of commit 688da97 closed port
 skew (`runs/2026-12-23-signoff-pass.rst`). Earlier passes closed hold at
 every corner, the idle power check and IR with the specification's macro
 power (`runs/2026-12-23-closure.rst`).
 
-Known weaknesses, none of them a failing check:
+Open:
 
-- setup at SS has 0.5 ps of margin in sign-off (above);
+- setup at SS on `fetch_valid` into the enable of gate `_76391_`: +0.5 ps
+  in final-r7 and -2.9 ps in the release run release-r1, so the layout
+  that `make signoff` builds does not pass sign-off every time. The ECO
+  round's setup repair (above) is the fix, not yet judged by a clean run;
+- release 1.0, not tagged until a clean run and `signoff run --release`
+  pass on one commit;
 - the hand-off Liberty models carry no on-chip variation derate
   (`write_timing_model` leaves it out: the SS model came out byte-identical
   with and without the derates) and hold one clock-to-output table per
   edge, so that a chip's checks on the block's ports are optimistic by up
   to about 65 ps at SS (`doc/integration.rst`);
-- hold at FF has 5.0 ps of margin, and the block holds 4,405 hold buffers.
+- hold at FF has 5.0 ps of margin (4.6 ps in release-r1), and the block
+  holds 4,405 hold buffers.
 
 ## RTL freeze
 
