@@ -44,6 +44,7 @@ final-r6    GDS, sign-off fail   +34.2 ps    0           +5.1 ps     0         0
 cts-r14     clock tree           +18.5 ps    0           +8.7 ps     n/a       n/a        n/a
 final-r7    GDS, sign-off pass   -5.3 ps     -5.3 ps     +5.0 ps     0         0          17,066 um2 (59%)
 release-r1  GDS, sign-off fail   -7.2 ps     -7.2 ps     +5.2 ps     0         0          n/a
+final-r8    GDS, sign-off pass   +25.0 ps    0           +5.2 ps     0         0          n/a
 ==========  ===================  ==========  ==========  ==========  ========  =========  ==================
 
 The misses of ``grt-r1``, ``cts-r2`` and ``grt-r3`` are all in the
@@ -68,7 +69,8 @@ the same database. Records: ``2026-12-22-candidates.rst``,
 ``2026-12-22-detailed-route.rst``, ``2026-12-22-final.rst``,
 ``2026-12-22-signoff.rst``, ``2026-12-22-second-pass.rst``,
 ``2026-12-23-closure.rst``, ``2026-12-23-clock-balance.rst``,
-``2026-12-23-signoff-pass.rst`` and ``2026-12-23-release-r1.rst``.
+``2026-12-23-signoff-pass.rst``, ``2026-12-23-release-r1.rst`` and
+``2026-12-23-release.rst``.
 
 ``cts-r6`` to ``cts-r8`` ran the clock tree stage on the placement of
 ``final-r4``, ``cts-r9`` to ``cts-r13`` on that of ``final-r5``, a clean run
@@ -84,4 +86,8 @@ with setup at +0.5 ps where the flow's own figure above reads -5.3 ps on
 the same path (record ``2026-12-23-signoff-pass.rst``). ``release-r1``,
 the clean release run of commit 78d42cf with the same flow inputs, ended
 SIGNOFF FAIL on that path at -2.9 ps: its detailed route did not repeat
-that of ``final-r7`` (record ``2026-12-23-release-r1.rst``).
+that of ``final-r7`` (record ``2026-12-23-release-r1.rst``). ``final-r8``
+is a clean run of commit 00028ac, whose ECO round also repairs setup: sign-off
+passed every check but ``record`` (setup moved from +0.5 to +29.1 ps), and
+passed with ``--record`` on the same layout (record
+``2026-12-23-release.rst``).
