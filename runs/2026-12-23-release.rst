@@ -67,4 +67,21 @@ clone of ``final-r8``, fast-forwarded to that commit: no input of the flow
 or of the sign-off changed, so the layout is that of ``final-r8``, and the
 ``record`` check compares the run with the figures just recorded. The
 layout was not built again from a clean checkout of the release commit
-itself. Its result follows in the next section.
+itself.
+
+Result, on commit cb8cf27 (tag ``v1.0``), 18:15 to 18:25 UTC::
+
+    SIGNOFF PASS brezice_gdr: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+``record`` passed (17 of 17 items), ``slack`` 36 of 36. The not
+applicable, in the command's words: the configuration freezes nothing; no
+``[[rebuilt]]`` view is listed; the kit has no antenna rules; no macro is a
+hardened block with a GDS and no netlist; no ``[[fault]]`` is listed for
+this run. Nothing was open or unchecked in the command's report.
+
+Not done for final-r8: ``make views``, ``make handoff-views``, the routed
+picture, and the clock and port-skew excerpts were not made again; the
+views, tables and picture in the repository are those of ``final-r7``,
+whose layout differs from ``final-r8`` by its detailed route and one
+inverter's Vt flavour.

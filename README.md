@@ -19,9 +19,11 @@ check and the withdrawn-macro check. `record` failed only because the
 ECO round's new setup repair moved setup at SS from the recorded +0.5 ps
 to +29.1 ps. The sign-off run was then repeated on the same layout with
 `--record` (SIGNOFF PASS, `runs/signoff.csv`), and `signoff run --release`
-runs on the release commit in the same clone and build; its result is
-recorded in `runs/2026-12-23-release.rst` in the commit after the tag. The
-release commit differs from 00028ac only in run records and documents.
+on the release commit cb8cf27 (tag `v1.0`), in the same clone and build,
+ended **SIGNOFF PASS** with 29 checks passing, `record` among them
+(`runs/2026-12-23-release.rst`). The release commit differs from 00028ac
+only in run records and documents, and its layout was not built again from
+a checkout of its own.
 
 Before it, final-r7 (commit ca47dea) passed sign-off at +0.5 ps of setup
 at SS, and the release run of the same flow inputs, release-r1, failed at
