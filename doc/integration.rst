@@ -16,8 +16,13 @@ measured again. The sign-off run of ``final-r7`` ends SIGNOFF PASS, with
 setup and hold met at every corner in both modes, clock slew at most
 33.1 ps at TT and every port register within 45.5 ps of the mean clock
 arrival at SS. Its setup margin at SS is 0.5 ps, on an input path (see
-*Port timing* below), and the release run of the same flow inputs missed
-it by 2.9 ps, so the block is not released yet.
+*Port timing* below), and a second run of the same flow inputs missed it
+by 2.9 ps. The released layout, ``final-r8`` (release 1.0, tag ``v1.0``),
+adds a setup repair to the routing stage's ECO round and meets that path
+by 29.1 ps; its hold, clock slew, port skew, power and drop differ from
+those of ``final-r7`` by at most 1.3 ps, 0.01 mW and 0.01 points
+(``runs/2026-12-23-release.rst``). The views and tables
+here were made from ``final-r7`` and not again from ``final-r8``.
 
 Views
 -----

@@ -6,7 +6,12 @@ These are the measured figures of run ``final-r7``: a clean
 PASS (see ``runs/2026-12-23-signoff-pass.rst``). The release run of the
 same flow inputs, ``release-r1``, ended SIGNOFF FAIL at -2.9 ps of setup on
 the worst path of the table below, since detailed routing did not repeat
-exactly (``runs/2026-12-23-release-r1.rst``). Timing,
+exactly (``runs/2026-12-23-release-r1.rst``). The released layout,
+``final-r8`` (release 1.0), adds a setup repair to the routing stage's ECO
+round: setup at SS, TT and FF +29.1, +175.1 and +259.3 ps, hold +18.2,
++12.5 and +5.3 ps, clock slew 31.8 ps, port skew 45.9 ps, 52,145 placed
+cells, 82.50 mW, and the other figures as below
+(``runs/2026-12-23-release.rst``, ``runs/signoff.csv``). Timing,
 power and IR come from the sign-off run (``runs/signoff.csv`` holds its
 recorded figures). Every figure through an SRAM rests on the kit's
 typical-only SRAM views and is an estimate, which includes the SRAM paths,
