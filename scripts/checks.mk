@@ -1,4 +1,5 @@
-# Own checks of the placed or final design: scan shift, four-state reset, idle power and Vt mix
+# Own checks of the placed or final design: scan shift, four-state reset, idle power, Vt mix,
+# and the hand-off views against flat timing
 # DESIGN_DB names a database or netlist; empty means the newest of 6_final, 5_route, 4_cts and 3_place.
 
 PYTHON ?= python3
@@ -18,7 +19,7 @@ check-vt:
 
 # Every check runs, and the target fails if any of them failed. flow-check
 # first brings global placement up to date, as in CI.
-OWN_CHECKS ?= check-withdrawn flow-check check-fourstate check-vt check-scan check-idle-power
+OWN_CHECKS ?= check-withdrawn flow-check check-fourstate check-vt check-scan check-idle-power handoff-views
 
 own-checks:
 	@failed=""; \

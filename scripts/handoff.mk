@@ -1,18 +1,28 @@
-# Hand-off views loaded as a chip loads them (flow/views_load.tcl)
+# Hand-off views loaded as a chip loads them (flow/views_load.tcl), and the
+# late and early models of each mode and corner compared with the flat
+# timing (flow/port_timing.tcl, flow/compare_models.py)
 
 HANDOFF_VIEWS ?= build/views
 HANDOFF_OUT ?= build/handoff
 HANDOFF_KIT ?= build/kit/asap7
 HANDOFF_CPUS ?= $(FLOW_CPUS)
-HANDOFF_CORNERS := SS TT FF
+HANDOFF_FLAT = $(HANDOFF_VIEWS)/characterisation
 
 HANDOFF_ENV = HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_KIT=$(HANDOFF_KIT) HANDOFF_OUT=$(HANDOFF_OUT)
 HANDOFF_OPENROAD = taskset -c $(HANDOFF_CPUS) openroad -exit -no_splash
 HANDOFF_STA = taskset -c $(HANDOFF_CPUS) sta -no_splash -exit
+HANDOFF_CASES = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(mode)_$(corner)))
 HANDOFF_VIEW_FILES = $(addprefix $(HANDOFF_VIEWS)/,brezice_gdr.lef brezice_gdr.v brezice_gdr.spef constraints/func.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),brezice_gdr_$(corner).lib)) $(wildcard $(HANDOFF_VIEWS)/constraints/*.sdc)
+	$(foreach case,$(HANDOFF_CASES),brezice_gdr_$(case)_late.lib brezice_gdr_$(case)_early.lib characterisation/flat_$(case).tsv))
 
-.PHONY: handoff-views handoff-inputs
+# The model session of one mode and corner, at the two compared points:
+# $(1) mode, $(2) corner, $(3) late model, $(4) output TSV
+handoff_model = PT_SOURCE=model PT_MODE=$(1) PT_CORNER=$(2) PT_VIEWS=$(HANDOFF_VIEWS) PT_KIT=$(HANDOFF_KIT) \
+	PT_OUT=$(4) PT_POINTS="P1 P2" PT_SLEWS="$(MODEL_SLEWS)" PT_LOADS="$(MODEL_LOADS)" \
+	PT_FLAT=$(HANDOFF_FLAT)/flat_$(1)_$(2).tsv PT_LATE=$(3) PT_EARLY=$(HANDOFF_VIEWS)/brezice_gdr_$(1)_$(2)_early.lib \
+	$(HANDOFF_STA) flow/port_timing.tcl
+
+.PHONY: handoff-views handoff-inputs check-model-optimistic
 
 handoff-inputs:
 	@for file in $(HANDOFF_VIEW_FILES) $(HANDOFF_KIT)/lef/asap7_tech_1x_201209.lef; do \
@@ -22,20 +32,39 @@ handoff-inputs:
 $(HANDOFF_OUT)/views_top.def: flow/views_load.tcl $(HANDOFF_VIEW_FILES) | handoff-inputs
 	mkdir -p $(HANDOFF_OUT)
 	rm -f $@
-	$(HANDOFF_ENV) HANDOFF_STEP=load $(HANDOFF_OPENROAD) flow/views_load.tcl 2>&1 | tee $(HANDOFF_OUT)/views_load.log
+	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) flow/views_load.tcl 2>&1 | tee $(HANDOFF_OUT)/views_load.log
+	test -s $@
 
-# Port figures, one corner and one source a session
-$(HANDOFF_OUT)/port_timing_%_model.tsv: $(HANDOFF_OUT)/views_top.def flow/views_load.tcl
-	$(HANDOFF_ENV) HANDOFF_STEP=timing HANDOFF_CORNER=$* HANDOFF_SOURCE=model $(HANDOFF_STA) flow/views_load.tcl \
-		> $(HANDOFF_OUT)/timing_$*_model.log 2>&1 || { tail -5 $(HANDOFF_OUT)/timing_$*_model.log; exit 1; }
-
-$(HANDOFF_OUT)/port_timing_%_flat.tsv: flow/views_load.tcl $(HANDOFF_VIEW_FILES) | handoff-inputs
+# Port figures of the models, one mode and corner a session
+$(HANDOFF_OUT)/model_%.tsv: flow/port_timing.tcl $(HANDOFF_VIEW_FILES) | handoff-inputs
 	mkdir -p $(HANDOFF_OUT)
-	$(HANDOFF_ENV) HANDOFF_STEP=timing HANDOFF_CORNER=$* HANDOFF_SOURCE=flat $(HANDOFF_STA) flow/views_load.tcl \
-		> $(HANDOFF_OUT)/timing_$*_flat.log 2>&1 || { tail -5 $(HANDOFF_OUT)/timing_$*_flat.log; exit 1; }
+	rm -f $@
+	$(call handoff_model,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(HANDOFF_VIEWS)/brezice_gdr_$*_late.lib,$@) \
+		> $(HANDOFF_OUT)/model_$*.log 2>&1 || true
+	test -s $@ || { tail -5 $(HANDOFF_OUT)/model_$*.log; exit 1; }
 
-$(HANDOFF_OUT)/port_timing.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/port_timing_$(corner)_model.tsv \
-		$(HANDOFF_OUT)/port_timing_$(corner)_flat.tsv)
-	$(HANDOFF_ENV) HANDOFF_STEP=table $(HANDOFF_STA) flow/views_load.tcl
+$(HANDOFF_OUT)/port_timing.txt: flow/compare_models.py $(foreach case,$(HANDOFF_CASES),$(HANDOFF_OUT)/model_$(case).tsv)
+	$(PYTHON) flow/compare_models.py --flat-dir $(HANDOFF_FLAT) --model-dir $(HANDOFF_OUT) --report $@.partial \
+		--modes $(MODEL_MODES) --corners $(MODEL_CORNERS)
+	mv $@.partial $@
 
-handoff-views: $(HANDOFF_OUT)/port_timing.txt
+# The comparison must fail a model that is optimistic: the first setup
+# table of the func SS late model made 10 ps smaller
+HANDOFF_FAULT = $(HANDOFF_OUT)/optimistic
+check-model-optimistic: | handoff-inputs
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(HANDOFF_FAULT)
+	$(PYTHON) tests/handoff/shrink_setup.py $(HANDOFF_VIEWS)/brezice_gdr_func_SS_late.lib \
+		$(HANDOFF_FAULT)/brezice_gdr_func_SS_late.lib 10
+	$(call handoff_model,func,SS,$(HANDOFF_FAULT)/brezice_gdr_func_SS_late.lib,$(HANDOFF_FAULT)/model_func_SS.tsv) \
+		> $(HANDOFF_FAULT)/model_func_SS.log 2>&1 || true
+	test -s $(HANDOFF_FAULT)/model_func_SS.tsv || { tail -5 $(HANDOFF_FAULT)/model_func_SS.log; exit 1; }
+	if $(PYTHON) flow/compare_models.py --flat-dir $(HANDOFF_FLAT) --model-dir $(HANDOFF_FAULT) --modes func --corners SS \
+		--report $(HANDOFF_FAULT)/port_timing.txt > $(HANDOFF_FAULT)/compare.log 2>&1; then \
+	  echo "check-model-optimistic: FAIL, the comparison passed a model with a setup table 10 ps smaller"; exit 1; fi
+	grep -q "optimistic against flat" $(HANDOFF_FAULT)/compare.log || \
+	  { echo "check-model-optimistic: FAIL, the comparison failed for another reason"; tail -5 $(HANDOFF_FAULT)/compare.log; exit 1; }
+	grep -m3 "optimistic against flat" $(HANDOFF_FAULT)/compare.log
+	@echo "check-model-optimistic: PASS, the comparison fails a model with one setup table 10 ps smaller"
+
+handoff-views: $(HANDOFF_OUT)/views_top.def $(HANDOFF_OUT)/port_timing.txt check-model-optimistic

@@ -96,6 +96,16 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Hand-off views committed under views/ equal the ones that make views builds
+# from the layout that this run judges
+[[rebuilt]]
+committed = "views/brezice_gdr.lef"
+built = "build/views/brezice_gdr.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
 # memories, with own models because the kit's model ORs writes
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,371 @@
+# Port timing of the block at one corner and in one mode, measured at the
+# points of the timing model's tables. With PT_SOURCE = flat it reads the
+# flat netlist with its parasitics and the mode's SDC, and its figures are
+# the characterisation from which flow/liberty_model.py writes the models.
+# With PT_SOURCE = model it reads the late and early models as a max and min
+# pair in a top of one instance, and its figures are compared with the flat
+# ones by flow/compare_models.py. One corner and one mode a session, since
+# with several corners loaded a generated view takes the slow corner's clock
+# arrival at the fast one.
+#
+# Environment:
+#   PT_SOURCE   flat or model
+#   PT_MODE     func or shift
+#   PT_CORNER   SS, TT or FF
+#   PT_VIEWS    views folder (brezice_gdr.v, brezice_gdr.spef, constraints/)
+#   PT_KIT      run-time copy of the platform (lib/NLDM)
+#   PT_OUT      output TSV
+#   PT_SLEWS    two input slews in ps, the first the comparison's point
+#   PT_LOADS    two output loads in fF, the first the comparison's point
+#   PT_POINTS   the points to measure, of P1 P2 P3 P4 (default all)
+#   PT_FLAT     with PT_SOURCE = model: the flat TSV that gives each port's
+#               launch or capture clock
+#   PT_LATE, PT_EARLY  with PT_SOURCE = model: the two Liberty files
+#
+# Points: P1 = clock and data slew low, load low (the point a chip most
+# likely uses, and the first compared); P2 = all high (the second compared);
+# P3 = clock slew low, data slew and load high; P4 = clock slew high, data
+# slew and load low. Input figures (setup, hold) are in ps from the clock
+# edge at the block's clock pin to the data edge at the port; output figures
+# (latest, earliest) are the change at the port after that clock edge.
+#
+# Output rows, tab-separated:
+#   point port direction kind edge clock other_clock value where
+# kind is setup, hold, latest, earliest, slew_latest, slew_earliest, cap
+# (pin and wire capacitance in fF, point "-") or port (no figure, point "-").
+# For inputs clock is the capturing clock and other_clock the clock of the
+# input delay; for outputs clock is the launching clock and other_clock the
+# clock of the output delay.
+
+foreach name {PT_SOURCE PT_MODE PT_CORNER PT_VIEWS PT_KIT PT_OUT PT_SLEWS PT_LOADS} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    error "port_timing: $name is not set"
+  }
+}
+set source_kind $::env(PT_SOURCE)
+set mode $::env(PT_MODE)
+set corner $::env(PT_CORNER)
+set views [file normalize $::env(PT_VIEWS)]
+set kit [file normalize $::env(PT_KIT)]
+set out_file [file normalize $::env(PT_OUT)]
+lassign $::env(PT_SLEWS) slew_low slew_high
+lassign $::env(PT_LOADS) load_low load_high
+set point_names [expr { [info exists ::env(PT_POINTS)] && $::env(PT_POINTS) ne "" ? $::env(PT_POINTS) : "P1 P2 P3 P4" }]
+if { $source_kind ni {flat model} } {
+  error "port_timing: PT_SOURCE must be flat or model, not $source_kind"
+}
+if { $mode ni {func shift} } {
+  error "port_timing: PT_MODE must be func or shift, not $mode"
+}
+if { $corner ni {SS TT FF} } {
+  error "port_timing: PT_CORNER must be SS, TT or FF, not $corner"
+}
+foreach value [list $slew_low $slew_high $load_low $load_high] {
+  if { ![string is double -strict $value] } {
+    error "port_timing: PT_SLEWS and PT_LOADS need two numbers each"
+  }
+}
+set points [dict create \
+  P1 [list $slew_low $slew_low $load_low] \
+  P2 [list $slew_high $slew_high $load_high] \
+  P3 [list $slew_low $slew_high $load_high] \
+  P4 [list $slew_high $slew_low $load_low]]
+foreach point $point_names {
+  if { ![dict exists $points $point] } {
+    error "port_timing: unknown point $point"
+  }
+}
+set clock_ports {clk ring_clk}
+set started [clock seconds]
+
+# Figures of one port, one kind and one edge: the worst path of each clock.
+# Setup and hold are the times that the data edge needs before and after the
+# clock edge at the clock pin: the period less the launch and the slack, and
+# the launch less the slack. The worst path by slack is the worst figure, as
+# period and launch are fixed for one port and clock.
+proc port_figures { port kind edge } {
+  set figures [dict create]
+  switch $kind {
+    setup { set paths [find_timing_paths -${edge}_from $port -path_delay max -group_path_count 1 -endpoint_path_count 1] }
+    hold { set paths [find_timing_paths -${edge}_from $port -path_delay min -group_path_count 1 -endpoint_path_count 1] }
+    latest { set paths [find_timing_paths -${edge}_to $port -path_delay max -group_path_count 1 -endpoint_path_count 1] }
+    earliest { set paths [find_timing_paths -${edge}_to $port -path_delay min -group_path_count 1 -endpoint_path_count 1] }
+  }
+  foreach path $paths {
+    set capture [get_property $path endpoint_clock]
+    set launch_clock [get_property $path startpoint_clock]
+    # A path that starts or ends unclocked (the reset bound) has no clock to
+    # relate its figure to here; the reset input's arc comes from its capture
+    if { $capture in {"" NULL} } {
+      continue
+    }
+    set capture [get_name $capture]
+    if { $launch_clock in {"" NULL} } {
+      set launch_clock $capture
+    } else {
+      set launch_clock [get_name $launch_clock]
+    }
+    set points [get_property $path points]
+    set launch [get_property [lindex $points 0] arrival]
+    set slack [get_property $path slack]
+    switch $kind {
+      setup {
+        set clock $capture
+        set other $launch_clock
+        set value [expr { [get_property [get_clocks $capture] period] - $launch - $slack }]
+        set where [get_full_name [get_property $path endpoint]]
+      }
+      hold {
+        set clock $capture
+        set other $launch_clock
+        set value [expr { $launch - $slack }]
+        set where [get_full_name [get_property $path endpoint]]
+      }
+      default {
+        set clock $launch_clock
+        set other $capture
+        set value [get_property [lindex $points end] arrival]
+        set where [get_full_name [get_property $path startpoint]]
+        if { [get_property [get_property $path startpoint] direction] eq "input" \
+               && [get_full_name [get_property $path startpoint]] ni $::clock_ports } {
+          error "port_timing: [get_full_name $port] has a path from the input [get_full_name [get_property $path startpoint]];\
+            the models have no combinational arcs"
+        }
+      }
+    }
+    set worse [expr { $kind eq "earliest" ? "<" : ">" }]
+    if { ![dict exists $figures $clock] || [expr "$value $worse [lindex [dict get $figures $clock] 1]"] } {
+      dict set figures $clock [list $other $value $where]
+    }
+  }
+  return $figures
+}
+
+proc put_row { stream fields } {
+  puts $stream [join $fields "\t"]
+}
+
+# Design
+if { $source_kind eq "flat" } {
+  # Cell libraries of the corner, by the platform's file names. A glob would
+  # also catch the kit's second SIMPLE RVT library at FF, of another date.
+  foreach vt {LVT RVT SLVT} {
+    foreach {family stamp} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+      set lib $kit/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_$stamp
+      if { ![file exists $lib] } {
+        error "port_timing: $lib is missing"
+      }
+      read_liberty $lib
+    }
+  }
+  # The SRAMs have a typical view only, used at every corner
+  read_liberty $kit/lib/NLDM/fakeram_256x64.lib
+  read_liberty $kit/lib/NLDM/fakeram_256x128.lib
+  read_verilog $views/brezice_gdr.v
+  link_design brezice_gdr
+  read_spef $views/brezice_gdr.spef
+
+  # The SDC sources its parts by relative path
+  cd $views
+  set ::clock_tree_built 1
+  # The models carry no input driver, which the chip adds itself: the SDC's
+  # set_driving_cell is left out while it is read (OpenSTA has no command
+  # that removes a driving cell, and set_drive 0 leaves it in place).
+  rename set_driving_cell ::port_timing_set_driving_cell
+  proc set_driving_cell { args } {}
+  read_sdc constraints/$mode.sdc
+  rename set_driving_cell {}
+  rename ::port_timing_set_driving_cell set_driving_cell
+  # The models carry no clock uncertainty, which the chip adds itself. The
+  # derates stay: they are the block's own variation, which the models carry.
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold 0 [all_clocks]
+} else {
+  foreach name {PT_FLAT PT_LATE PT_EARLY} {
+    if { ![info exists ::env($name)] || ![file exists $::env($name)] } {
+      error "port_timing: $name is not set or its file is missing"
+    }
+  }
+  read_liberty -max $::env(PT_LATE)
+  read_liberty -min $::env(PT_EARLY)
+  # A top of one instance, every port of the block on a port of the top
+  set stream [open $::env(PT_FLAT)]
+  set port_names {}
+  set port_clock [dict create]
+  foreach line [split [read $stream] "\n"] {
+    if { $line eq "" || [string index $line 0] eq "#" } {
+      continue
+    }
+    lassign [split $line "\t"] point name direction kind edge clock other
+    if { $kind eq "port" } {
+      lappend port_names [list $name $direction]
+    } elseif { $kind in {setup hold latest earliest} && $point eq "P1" } {
+      dict set port_clock $name $other
+    }
+  }
+  close $stream
+  set directions [dict create]
+  set widths [dict create]
+  foreach entry $port_names {
+    lassign $entry name direction
+    if { [regexp {^(.*)\[([0-9]+)\]$} $name -> base index] } {
+      dict set directions $base $direction
+      dict incr widths $base
+    } else {
+      dict set directions $name $direction
+    }
+  }
+  set netlist [open [file rootname $out_file].v w]
+  set declarations {}
+  dict for {base direction} $directions {
+    if { [dict exists $widths $base] } {
+      lappend declarations "  $direction \[[expr { [dict get $widths $base] - 1 }]:0\] $base;"
+    } else {
+      lappend declarations "  $direction $base;"
+    }
+  }
+  puts $netlist "module brezice_gdr_top ([join [dict keys $directions] {, }]);"
+  puts $netlist [join $declarations "\n"]
+  puts $netlist "  brezice_gdr u_block ([join [lmap base [dict keys $directions] { format {.%s(%s)} $base $base }] {, }]);"
+  puts $netlist "endmodule"
+  close $netlist
+  read_verilog [file rootname $out_file].v
+  link_design brezice_gdr_top
+
+  set periods [dict create func {1111 8000} shift {10000 10000}]
+  lassign [dict get $periods $mode] clk_period ring_clk_period
+  create_clock -name clk -period $clk_period [get_ports clk]
+  create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]
+  set_propagated_clock [all_clocks]
+  dict for {name clock} $port_clock {
+    set port [get_ports $name]
+    if { [get_property $port direction] eq "input" } {
+      set_input_delay 0 -clock $clock $port
+    } else {
+      set_output_delay 0 -clock $clock $port
+    }
+  }
+}
+
+set stream [open $out_file.partial w]
+puts $stream "# port timing, source $source_kind, mode $mode, corner $corner, views $views"
+dict for {point setting} $points {
+  if { $point in $point_names } {
+    puts $stream "# point $point clock_slew [lindex $setting 0] data_slew [lindex $setting 1] load [lindex $setting 2]"
+  }
+}
+
+# Every port, and the capacitance that the chip's driver sees at each input:
+# the pins of the port's net and its wire
+set port_list [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]]
+set scene [sta::cmd_scene]
+foreach name $port_list {
+  set port [get_ports $name]
+  set direction [get_property $port direction]
+  put_row $stream [list - $name $direction port - - - - -]
+  if { $source_kind eq "flat" } {
+    set net [get_nets -quiet $name]
+    set cap 0.0
+    if { $net ne "" } {
+      set cap [expr { ([$net pin_capacitance $scene max] + [$net wire_capacitance $scene max]) * 1e15 }]
+    }
+    put_row $stream [list - $name $direction cap - - - [format %.4f $cap] -]
+  }
+}
+
+# Mean clock arrival at the registers, for the models' clock tree arcs
+if { $source_kind eq "flat" } {
+  foreach clock $clock_ports {
+    put_row $stream [list - $clock input mean_arrival rise $clock - [format %.3f [mean_clock_arrival $clock]] -]
+  }
+}
+
+proc measure_ports { stream point names } {
+  foreach name $names {
+    set port [get_ports $name]
+    if { $name in $::clock_ports } {
+      continue
+    }
+    set direction [get_property $port direction]
+    set kinds [expr { $direction eq "input" ? {setup hold} : {latest earliest} }]
+    foreach kind $kinds {
+      foreach edge {rise fall} {
+        dict for {clock entry} [port_figures $port $kind $edge] {
+          lassign $entry other value where
+          put_row $stream [list $point $name $direction $kind $edge $clock $other [format %.3f $value] $where]
+        }
+      }
+    }
+    if { $direction eq "output" } {
+      foreach {kind min_max} {slew_latest max slew_earliest min} {
+        foreach edge {rise fall} {
+          put_row $stream [list $point $name $direction $kind $edge - - \
+            [format %.3f [get_property $port slew_${min_max}_$edge]] -]
+        }
+      }
+    }
+  }
+}
+
+# Slews are annotated on the ports' vertices, in seconds: set_input_transition
+# leaves the port's slew at 0 in this OpenSTA (checked on the block's netlist,
+# with and without a driving cell).
+proc annotate_slew { port slew_ps } {
+  set pin [sta::get_port_pin_error "port" $port]
+  foreach vertex [$pin vertices] {
+    sta::set_annotated_slew $vertex [sta::cmd_scene] all rise_fall [expr { $slew_ps * 1e-12 }]
+  }
+}
+
+proc apply_point { setting } {
+  lassign $setting clock_slew data_slew load
+  set_load $load [all_outputs]
+  set data_port [lindex [lsort [lmap port [all_inputs] { get_full_name $port }]] end]
+  # Every point starts from no annotation, and the ports' slews are read
+  # back once timing is updated
+  for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
+    sta::remove_delay_slew_annotations
+    foreach port [all_inputs] {
+      annotate_slew $port [expr { [get_full_name $port] in $::clock_ports ? $clock_slew : $data_slew }]
+    }
+    sta::delays_invalid
+    sta::worst_slack_cmd max
+    set wrong {}
+    foreach {name expected} [list clk $clock_slew ring_clk $clock_slew $data_port $data_slew] {
+      foreach property {slew_max_rise slew_min_fall} {
+        set actual [get_property [get_ports $name] $property]
+        if { abs($actual - $expected) > 0.001 } {
+          lappend wrong "$name $property $actual ps for $expected ps"
+        }
+      }
+    }
+    if { ![llength $wrong] } {
+      return
+    }
+    puts "port_timing: annotation $attempt did not take: [join $wrong {, }]"
+  }
+  error "port_timing: the point's slews did not take: [join $wrong {, }]"
+}
+
+foreach point $point_names {
+  apply_point [dict get $points $point]
+  measure_ports $stream $point $port_list
+  puts "port_timing: $point measured, [expr { [clock seconds] - $started }] s"
+}
+
+# In shift mode the SDC holds scan_en at 1, which leaves it no arc. Its setup
+# and hold at the scan flops and clock gates are measured with that case
+# analysis taken off scan_en alone, and written as arcs of the shift models.
+if { $source_kind eq "flat" && $mode eq "shift" } {
+  unset_case_analysis [get_ports scan_en]
+  foreach point $point_names {
+    apply_point [dict get $points $point]
+    measure_ports $stream $point scan_en
+  }
+  puts "port_timing: scan_en measured without its case analysis, [expr { [clock seconds] - $started }] s"
+}
+
+puts $stream "# end"
+close $stream
+file rename -force $out_file.partial $out_file
+puts "port_timing: [llength $port_list] ports, $source_kind, $mode, $corner, in $out_file"
