@@ -68,3 +68,13 @@ check-model-optimistic: | handoff-inputs
 	@echo "check-model-optimistic: PASS, the comparison fails a model with one setup table 10 ps smaller"
 
 handoff-views: $(HANDOFF_OUT)/views_top.def $(HANDOFF_OUT)/port_timing.txt check-model-optimistic
+
+# Pin, supply, reset and scan tables of the integration notes, from the
+# final layout
+.PHONY: handoff-tables
+handoff-tables:
+	test -s $(FINAL_ODB) || { echo "handoff-tables: $(FINAL_ODB) is missing (make final)"; exit 1; }
+	mkdir -p $(HANDOFF_OUT)
+	REPORT_ODB=$(FINAL_ODB) REPORT_CHAINS=$(FLOW_RESULTS)/scan_chains_cts.json REPORT_OUT=$(HANDOFF_OUT)/handoff_tables.txt \
+		$(HANDOFF_OPENROAD) flow/report_handoff.tcl
+	cat $(HANDOFF_OUT)/handoff_tables.txt
