@@ -8,7 +8,7 @@ transitions, with the block's late derates; the early model holds the hold
 times and the earliest output changes and transitions, with the early
 derates. Both carry the same arcs, setup and hold included, so that a chip
 can read them as a max and min pair. Every figure is rounded away from the
-optimistic side to 0.01 ps.
+optimistic side to 0.01 ps, after a guard of 0.01 ps.
 
 Usage: liberty_model.py --flat TSV --lef LEF --kit KIT --out DIR
 """
@@ -88,13 +88,15 @@ def axes(points):
 
 
 def outward(value, kind, late):
-    """Round to 0.01 ps away from the optimistic side."""
+    """Move 0.01 ps to the pessimistic side and round to 0.01 ps away from
+    the optimistic side. The guard covers OpenSTA's single-precision times,
+    which read back a figure of a 10 ns period up to 0.001 ps off."""
     step = decimal.Decimal("0.01")
     number = decimal.Decimal(repr(value))
     if kind == "earliest" or (kind.startswith("slew") and not late):
-        rounded = number.quantize(step, rounding=decimal.ROUND_FLOOR)
+        rounded = (number - step).quantize(step, rounding=decimal.ROUND_FLOOR)
     else:
-        rounded = number.quantize(step, rounding=decimal.ROUND_CEILING)
+        rounded = (number + step).quantize(step, rounding=decimal.ROUND_CEILING)
     return f"{rounded:.2f}"
 
 

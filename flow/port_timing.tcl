@@ -176,6 +176,24 @@ if { $source_kind eq "flat" } {
   read_sdc constraints/$mode.sdc
   rename set_driving_cell {}
   rename ::port_timing_set_driving_cell set_driving_cell
+  # OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+  # which leaves every register behind a gate untimed in shift. There the
+  # scan enable is held at the scan flops alone, and the gates pass their clock.
+  set scan_enables {}
+  if { $mode eq "shift" } {
+    unset_case_analysis [get_ports scan_en]
+    foreach pin [get_pins */SE] {
+      if { ![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] } {
+        lappend scan_enables $pin
+      }
+    }
+    if { ![llength $scan_enables] } {
+      error "port_timing: no scan flop's SE pin found"
+    }
+    set_case_analysis 1 $scan_enables
+    puts "port_timing: scan_en held at [llength $scan_enables] scan flops, clock gates left free"
+  }
+
   # The models carry no clock uncertainty, which the chip adds itself. The
   # derates stay: they are the block's own variation, which the models carry.
   set_clock_uncertainty -setup 0 [all_clocks]
@@ -353,11 +371,11 @@ foreach point $point_names {
   puts "port_timing: $point measured, [expr { [clock seconds] - $started }] s"
 }
 
-# In shift mode the SDC holds scan_en at 1, which leaves it no arc. Its setup
-# and hold at the scan flops and clock gates are measured with that case
-# analysis taken off scan_en alone, and written as arcs of the shift models.
+# In shift mode scan_en is held at 1, which leaves it no arc. Its setup and
+# hold at the scan flops and clock gates are measured with that case analysis
+# taken off, and written as arcs of the shift models.
 if { $source_kind eq "flat" && $mode eq "shift" } {
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis $scan_enables
   foreach point $point_names {
     apply_point [dict get $points $point]
     measure_ports $stream $point scan_en

@@ -128,10 +128,11 @@ placed database. Other targets:
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the reference model |
 | `make kit` | makes the run-time copy of the ASAP7 platform without the withdrawn macro |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages to the GDS, each rerun only when the content of its inputs changes; `make route` includes the ECO round |
-| `make views` | the hand-off views in `build/views`: GDS, DEF, netlist, SPEF, LEF, Liberty at SS, TT and FF, SDC |
-| `make handoff-views` | loads the views in a small top and compares the Liberty port arcs with flat timing |
-| `make own-checks` | withdrawn macro, floorplan and scan plan, four-state reset, Vt mix, scan shift and idle power |
-| `make signoff` | builds the layout, then the whole sign-off run beside the own checks, and the drop maps (`SIGNOFF_FLAGS=--record` records it) |
+| `make views` | the hand-off views in `build/views`: GDS, DEF, netlist, netlist with supplies and physical cells for LVS, SPEF, LEF, SDC of both modes, late and early Liberty models of `func` and `shift` at SS, TT and FF, and `MANIFEST.txt` with the size and SHA-256 of each |
+| `make handoff-views` | loads the views in a small top, compares every arc of the models with flat timing at two points of the tables, and shows the comparison failing on an optimistic model (`make check-model-optimistic`) |
+| `make handoff-tables` | the pin, supply, reset and scan tables of the integration notes, measured on the final layout |
+| `make own-checks` | withdrawn macro, floorplan and scan plan, four-state reset, Vt mix, scan shift, idle power and the hand-off views |
+| `make signoff` | builds the layout and the views, then the whole sign-off run beside the own checks, and the drop maps (`SIGNOFF_FLAGS=--record` records it) |
 | `tests/formal/run_proofs.sh` | the equivalence proofs of the surviving mutant (about 8 minutes) |
 
 Everything is written under `build/`. A clean `make signoff` took 1 hour
@@ -160,5 +161,6 @@ with CI running beside it (final-r8).
 | `flow/` | ORFS configuration, synthesis script, floorplan script, grid, scan, stage hooks and reports |
 | `scripts/` | the project's own checks (floorplan and scan plan, withdrawn macro, scan shift, idle power, Vt mix) and the hand-off view check |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `views/` | the released LEF and Liberty models, which sign-off's `rebuilt` check compares with the ones `make views` builds |
 | `doc/` | specification, interface, design review, verification, implementation, results and integration notes |
 | `runs/` | table of runs, run records, layout picture and report excerpts |
