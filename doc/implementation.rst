@@ -189,20 +189,37 @@ Hand-off views
 
 ``make views`` writes ``build/views`` from the flow's final layout:
 
-====================================  =============================================
-file                                  content
-====================================  =============================================
-``brezice_gdr.gds``                   the final layout
-``brezice_gdr.def``, ``.v``           placed and routed DEF, and the netlist without physical cells
-``brezice_gdr.spef``                  parasitics of the extraction rules of the platform
-``brezice_gdr.lef``                   abstract with pins and obstructions
-``brezice_gdr_{SS,TT,FF}.lib``        timing models, one corner a session
-``constraints/``                      the SDC of both modes
-====================================  =============================================
+=========================================  =============================================================
+file                                       content
+=========================================  =============================================================
+``brezice_gdr.gds``                        the final layout
+``brezice_gdr.def``, ``.v``                placed and routed DEF, and the netlist without physical cells
+``brezice_gdr_lvs.v``                      the netlist with supply pins and physical cells, for LVS
+``brezice_gdr.spef``                       parasitics of the extraction rules of the platform
+``brezice_gdr.lef``                        abstract with pins and obstructions
+``brezice_gdr_{func,shift}_*_late.lib``    late timing models at SS, TT and FF
+``brezice_gdr_{func,shift}_*_early.lib``   early timing models at SS, TT and FF
+``constraints/``                           the SDC of both modes
+``characterisation/``                      the flat port figures that the models are written from
+``MANIFEST.txt``                           size and SHA-256 of every file
+=========================================  =============================================================
 
-Each Liberty model is written in a session with only its own corner
-loaded, since with several corners loaded the fast model takes the slow
-clock-to-output and hides hold misses at the top. The models are written
-without the driving cell of the SDC in front of the inputs, which would
-otherwise be counted into every arc. The SRAM views are typical only, so
-every arc through an SRAM is an estimate at the slow and fast corners.
+The timing models are not written by ``write_timing_model``, which drops
+the derates and has one clock-to-output table for each edge.
+``flow/port_timing.tcl`` times every port of the flat netlist instead, one
+mode and corner a session and six sessions side by side, at four points of
+clock slew, data slew and output load, and ``flow/liberty_model.py`` writes
+a late and an early model from those figures. Three things in this
+OpenSTA shaped the script. ``set_input_transition`` leaves a port's slew at
+0 ps, so the slews are annotated on the port vertices, and a new
+annotation over an old one does not always take, so each point clears them
+first and reads them back. ``set_drive 0`` keeps the SDC's driving cell,
+so ``set_driving_cell`` is left out while the SDC is read. A clock gate
+whose test enable is held at 1 passes no rising edge, so in ``shift`` the
+scan enable is held at the scan flops alone. The SRAM views are typical
+only, so every arc through an SRAM is an estimate at the slow and fast
+corners.
+
+The LEF and the models are committed under ``views/``, and sign-off's
+``rebuilt`` check compares them with the ones that ``make views`` builds,
+so ``make signoff`` builds the views before the sign-off run.

@@ -8,46 +8,40 @@ written for the chip team that places and connects it. The function and the
 ports are described in *Brezice-GDR specification* and *Brezice-GDR
 interface*, and the way the layout is made in *Brezice-GDR implementation*.
 
-The figures come from run ``final-r7``, the layout that a clean run of
-``make signoff`` built from commit ca47dea, with the RTL of commit
-c34d9fc. Where a table still names ``final-r2``, its figure comes from an
-earlier layout, which has the same floorplan, pins and grid, and was not
-measured again. The sign-off run of ``final-r7`` ends SIGNOFF PASS, with
-setup and hold met at every corner in both modes, clock slew at most
-33.1 ps at TT and every port register within 45.5 ps of the mean clock
-arrival at SS. Its setup margin at SS is 0.5 ps, on an input path (see
-*Port timing* below), and a second run of the same flow inputs missed it
-by 2.9 ps. The released layout, ``final-r8`` (release 1.0, tag ``v1.0``),
-adds a setup repair to the routing stage's ECO round and meets that path
-by 29.1 ps; its hold, clock slew, port skew, power and drop differ from
-those of ``final-r7`` by at most 1.3 ps, 0.01 mW and 0.01 points
-(``runs/2026-12-23-release.rst``). The views and tables
-here were made from ``final-r7`` and not again from ``final-r8``.
+The figures come from run ``final-r10``, the release run of release 1.1:
+a clean ``make signoff`` of the release commit in a fresh clone, which
+ends SIGNOFF PASS with the committed views equal to those it builds
+(``runs/2026-12-24-release-1.1.rst``). Its layout repeats that of
+``final-r8`` (release 1.0) and of ``final-r9``, a clean run of the same
+flow inputs. Every table names its run.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the flow's final layout into
-``build/views``. Those of ``final-r7`` were built in the clone of the
-clean run.
+``build/views``, with ``MANIFEST.txt`` giving the size and SHA-256 of each
+file. The LEF and the Liberty models are also committed under ``views/``,
+and sign-off's ``rebuilt`` check compares them with the ones that
+``make views`` builds. The release record lists the manifest of
+``final-r10``.
 
-======================  ====================================================  ========
-view                    content                                               run
-======================  ====================================================  ========
-``brezice_gdr.lef``     abstract with outline, pins and obstructions          final-r7
-``brezice_gdr_SS.lib``  timing model at SS (0.63 V, 100 C)                    final-r7
-``brezice_gdr_TT.lib``  timing model at TT (0.70 V, 0 C)                      final-r7
-``brezice_gdr_FF.lib``  timing model at FF (0.77 V, 25 C)                     final-r7
-``brezice_gdr.gds``     full layout                                           final-r7
-``brezice_gdr.def``     placed and routed layout with the supply grid         final-r7
-``brezice_gdr.v``       netlist without physical cells                        final-r7
-``brezice_gdr.spef``    parasitics from the platform's extraction rules       final-r7
-``constraints/``        the SDC of the ``func`` and ``shift`` modes           final-r7
-======================  ====================================================  ========
-
-The Liberty models describe the ``func`` mode only. They were written with
-``scan_en`` held at 0. ``scan_en`` has no arc in them, and the scan ports
-carry their functional arcs.
+=================================  ==========================================================  =========
+view                               content                                                     run
+=================================  ==========================================================  =========
+``brezice_gdr.lef``                abstract with outline, pins and obstructions                final-r10
+``brezice_gdr_func_SS_late.lib``   late model of the ``func`` mode at SS (0.63 V, 100 C)       final-r10
+``brezice_gdr_func_SS_early.lib``  early model of the ``func`` mode at SS                      final-r10
+``brezice_gdr_func_TT_*.lib``      late and early models at TT (0.70 V, 25 C)                  final-r10
+``brezice_gdr_func_FF_*.lib``      late and early models at FF (0.77 V, 0 C)                   final-r10
+``brezice_gdr_shift_*_*.lib``      late and early models of the ``shift`` mode at each corner  final-r10
+``brezice_gdr.gds``                full layout                                                 final-r10
+``brezice_gdr.def``                placed and routed layout with the supply grid               final-r10
+``brezice_gdr.v``                  netlist without physical cells                              final-r10
+``brezice_gdr_lvs.v``              netlist with supply pins and physical cells, for LVS        final-r10
+``brezice_gdr.spef``               parasitics from the platform's extraction rules             final-r10
+``constraints/``                   the SDC of the ``func`` and ``shift`` modes                 final-r10
+``characterisation/``              the flat port timing that the models are written from       final-r10
+=================================  ==========================================================  =========
 
 Outline and pins
 ----------------
@@ -64,15 +58,15 @@ the north and south edges and as y on the east and west edges.
 ===================  =====  =====  =====  ============================================  ========
 interface            edge   layer  pins   position along the edge (um)                  run
 ===================  =====  =====  =====  ============================================  ========
-fetch                north  M5     258    57.036 to 69.420, 198.540 to 210.732          final-r2
-current block        north  M5     130    95.532 to 153.036, 166.188 to 172.236         final-r2
-seed                 west   M4     98     88.716 to 96.588, 137.100 to 140.268          final-r2
-ring with its clock  west   M4     26     88.236 to 96.684, ``ring_scan_in`` 140.364     final-r2
-result               east   M4     130    2.220 to 82.476                               final-r2
-filter               east   M4     34     2.796 to 37.932                               final-r2
-clock, reset, scan   south  M5     35     59.340 to 111.564                             final-r2
-VDD                  top    M9     19     straps 1 or 2 um wide, 10.8 um apart          final-r2
-VSS                  top    M9     20     straps 1 or 2 um wide, 10.8 um apart          final-r2
+fetch                north  M5     258    57.036 to 69.420, 198.540 to 210.732          final-r10
+current block        north  M5     130    95.532 to 153.036, 166.188 to 172.236         final-r10
+seed                 west   M4     98     88.716 to 96.588, 137.100 to 140.268          final-r10
+ring with its clock  west   M4     26     88.236 to 96.684, ``ring_scan_in`` 140.364     final-r10
+result               east   M4     130    2.220 to 82.476                               final-r10
+filter               east   M4     34     2.796 to 37.932                               final-r10
+clock, reset, scan   south  M5     35     59.340 to 111.564                             final-r10
+VDD                  top    M9     19     straps 1 or 2 um wide, 10.8 um apart          final-r10
+VSS                  top    M9     20     straps 1 or 2 um wide, 10.8 um apart          final-r10
 ===================  =====  =====  =====  ============================================  ========
 
 The result and filter pins are interleaved on the east edge. ``clk`` sits
@@ -96,26 +90,27 @@ Clocks
 ============  ========  =====  ===================  ========
 clock         period    edge   position (um)        run
 ============  ========  =====  ===================  ========
-``clk``       1.111 ns  south  x = 59.532 on M5     final-r2
-``ring_clk``  8 ns      west   y = 96.684 on M4     final-r2
+``clk``       1.111 ns  south  x = 59.532 on M5     final-r10
+``ring_clk``  8 ns      west   y = 96.684 on M4     final-r10
 ============  ========  =====  ===================  ========
 
 The two clocks are asynchronous to each other, and both trees are built
 inside the block from its clock pins. The next table gives their insertion
-delay in two forms. The mean arrival at the registers is what the port
-budgets rest on. The means come
-from the flat timing of the views (``make handoff-views``, described
-below) and agree with the sign-off run of ``final-r7`` to 0.1 ps. The
-range here is the earliest and latest arrival at the register clock pins
-(``flow/report_clocks.tcl`` with sign-off's parasitics of each corner).
+delay in three forms. Sign-off's mean arrival at the registers is what the
+port budgets rest on, and it models the clock pin's driver with the SDC's
+``BUFx2``. The models' mean counts from an ideal edge at the pin, as the
+models do, and is their clock tree path. The range is the earliest and
+latest arrival at the register clock pins (``flow/report_clocks.tcl`` with
+sign-off's parasitics of each corner and the SDC's driver).
 
-======  ============  ==========  =================  ==========  ========
-corner  ``clk`` mean  range (ps)  ``ring_clk`` mean  range (ps)  run
-======  ============  ==========  =================  ==========  ========
-SS      458.5 ps      442 to 556  150.6 ps           158 to 171  final-r7
-TT      337.9 ps      324 to 422  108.9 ps           114 to 123  final-r7
-FF      270.4 ps      258 to 346  85.2 ps            89 to 96    final-r7
-======  ============  ==========  =================  ==========  ========
+======  ========  ========  ==========  ==========  ==========  ==========  =========
+corner  ``clk``   ``clk``   ``clk``     ring        ring        ring        run
+        sign-off  models    range (ps)  sign-off    models      range (ps)
+======  ========  ========  ==========  ==========  ==========  ==========  =========
+SS      458.6 ps  394.8 ps  441 to 557  150.5 ps    112.9 ps    158 to 171  final-r10
+TT      338.0 ps  299.5 ps  324 to 423  108.8 ps    84.3 ps     114 to 123  final-r10
+FF      270.5 ps  245.1 ps  258 to 347  85.2 ps     68.3 ps     89 to 96    final-r10
+======  ========  ========  ==========  ==========  ==========  ==========  =========
 
 Port budgets
 ~~~~~~~~~~~~
@@ -130,10 +125,11 @@ gets ``B`` from the pin to a register that is clocked at the mean arrival.
 These figures are easiest to meet when the chip clocks the registers that
 talk to the block at the block's mean arrival.
 
-For example, at SS the ``clk`` edge reaches the block's registers 458.5 ps
-after it reaches the ``clk`` pin, on average. ``fetch_data`` then has to
-be at its pins no later than 458.5 + 555 = 1013.5 ps after the edge at the ``clk`` pin,
-and has to keep its old value until 458.5 ps after it.
+For example, at SS the ``clk`` edge reaches the block's registers 458.6 ps
+after it reaches the ``clk`` pin in sign-off, on average. ``fetch_data``
+then has to be at its pins no later than 458.6 + 555 = 1013.6 ps after the
+edge at the ``clk`` pin, and has to keep its old value until 458.6 ps
+after it.
 
 ===================  ============  ======  =============  ==========================
 interface            clock         budget  block's share  source
@@ -150,12 +146,13 @@ scan, ``shift``      both, 10 ns   3 ns    7 ns           constraints, 30% of pe
 ===================  ============  ======  =============  ==========================
 
 The budgets hold for a port register only while its clock arrives near the
-mean. The limit is 55.6 ps, 5% of the core period. In ``final-r7`` all
-1,049 ``clk`` port registers lie within it: the farthest,
-``u_merge_filter_gate.stage3_q[5]_reg``, arrives 45.5 ps before the mean
-at SS, 34.6 ps at TT and 28.5 ps at FF, and the latest 44.0 ps after it at
-SS. The flat timing of the views uses the true
-arrival at each register, and the sign-off slacks already carry this.
+mean. The limit is 55.6 ps, 5% of the core period. In ``final-r10`` all
+1,049 ``clk`` port registers lie within it. The farthest,
+``u_merge_filter_gate.stage3_q[5]_reg``, arrives 45.9 ps before the mean
+at SS, 35.1 ps at TT and 28.9 ps at FF, and the latest,
+``u_merge_filter_gate.u_flag_map0.ce_q_reg``, 44.2 ps after it at SS
+(``flow/report_port_skew.tcl``). The models and the sign-off slacks use
+the true arrival at each register.
 
 Resets
 ------
@@ -163,8 +160,8 @@ Resets
 ==============  ============  ==========================================  ========
 reset           clock         synchronizer                                run
 ==============  ============  ==========================================  ========
-``rst_n``       ``clk``       ``u_sync_rst``, two flops, low active       final-r2
-``ring_rst_n``  ``ring_clk``  ``u_sync_ring_rst``, two flops, low active  final-r2
+``rst_n``       ``clk``       ``u_sync_rst``, two flops, low active       final-r10
+``ring_rst_n``  ``ring_clk``  ``u_sync_ring_rst``, two flops, low active  final-r10
 ==============  ============  ==========================================  ========
 
 Each reset is sampled by a two-flop synchronizer on its clock, and the
@@ -220,36 +217,33 @@ a chain.
 ==============  ================  =================  ============  =====  ========  ========
 chain           input             output             clock         flops  output    run
 ==============  ================  =================  ============  =====  ========  ========
-core, 15 of 16  ``scan_in[i]``    ``scan_out[i]``    ``clk``       552    true      final-r2
-core, 1 of 16   ``scan_in[8]``    ``scan_out[8]``    ``clk``       553    inverted  final-r2
-ring            ``ring_scan_in``  ``ring_scan_out``  ``ring_clk``  158    true      final-r2
+core, 15 of 16  ``scan_in[i]``    ``scan_out[i]``    ``clk``       552    true      final-r10
+core, 1 of 16   ``scan_in[8]``    ``scan_out[8]``    ``clk``       553    inverted  final-r10
+ring            ``ring_scan_in``  ``ring_scan_out``  ``ring_clk``  158    true      final-r10
 ==============  ================  =================  ============  =====  ========  ========
 
 The chain lengths are those of ``scan_chains.json`` of the run. All 17
 chains, 8,991 scan flops, shift in the scan shift check on the final
-netlist of ``final-r7`` (``scripts/check_scan.py``). The order of the flops
+netlist of ``final-r10`` (``scripts/check_scan.py``). The order of the flops
 along a chain is set after the clock tree (``scan_chains_cts.json``), so it
 differs between runs, and the chip's test patterns must be written from
 the record of the run that is taped out.
 
 The ``shift`` mode runs both clocks at 10 ns with ``scan_en`` at 1. Hold
-passes in both modes at every corner in ``final-r7``; the worst endpoint,
-``u_window_buffer.gen_bank[0].u_bank.write_data_q[61]_reg``, has 5.0 ps at
-FF.
+passes in both modes at every corner in ``final-r10``. The worst hold
+path, from ``scan_in[15]`` to the scan input of
+``u_pass_sequencer.best_y_q[21]_reg``, has 5.3 ps at FF.
 
 ``scan_en`` drives the scan enable of the scan flops in both domains and
 the test enable of the clock gates. Sign-off holds it constant in both
-modes. Only the flow's constraints (``constraints/flow.sdc``) time its
-changes, as an input of ``clk`` with 333 ps from the mean arrival at the
-functional period. Under those the flat netlist of ``final-r2`` meets
-setup by 40.4 ps at SS, into the test enable of the coarse clock gate
-``u_cg_search``, and by 44.6 ps into the ``ring_clk`` registers against
-the one-period crossing bound. It meets hold by 17.8 ps at SS and by
-19.0 ps at FF. These figures come from a trial session on the views, not
-from ``make handoff-views``. The chip can therefore drive ``scan_en``
-from a ``clk`` register at the full rate. The Liberty models have no arc
-for it, and the chip's timing of ``scan_en`` has to come from the flat
-netlist or from this budget.
+modes, and the flow's constraints (``constraints/flow.sdc``) bound its
+paths by the 10 ns shift period. Its arcs are in the ``shift`` models,
+measured with its case analysis taken off. At SS it must arrive 726.0 ps
+after the ``clk`` edge at the pin at the latest for the ``clk`` registers
+and 1,021.3 ps for the ``ring_clk`` gates, and must hold until 316.6 ps
+after the edge. At FF the figures are 467.8, 613.7 and 205.0 ps. The chip
+can therefore change ``scan_en`` from a ``clk`` register at the shift rate
+with a wide margin, and sees it in its timing of the ``shift`` models.
 
 Power
 -----
@@ -260,12 +254,12 @@ is made by ``flow/pdn.tcl``.
 ======  ==========  ===================  ==========  ========================================  ========
 layer   direction   width (um)           pitch (um)  use                                       run
 ======  ==========  ===================  ==========  ========================================  ========
-M1, M2  horizontal  0.018                0.54        rails along the rows                      final-r2
-M5      vertical    0.12                 5.4         straps, and 0.12 at 2.16 over the SRAMs   final-r2
-M6      horizontal  0.288                5.4         straps                                    final-r2
-M7      vertical    0.544                10.8        straps                                    final-r2
-M8      horizontal  1.0, 2.0 over banks  10.8        mesh                                      final-r2
-M9      vertical    2.0 over maps, 1.0   10.8        mesh and the block's supply pins          final-r2
+M1, M2  horizontal  0.018                0.54        rails along the rows                      final-r10
+M5      vertical    0.12                 5.4         straps, and 0.12 at 2.16 over the SRAMs   final-r10
+M6      horizontal  0.288                5.4         straps                                    final-r10
+M7      vertical    0.544                10.8        straps                                    final-r10
+M8      horizontal  1.0, 2.0 over banks  10.8        mesh                                      final-r10
+M9      vertical    2.0 over maps, 1.0   10.8        mesh and the block's supply pins          final-r10
 ======  ==========  ===================  ==========  ========================================  ========
 
 The chip connects to the block on its M9 straps only, since M8 and the
@@ -284,17 +278,17 @@ configuration.
 ======  ====================================================  =====  ==========  =====  ========
 rail    bump centres (um)                                     bumps  straps fed  feeds  run
 ======  ====================================================  =====  ==========  =====  ========
-VDD     x at 20, 60, 100, 140, 180 and y at 20, 60, 100, 140  20     7 of 19     98     final-r2
-VSS     x at 40, 80, 120, 160, 200 and y at 40, 80, 120       15     8 of 20     96     final-r2
+VDD     x at 20, 60, 100, 140, 180 and y at 20, 60, 100, 140  20     7 of 19     98     final-r10
+VSS     x at 40, 80, 120, 160, 200 and y at 40, 80, 120       15     8 of 20     96     final-r10
 ======  ====================================================  =====  ==========  =====  ========
 
 ==============================  ====================  ==================
 figure                          value                 run
 ==============================  ====================  ==================
-power on the workload at TT     82.51 mW (estimate)   final-r7, sign-off
-of it in the eleven SRAMs       65.47 mW (estimate)   final-r7, sign-off
-static drop of VDD at TT        1.46% (10.2 mV)       final-r7, sign-off
-static drop of VSS at TT        1.38% (9.7 mV)        final-r7, sign-off
+power on the workload at TT     82.50 mW (estimate)   final-r10, sign-off
+of it in the eleven SRAMs       65.47 mW (estimate)   final-r10, sign-off
+static drop of VDD at TT        1.46% (10.2 mV)       final-r10, sign-off
+static drop of VSS at TT        1.38% (9.7 mV)        final-r10, sign-off
 limit for the block, each rail  3% (21 mV at 0.70 V)  specification
 ==============================  ====================  ==================
 
@@ -305,9 +299,10 @@ SRAM power rests on the kit's abstract SRAM models, and with it the total
 and the drop, so these figures are estimates. The specification counts
 3 mW for each of the eight window banks, 5 mW for each of the two flag
 maps and 2 mW for the vector store, 36 mW in all, which is an estimate on
-the same abstract models. The sign-off run of ``final-r7`` counts them on
-top of the 28.47 mW of the Liberty views, which gives the 82.51 mW above,
-and we suggest the chip's power plan uses that figure.
+the same abstract models. The sign-off run of ``final-r10`` counts them on
+top of the SRAMs' own Liberty power of 28.47 mW, with the vector store at
+3 mW as it shares the window banks' master, which gives the 82.50 mW
+above, and we suggest the chip's power plan uses that figure.
 
 Share of the drop
 ~~~~~~~~~~~~~~~~~
@@ -316,7 +311,7 @@ In the chip, the drop of the chip's grid from its bumps down to the
 block's M9 straps adds to the drop inside the block. The block keeps its
 3% per rail only if the chip's budget leaves it that much. With a chip
 budget of 5% per rail, for example, the chip's grid may take at most 2%
-(14 mV at 0.70 V) down to the block's straps. The 1.46% of ``final-r7``
+(14 mV at 0.70 V) down to the block's straps. The 1.46% of ``final-r10``
 holds for feeds at the points above. If the chip feeds fewer straps, or
 feeds them farther apart, the drop inside the block rises. The chip's
 drop run should then take the block's DEF with its grid rather than the
@@ -355,29 +350,28 @@ Configuration ring
 
 Shared supplies
   Both instances hang on the same VDD and VSS. Each needs its 3% per rail,
-  with the chip's drop computed for both loads together, about 90 mW on
-  the workload at TT by ``final-r7``, with the macro figures of the
-  specification counted on top of the SRAMs' Liberty power (estimates).
-  The drop of ``final-r7`` is
-  highest by the bank row along the north edge, and feeds near the north
-  edges help most.
+  with the chip's drop computed for both loads together, 165 mW on the
+  workload at TT by ``final-r10`` (82.50 mW each), with the macro figures
+  of the specification counted on top of the SRAMs' Liberty power
+  (estimates). The drop of ``final-r10`` is highest by the bank row along
+  the north edge, and feeds near the north edges help most.
 
 Checks of the views
 -------------------
 
-``make handoff-views`` (``scripts/handoff.mk`` and
-``flow/views_load.tcl``) loads the views the way a chip would and writes
-its results to ``build/handoff``. ``HANDOFF_VIEWS`` names the views, by
-default ``build/views``. For ``final-r7`` it ran in the clone of the clean
-run after ``make views``, and its table is kept in
-``runs/final-r7_port_timing.txt``.
+``make handoff-views`` (``scripts/handoff.mk``, ``flow/views_load.tcl``,
+``flow/port_timing.tcl`` and ``flow/compare_models.py``) loads the views
+the way a chip would and writes its results to ``build/handoff``.
+``HANDOFF_VIEWS`` names the views, by default ``build/views``. It runs in
+every ``make signoff`` with the project's own checks, and for
+``final-r10`` its table is kept in ``runs/final-r10_port_timing.txt``.
 
 Load
 ~~~~
 
 The first step reads the ASAP7 technology LEF and the LVT, RVT and SLVT
-cell LEFs of the run-time kit copy, then the block's LEF and its TT
-Liberty. It builds a top with a port for each signal pin of the block and
+cell LEFs of the run-time kit copy, then the block's LEF and its late
+``func`` model at TT. It builds a top with a port for each signal pin of the block and
 a die 25.92 um larger than the block on each side, which is a margin of
 20 um rounded up to the 8.64 um grid, and places the block there as a
 fixed macro. It checks that each signal pin has a shape on M2 to M7 that
@@ -389,89 +383,129 @@ copy of the LEF with the ``clk`` shape moved 1 um into the block.
 =======================  ==================================  ========
 figure                   value                               run
 =======================  ==================================  ========
-block pins reachable     711 of 711                          final-r7
-supply pins              VDD 19 and VSS 20 straps on M9      final-r7
-placement check          no fault                            final-r7
-global route of the top  711 nets, no overflow, 18,642 um    final-r7
+block pins reachable     711 of 711                          final-r10
+supply pins              VDD 19 and VSS 20 straps on M9      final-r10
+placement check          no fault                            final-r10
+global route of the top  711 nets, no overflow, 18,642 um    final-r10
 =======================  ==================================  ========
 
 Port timing
 ~~~~~~~~~~~
 
-The second step compares the Liberty models with the flat timing of the
-same ports, in one OpenSTA session for each corner and side. The flat side
-reads the corner's cell Liberty from the kit copy, the typical SRAM
-Liberty, the block's netlist and SPEF, and ``constraints/func.sdc``. It
-then sets the clock uncertainty and the input driver to zero, since the
-models carry neither and the chip adds its own. The model side times the
-corner's Liberty model in the top of the load step. Both give, for each
-port, the setup and hold time that an input needs around the clock edge
-at the block's clock pin, and the latest and earliest change of an output
-after that edge into 4 fF. The table gives the worst port of each group
-and the difference, flat minus Liberty, in ps. A positive difference on
-setup, hold or latest, and a negative one on earliest, means that the
-Liberty is optimistic. The run is ``final-r7``.
+Each mode has a pair of Liberty models at each corner. The late model
+(``brezice_gdr_MODE_CORNER_late.lib``) holds the setup times and the
+latest output changes and transitions, with the block's late derates. The
+early model (``..._early.lib``) holds the hold times and the earliest
+output changes and transitions, with the early derates. The derates are
+those of the block's constraints: 5% on cells and wires, and 10% on the
+SRAMs, which have a typical view only. Both models carry every arc, setup
+and hold included, so that they link as a pair. A chip reads them as a
+maximum and minimum pair, one corner a session:
 
-=======  ========  =====  ==========================  ==========================  ==========================
-group    arc       ports  SS Liberty / flat / diff    TT Liberty / flat / diff    FF Liberty / flat / diff
-=======  ========  =====  ==========================  ==========================  ==========================
-fetch    setup       129      2.2 /    33.1 /  +30.9    -20.3 /     1.6 /  +21.9    -32.7 /   -15.8 /  +16.8
-fetch    hold        129    331.1 /   361.7 /  +30.6    254.2 /   277.1 /  +22.9    213.4 /   231.6 /  +18.2
-fetch    latest        1    762.8 /   789.4 /  +26.5    541.5 /   561.1 /  +19.6    419.3 /   435.1 /  +15.9
-fetch    earliest      1    743.8 /   678.8 /  -65.0    537.5 /   491.1 /  -46.4    417.7 /   382.3 /  -35.4
-cur      setup        65     29.9 /    62.1 /  +32.1     -0.3 /    22.4 /  +22.7    -14.9 /     2.5 /  +17.4
-cur      hold         65    368.3 /   397.8 /  +29.5    268.3 /   290.1 /  +21.8    217.5 /   235.1 /  +17.7
-cur      latest        1    713.4 /   738.3 /  +25.0    517.3 /   536.2 /  +18.9    406.6 /   422.0 /  +15.5
-cur      earliest      1    697.4 /   634.6 /  -62.8    510.5 /   465.1 /  -45.4    403.9 /   369.1 /  -34.8
-seed     setup        63   -122.3 /   -94.1 /  +28.2   -107.8 /   -87.7 /  +20.1    -96.6 /   -80.9 /  +15.7
-seed     hold         63    348.2 /   377.6 /  +29.4    261.3 /   282.6 /  +21.3    216.7 /   236.1 /  +19.4
-seed     latest        1    655.3 /   677.1 /  +21.8    476.3 /   492.9 /  +16.6    375.1 /   388.8 /  +13.7
-seed     earliest      1    649.3 /   590.7 /  -58.6    474.1 /   431.9 /  -42.3    374.8 /   341.9 /  -32.9
-result   setup         1     -3.6 /    44.3 /  +47.9    -26.1 /     8.2 /  +34.3    -35.2 /    -8.6 /  +26.6
-result   hold          1    322.4 /   356.9 /  +34.5    249.9 /   274.6 /  +24.8    210.6 /   229.9 /  +19.3
-result   latest       91    672.4 /   695.6 /  +23.2    484.9 /   502.0 /  +17.1    378.8 /   392.1 /  +13.4
-result   earliest     91    602.9 /   542.5 /  -60.4    441.8 /   398.4 /  -43.4    349.7 /   316.5 /  -33.1
-filter   setup         1    -54.6 /    -9.3 /  +45.3    -60.7 /   -28.2 /  +32.6    -60.1 /   -34.7 /  +25.4
-filter   hold          1    331.6 /   365.9 /  +34.2    253.2 /   277.9 /  +24.7    210.4 /   229.8 /  +19.4
-filter   latest       25    634.1 /   654.0 /  +19.9    460.3 /   475.5 /  +15.2    362.6 /   375.4 /  +12.8
-filter   earliest     25    606.5 /   545.8 /  -60.7    444.5 /   401.0 /  -43.5    351.9 /   318.6 /  -33.3
-ring     setup        11    309.0 /   338.4 /  +29.4    202.7 /   223.0 /  +20.3    150.8 /   165.9 /  +15.1
-ring     hold         11     84.3 /    96.3 /  +12.1     61.0 /    69.6 /   +8.6     52.5 /    59.1 /   +6.6
-ring     latest       11    302.6 /   306.1 /   +3.5    212.6 /   215.6 /   +3.0    160.3 /   162.9 /   +2.6
-ring     earliest     11    275.2 /   239.2 /  -36.0    195.7 /   171.0 /  -24.7    149.1 /   131.3 /  -17.8
-=======  ========  =====  ==========================  ==========================  ==========================
+.. code-block:: tcl
 
-Bits that are not read or that are tied have no arc on either side, and
-the two sides agree on which ports have arcs. The groups take
-``fetch_*``, ``cur_*``, ``seed_*``, ``result_*``, ``filter_*``, and
-``ring_in_*`` with ``ring_out_*``. Clocks, resets and scan ports are left
-out.
+   read_liberty -max views/brezice_gdr_func_SS_late.lib
+   read_liberty -min views/brezice_gdr_func_SS_early.lib
 
-The input arcs differ by the block's on-chip variation derates, 5% on
-cells and wires and 10% on the SRAMs, which the flat timing applies and
-the models cannot carry. A trial at TT with the derates removed as well
-gave the same setup and hold figures as the Liberty to 0.01 ps. The
-outputs differ more. A model holds one clock-to-output table for each
-edge, made from the late path, so its earliest change is close to its
-latest one. At SS the flat timing lets a result or filter output change
-about 60 ps earlier than the Liberty says, and a fetch output 65 ps
-earlier.
+For scan timing the chip reads the ``shift`` pair instead, which times the
+chains at 10 ns on both clocks. In that mode the characterisation holds
+``scan_en`` at 1 on the scan flops alone and leaves the clock gates free,
+since OpenSTA passes no rising edge through a gate whose test enable is
+held at 1, and the registers behind the gates would go untimed. ``scan_en``
+has arcs only in the ``shift`` models. They were measured with its case
+analysis taken off, and they time its change against the scan flops and
+the clock gates of both domains.
 
-For the chip this means, port by port:
+The models are not written by ``write_timing_model``. That command leaves
+out the derates and gives one clock-to-output table for each edge, so the
+models of release 1.0 were up to 65 ps optimistic at SS. ``flow/port_timing.tcl``
+measures every port of the flat netlist instead, with the flow's
+parasitics and the mode's SDC, per edge and per clock, at four points of
+the tables, and ``flow/liberty_model.py`` writes the tables from those
+figures. The tables have two points on each axis:
 
-* Setup into the block is up to 48 ps worse than the Liberty says at SS
-  and up to 27 ps worse at FF. The block's own setup slack at SS is
-  0.5 ps, on the input ``fetch_valid`` into the enable of a clock gate, so
-  the block leaves no room on that port: a chip path that meets the
-  Liberty by less than the difference may fail in the flat timing.
-* Hold into the block is up to 35 ps worse at SS and 20 ps at FF.
-* A chip register that takes a block output sees it change up to 65 ps
-  earlier at SS, and 36 ps at FF, than the Liberty says. Hold checks on
-  those paths need that margin.
+===========================  ==============  =============
+axis                         first point     second point
+===========================  ==============  =============
+slew at the clock pin        0 ps            80 ps
+slew at a data input         0 ps            80 ps
+load on an output            4 fF            32 fF
+===========================  ==============  =============
 
-We suggest the chip adds the differences of the table as margin on the
-block's ports, or times the port paths with the block's flat netlist and
-SPEF.
+Every figure is relative to the clock edge at the block's clock pin. The
+clock tree's insertion delay is inside the arcs, and the clock pins carry
+the mean arrival at the registers as their clock tree path, for the chip's
+tree builder to balance against. Each value is moved 0.01 ps to the
+pessimistic side and rounded away from the optimistic side to 0.01 ps,
+which covers the single-precision times of OpenSTA. The models hold no
+clock uncertainty and no input driver.
+
+``make handoff-views`` times the models in a top of one instance and
+compares each arc, per edge and clock, with the flat figure at the first
+and at the second point of the tables. The comparison fails when a model
+is optimistic on any arc, when an arc is in only one of the two, or when a
+model is more than 5 ps pessimistic at the first point. It failed as it
+should on a copy of the ``func`` SS late model with one setup table 10 ps
+smaller (``make check-model-optimistic``, part of ``make handoff-views``).
+
+====================  ===============  ======================================
+mode and corner       arcs each point  model over flat at either point (ps)
+====================  ===============  ======================================
+``func`` SS, TT, FF   1,740            0.01 to 0.02, none optimistic
+``shift`` SS, TT, FF  1,746            0.01 to 0.02, none optimistic
+====================  ===============  ======================================
+
+An arc is one port, kind, edge and clock. The models are pessimistic only
+by the guard and the rounding, so the figures a chip reads from them are
+those of the flat timing at the two points.
+
+Between the points the tables interpolate in straight lines, and there
+the models can be optimistic. A trial on the ``func`` models of
+``final-r9`` at 40 ps of slew and 18 fF of load found half to two thirds of the
+arcs optimistic, by at most 3.0 ps at SS, 2.4 ps at TT and 4.0 ps at FF
+(``runs/final-r9_model_midpoint.txt``). We suggest the chip adds 4 ps to
+the block's port checks where its slews or loads lie between the points,
+or times the ports at the points themselves. A middle point on each axis
+would reduce this, and is not in release 1.1.
+
+The table below gives the worst flat figure of each interface
+at SS at the first point, from ``build/handoff/port_timing.txt``
+(``runs/final-r10_port_timing.txt``).
+
+=====================  =====  ========  ========  ========  ========
+interface, ``func``    ports  setup     hold      latest    earliest
+=====================  =====  ========  ========  ========  ========
+fetch                  130    32.9      311.3     714.5     612.0
+current block          66     46.0      389.3     660.7     566.3
+seed                   64     -58.5     315.7     603.8     526.4
+result                 92     81.5      303.6     620.0     472.0
+filter                 26     30.6      307.1     577.8     474.9
+ring in and out        22     353.0     74.3      264.8     203.5
+scan                   34     -39.4     330.8     670.2     212.7
+=====================  =====  ========  ========  ========  ========
+
+The ``func`` and ``shift`` figures agree on every functional port, since
+the port paths are the same and the budgets count from the clock edge.
+They differ on the resets, whose one-period bound becomes a setup time
+of 6,917.2 ps against the 8 ns ``ring_clk`` in ``func`` and of 30.1 ps
+at 10 ns in ``shift``, and on ``scan_en``, which has arcs in ``shift``
+alone.
+
+The chip still adds its own clock uncertainty and its own driver on each
+input, whose slew the tables take, and its own variation on its own paths.
+It should not derate the block's arcs again, since the models already
+carry the block's derates (``set_timing_derate`` on the block's cell at
+1.0 in a session that derates cells). The insertion delay in the models
+counts from an ideal edge at the clock pin, so it is 394.8 ps at SS, not
+the 458.6 ps of sign-off, which models the clock pin's driver with the
+SDC's ``BUFx2``. A chip clock driver that gives a slower edge than 80 ps
+at the pin lies outside the tables.
+
+The characterisation reads the flow's extraction (``6_final.spef``), one
+file for every corner. Sign-off's extraction of each corner of
+``final-r9`` differs from it only in the date line, and a trial of the
+characterisation on sign-off's SS file gave the same figures for all
+1,740 ``func`` arcs at the first point.
 
 Basis of the views
 ~~~~~~~~~~~~~~~~~~
@@ -487,5 +521,5 @@ Not run
 ~~~~~~~
 
 The checks did not route the top in detail, did not try a mirrored or
-rotated placement, and ran no drop analysis at chip level. The ``shift``
-mode has no Liberty model, and the comparison covers ``func`` only.
+rotated placement, and ran no drop analysis at chip level. The models
+were compared with flat timing at the two points of their tables only.

@@ -45,6 +45,8 @@ cts-r14     clock tree           +18.5 ps    0           +8.7 ps     n/a       n
 final-r7    GDS, sign-off pass   -5.3 ps     -5.3 ps     +5.0 ps     0         0          17,066 um2 (59%)
 release-r1  GDS, sign-off fail   -7.2 ps     -7.2 ps     +5.2 ps     0         0          n/a
 final-r8    GDS, sign-off pass   +25.0 ps    0           +5.2 ps     0         0          n/a
+final-r9    GDS, sign-off pass   +25.0 ps    0           +5.2 ps     0         0          n/a
+final-r10   GDS, sign-off pass   +25.0 ps    0           +5.2 ps     0         0          n/a
 ==========  ===================  ==========  ==========  ==========  ========  =========  ==================
 
 The misses of ``grt-r1``, ``cts-r2`` and ``grt-r3`` are all in the
@@ -91,3 +93,8 @@ is a clean run of commit 00028ac, whose ECO round also repairs setup: sign-off
 passed every check but ``record`` (setup moved from +0.5 to +29.1 ps), and
 passed with ``--record`` on the same layout (record
 ``2026-12-23-release.rst``).
+``final-r9`` is a clean run of commit 9764c37 on a machine without the
+earlier build folders, and repeated ``final-r8`` in every figure of its
+records. ``final-r10`` is the clean run of the release commit of release
+1.1, which adds the hand-off views to ``make signoff`` (record
+``2026-12-24-release-1.1.rst``).

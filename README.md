@@ -8,93 +8,106 @@ reference picture alone. It also flags the block edges on the virtual
 boundary for the loop filter. The block is hardened flat on ASAP7 at
 900 MHz with eleven SRAM macros.
 
-![Routed layout, run final-r7](runs/brezice_gdr_routed.png)
+![Routed layout, run final-r10](runs/brezice_gdr_routed.png)
 
-**Release 1.0** (tag `v1.0`). The block is **signed off**. Run final-r8, a
-clean `make signoff` from a fresh clone of commit 00028ac (build folder
-empty, nothing reused, 2 hours 10 minutes at 12 threads), passed every
-check of the sign-off command but `record`, and every project script: scan
-shift, four-state reset, idle power, Vt mix, the floorplan and scan plan
-check and the withdrawn-macro check. `record` failed only because the
-ECO round's new setup repair moved setup at SS from the recorded +0.5 ps
-to +29.1 ps. The sign-off run was then repeated on the same layout with
-`--record` (SIGNOFF PASS, `runs/signoff.csv`), and `signoff run --release`
-on the release commit cb8cf27 (tag `v1.0`), in the same clone and build,
-ended **SIGNOFF PASS** with 29 checks passing, `record` among them
-(`runs/2026-12-23-release.rst`). The release commit differs from 00028ac
-only in run records and documents, and its layout was not built again from
-a checkout of its own.
+**Release 1.1** (tag `v1.1`). The block is **signed off**. Run final-r10 is
+a clean `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
+7a73432 (build folder empty, nothing reused, 12 threads, 2 hours 6
+minutes). It built the layout and the hand-off views, and sign-off ended
+**SIGNOFF PASS** with `rebuilt` among the 29 passed checks, so the views
+committed in `views/` equal those built from the signed-off layout;
+`record` wrote the figures of `runs/signoff.csv`, which came out
+unchanged. Every project script passed: scan shift, four-state reset, idle
+power, Vt mix, the floorplan and scan plan check, the withdrawn-macro
+check and the hand-off views check. The release commit adds only the run
+records and the documents of the released layout to 7a73432. Its release
+run is `signoff run --release` on a fresh clone of it with the build
+folder of final-r10 (`runs/2026-12-24-release-1.1.rst`; the manifest of
+every view built is `runs/final-r10_views_manifest.txt`).
 
-Before it, final-r7 (commit ca47dea) passed sign-off at +0.5 ps of setup
-at SS, and the release run of the same flow inputs, release-r1, failed at
--2.9 ps on the same path, since detailed routing did not repeat exactly
-(`runs/2026-12-23-release-r1.rst`). The path runs from the input
-`fetch_valid` to the enable of fine clock gate `_76391_`, whose clock the
-gate balance of the clock tree stage takes from early in the tree. The ECO
-round of the routing stage now also repairs setup, by cell sizing and Vt
-swap only, to a margin of 20 ps on the flow's extraction
-(`flow/hooks/drt_post.tcl`): in final-r8 it swapped one inverter to SLVT,
-and sign-off reads +29.1 ps.
+Release 1.1 changes only the hand-off against 1.0. The layout is that of
+release 1.0 (final-r8), which final-r9 and final-r10 repeated to the
+figure. The Liberty models are now a late and an early model for each mode
+and corner, written from the block's flat timing at the points of their
+tables, with the block's derates, and compared arc by arc with flat timing
+at the two points of the tables in every `make signoff`: none is
+optimistic there, and none is more than 0.02 ps pessimistic
+(`doc/integration.rst`, section *Port timing*). Between the points they
+can be optimistic by up to 4 ps, as listed below. The `shift` mode has models of its own, with arcs for the scan
+ports and `scan_en`. The views are committed under `views/` and checked by
+sign-off, the LVS netlist with supplies and physical cells is among them,
+and the integration notes and results describe the released layout alone.
 
 ## Targets and results
 
-All figures are from final-r8 (commit 00028ac) unless the row says
-otherwise.
+All figures are from final-r10, the release run of release 1.1, unless
+the row says otherwise. Its layout and figures are those of final-r8
+(release 1.0) and final-r9.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 900 MHz, setup slack >= 0 | +29.1 ps (func, SS); shift +5.47 ns | final-r8, sign-off |
-| hold at SS, TT and FF | slack >= 0 in both modes | +18.2 ps, +12.5 ps, +5.3 ps | final-r8, sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 900 MHz, setup slack >= 0 | +29.1 ps (func, SS); shift +5.47 ns | final-r10, sign-off |
+| hold at SS, TT and FF | slack >= 0 in both modes | +18.2 ps, +12.5 ps, +5.3 ps | final-r10, sign-off |
 | block throughput | one block every 36 cycles | 36.00 cycles | bench `workload` (sign-off `bench`) |
 | window read latency | 2 cycles, bank mux included | 2 on all 20,480 reads of the workload | unit bench on the workload run |
 | pass loop | at most 9 cycles | 9 on all 1,920 loops of the workload | unit bench on the workload run |
-| placed instances | about 50,000 | 52,145 cells (4,402 of them hold buffers), 11 macros | final-r8, sign-off |
-| outline | 3:2 at 54% starting utilization | die 212.922 x 142.560 um (30,354 um2), 59.2% after routing | final-r8, sign-off `goals` |
-| signal layers | M1 to M7, M8 and M9 power only | `routing` passes | final-r8, sign-off `routing` |
-| clock slew | at most 60 ps at TT | 31.8 ps worst of 9,005 register clock pins | final-r8, sign-off `clocks` |
-| port skew | at most 55.6 ps from the mean clock arrival | 45.9 ps at SS, none of 1,049 `clk` port registers over | final-r8, sign-off `clocks` |
-| data slew and load | the kit's limits | no miss | final-r8, sign-off `electrical` |
-| RTL to netlist | every register proved | `rtl` and `equiv` pass | final-r8, sign-off |
-| router violations and DRC | none | 0; `routing`, `drc` and `lvs` pass | final-r8, sign-off |
-| static IR drop | at most 3% per rail | VDD 1.46% (10.2 mV), VSS 1.38% (9.7 mV) at TT, with the specification's macro power (estimate) | final-r8, sign-off `ir` |
-| power on the workload | | 82.50 mW at TT, 65.47 mW of it in the SRAMs (estimate) | final-r8, sign-off `power` |
-| idle power | at most 15% of full load | 10.52% of the standard-cell power | final-r8, own check |
-| Vt mix | SLVT on at most 28% of instances | 13.7% | final-r8, own check |
-| withdrawn macro | no fakeram7_256x256 | none in either netlist, the DEF, the LEF set or the GDS | final-r8, own check |
-| scan | 16 core chains and one ring chain | 16 of 552 to 553 flops and a ring chain of 158, each shifts in simulation of the final netlist | final-r8, own check |
-| reset | no unknown control output after reset | none | four-state simulation (final-r8, CI) |
+| placed instances | about 50,000 | 52,145 cells (4,402 of them hold buffers), 11 macros | final-r10, sign-off |
+| outline | 3:2 at 54% starting utilization | die 212.922 x 142.560 um (30,354 um2), 59.2% after routing | final-r10, sign-off `goals` |
+| signal layers | M1 to M7, M8 and M9 power only | `routing` passes | final-r10, sign-off `routing` |
+| clock slew | at most 60 ps at TT | 31.8 ps worst of 9,005 register clock pins | final-r10, sign-off `clocks` |
+| port skew | at most 55.6 ps from the mean clock arrival | 45.9 ps at SS, none of 1,049 `clk` port registers over | final-r10, sign-off `clocks` |
+| data slew and load | the kit's limits | no miss | final-r10, sign-off `electrical` |
+| RTL to netlist | every register proved | `rtl` and `equiv` pass | final-r10, sign-off |
+| router violations and DRC | none | 0; `routing`, `drc` and `lvs` pass | final-r10, sign-off |
+| static IR drop | at most 3% per rail | VDD 1.46% (10.2 mV), VSS 1.38% (9.7 mV) at TT, with the specification's macro power (estimate) | final-r10, sign-off `ir` |
+| power on the workload | | 82.50 mW at TT, 65.47 mW of it in the SRAMs (estimate) | final-r10, sign-off `power` |
+| idle power | at most 15% of full load | 10.52% of the standard-cell power | final-r10, own check |
+| Vt mix | SLVT on at most 28% of instances | 13.7% | final-r10, own check |
+| withdrawn macro | no fakeram7_256x256 | none in either netlist, the DEF, the LEF set or the GDS | final-r10, own check |
+| scan | 16 core chains and one ring chain | 16 of 552 to 553 flops and a ring chain of 158, each shifts in simulation of the final netlist | final-r10, own check |
+| reset | no unknown control output after reset | none | four-state simulation (final-r10, CI) |
+| hand-off timing models | never optimistic against flat timing, at most 5 ps pessimistic at the chip's likely point | 20,916 arcs of `func` and `shift` at SS, TT and FF compared at the two points of the tables: none optimistic, 0.01 to 0.02 ps pessimistic; between the points up to 4.0 ps optimistic (trial, `func`) | final-r10, `make handoff-views`; final-r9 trial |
+| hand-off views | the committed views equal those of the signed-off layout | `rebuilt` passes for the LEF and 12 Liberty models | final-r10, sign-off `rebuilt` |
 | coverage and mutants | the bars of the limits | 100% of lines and branches; `mutants` passes, the survivor proved equivalent | sign-off `coverage`, `mutants`; `tests/formal` |
 
 Figures through an SRAM rest on the kit's typical-only SRAM views and are
-estimates. `doc/results.rst` holds the detailed tables of final-r7, the
-layout before the ECO round's setup repair; its clock figures at each
-corner are in `runs/final-r7_clocks.txt`, its drop maps in
-`runs/final-r7_drop_*.png`, and its hand-off port timing in
-`runs/final-r7_port_timing.txt`. The views, the clock tables and the port
-timing were not made again for final-r8. The notes for chip integration
-are in `doc/integration.rst`.
+estimates. `doc/results.rst` holds the detailed tables of the released
+layout, `runs/final-r10_clocks.txt` its clock figures at each corner,
+`runs/final-r10_drop_*.png` its drop maps and
+`runs/final-r10_port_timing.txt` the comparison of its models with flat
+timing. The notes for chip integration are in `doc/integration.rst`.
 
 ## What is closed and what is open
 
-Closed in final-r8: every check of the sign-off command, with an empty
-pending list, and every project script. The clock pass
-(`runs/2026-12-23-clock-balance.rst`) closed clock slew and the flow's
-`scan_en` timing; the widened gate balance of commit 688da97 closed port
-skew (`runs/2026-12-23-signoff-pass.rst`); the ECO round's setup repair
-closed the setup miss of release-r1. Earlier passes closed hold at every
-corner, the idle power check and IR with the specification's macro power
-(`runs/2026-12-23-closure.rst`).
+Closed in release 1.1: every check of the sign-off command, with an empty
+pending list and the views checked as rebuilt, every project script, and
+the hand-off views of the released layout with timing models that are
+never optimistic at the compared points. Release 1.0 closed the layout:
+the clock pass (`runs/2026-12-23-clock-balance.rst`) closed clock slew and
+the flow's `scan_en` timing, the widened gate balance of commit 688da97
+closed port skew (`runs/2026-12-23-signoff-pass.rst`), and the ECO round's
+setup repair closed the setup miss of release-r1. Earlier passes closed
+hold at every corner, the idle power check and IR with the specification's
+macro power (`runs/2026-12-23-closure.rst`).
 
 Known weaknesses, none of them a failing check:
 
-- detailed routing does not repeat exactly at 12 threads: two routes of
-  one placement differed by 3.4 ps on the worst setup path at SS;
-- the hand-off Liberty models carry no on-chip variation derate
-  (`write_timing_model` leaves it out: the SS model came out byte-identical
-  with and without the derates) and hold one clock-to-output table per
-  edge, so that a chip's checks on the block's ports are optimistic by up
-  to about 65 ps at SS (`doc/integration.rst`, figures of final-r7);
-- hold at FF has 5.3 ps of margin, and the block holds 4,402 hold buffers.
+- detailed routing repeated in four of the five clean runs that routed
+  the present placement at 12 threads (release-r1, final-r8, final-r9 and
+  final-r10 reach the ECO round with the same figures), and parted only in
+  final-r7, whose records show it first in the figures ahead of the ECO
+  round; that run's logs are gone, so its cause is not known
+  (`runs/2026-12-24-release-1.1.rst`);
+- the models are exact only at the points of their tables (0 and 80 ps of
+  slew, 4 and 32 fF of load). Between them they interpolate in straight
+  lines, and a trial at 40 ps and 18 fF found them optimistic by up to
+  3.0 ps at SS and 4.0 ps at FF (`runs/final-r9_model_midpoint.txt`); a
+  middle point on each axis would reduce this;
+- hold at FF has 5.3 ps of margin, and the block holds 4,402 hold buffers;
+- OpenSTA in this installation ignores `set_input_transition` and keeps a
+  driving cell after `set_drive 0`, so the characterisation annotates the
+  port slews directly; release 1.0's models carried the SDC's `BUFx2`
+  driver in every arc for that reason.
 
 ## RTL freeze
 
@@ -136,8 +149,8 @@ placed database. Other targets:
 | `tests/formal/run_proofs.sh` | the equivalence proofs of the surviving mutant (about 8 minutes) |
 
 Everything is written under `build/`. A clean `make signoff` took 1 hour
-and 38 minutes with `FLOW_CORES=12` (final-r7), and 2 hours 10 minutes
-with CI running beside it (final-r8).
+and 38 minutes with `FLOW_CORES=12` (final-r7, before the views were part
+of it), and 2 hours 6 minutes with the hand-off views (final-r10).
 
 ## What it needs
 
