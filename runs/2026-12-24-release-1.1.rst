@@ -165,3 +165,17 @@ signoff/brezice_gdr.toml --release -j 8 --out build/signoff-release`` in a
 fresh clone of that commit whose ``build`` is the build folder of
 ``final-r10``, so the layout is the one that the clean run of 7a73432
 built, and the release commit's own layout was not built again.
+
+Result, on commit 2d2d620 (tag ``v1.1``), 01:58 to 02:09 UTC::
+
+    PASS  rebuilt      13 of 13 items passed, 2 s
+    PASS  slack        36 of 36 items passed, 96 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS brezice_gdr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``report.json`` gives the verdict PASS with ``release`` true. ``record``
+compared every figure with ``runs/signoff.csv`` and passed. The four not
+applicable, in the command's words: the configuration freezes nothing; the
+kit has no antenna rules; no macro is a hardened block with a GDS and no
+netlist; no ``[[fault]]`` is listed for this run. CI (``.ci/run``, pinned
+to three cores on the same machine) passed on 7a73432 and on 2d2d620.

@@ -21,9 +21,12 @@ unchanged. Every project script passed: scan shift, four-state reset, idle
 power, Vt mix, the floorplan and scan plan check, the withdrawn-macro
 check and the hand-off views check. The release commit adds only the run
 records and the documents of the released layout to 7a73432. Its release
-run is `signoff run --release` on a fresh clone of it with the build
-folder of final-r10 (`runs/2026-12-24-release-1.1.rst`; the manifest of
-every view built is `runs/final-r10_views_manifest.txt`).
+run, `signoff run --release` on a fresh clone of it with the build folder
+of final-r10, ended **SIGNOFF PASS** with 30 checks passing, `rebuilt` and
+`record` among them (`runs/2026-12-24-release-1.1.rst`; the manifest of
+every view built is `runs/final-r10_views_manifest.txt`). The release
+commit's own layout was not built again, since it changes no input of the
+flow or of sign-off.
 
 Release 1.1 changes only the hand-off against 1.0. The layout is that of
 release 1.0 (final-r8), which final-r9 and final-r10 repeated to the
