@@ -45,24 +45,28 @@ ci:
 
 # the whole sign-off run beside the own checks, then the drop maps; every part
 # runs, and the target fails if any failed. SIGNOFF_FLAGS=--record records it.
-SIGNOFF_OUT := build/signoff/brezice_gdr
+# A variant other than base runs under the sign-off name brezice_gdr-VARIANT,
+# with its own files, feed points and goals in signoff/variants/VARIANT.toml
+SIGNOFF_OUT := build/signoff/brezice_gdr$(VARIANT_SUFFIX)
+SIGNOFF_VARS := $(if $(VARIANT_SUFFIX),-D variant=$(VARIANT) -D suffix=$(VARIANT_SUFFIX))
 SIGNOFF_FLAGS ?=
 signoff:
 	mkdir -p build/logs
 	status=0; \
-	{ signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/logs/signoff.log 2>&1; \
-	  echo $$? > build/logs/signoff.status; } & \
-	$(MAKE) own-checks > build/logs/own-checks.log 2>&1 || status=1; \
+	{ signoff run $(CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
+	    > build/logs/signoff$(VARIANT_SUFFIX).log 2>&1; \
+	  echo $$? > build/logs/signoff$(VARIANT_SUFFIX).status; } & \
+	$(MAKE) own-checks > build/logs/own-checks$(VARIANT_SUFFIX).log 2>&1 || status=1; \
 	wait; \
-	cat build/logs/signoff.log build/logs/own-checks.log; \
-	test "$$(cat build/logs/signoff.status)" = 0 || status=1; \
+	cat build/logs/signoff$(VARIANT_SUFFIX).log build/logs/own-checks$(VARIANT_SUFFIX).log; \
+	test "$$(cat build/logs/signoff$(VARIANT_SUFFIX).status)" = 0 || status=1; \
 	$(MAKE) drop-maps || status=1; \
 	exit $$status
 
 # drop map of each rail from the sign-off run's IR figures (TT, 0.7 V)
 drop-maps:
-	$(PYTHON) scripts/drop_map.py $(SIGNOFF_OUT)/ir VDD 0.7 build/drop/drop_VDD.png
-	$(PYTHON) scripts/drop_map.py $(SIGNOFF_OUT)/ir VSS 0.7 build/drop/drop_VSS.png --ground
+	$(PYTHON) scripts/drop_map.py $(SIGNOFF_OUT)/ir VDD 0.7 build/drop$(VARIANT_SUFFIX)/drop_VDD.png
+	$(PYTHON) scripts/drop_map.py $(SIGNOFF_OUT)/ir VSS 0.7 build/drop$(VARIANT_SUFFIX)/drop_VSS.png --ground
 
 clean:
 	rm -rf build/*

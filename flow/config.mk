@@ -81,3 +81,9 @@ export SKIP_REPORT_METRICS = 0
 
 # Clock tree, routing and finishing
 include flow/backend.mk
+
+# A derivative layout (make VARIANT=NAME, ORFS's FLOW_VARIANT) reads its own
+# floorplan settings last; the base has none
+ifneq ($(FLOW_VARIANT),base)
+include flow/variants/$(FLOW_VARIANT).mk
+endif

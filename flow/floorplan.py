@@ -88,35 +88,11 @@ def tcl_name(inst):
     return "{" + inst.getName() + "}"
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", required=True)
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--plan", required=True)
-    options = parser.parse_args()
-
-    utilization = float(os.environ.get("BREZICE_UTILIZATION", "54")) / 100.0
-    aspect = float(os.environ.get("BREZICE_ASPECT", "1.5"))
-    channel = float(os.environ.get("BREZICE_CHANNEL_UM", "5.0"))
-    halo = float(os.environ.get("BREZICE_HALO_UM", "1.0"))
-
-    database = odb.dbDatabase.create()
-    odb.read_db(database, options.odb)
-    block = database.getChip().getBlock()
-    banks, maps, store = find_macros(block)
-    standard_area, macro_area = cell_areas(block)
-
-    # Outline: sized from the netlist until RTL freeze, fixed after it
-    fixed = os.environ.get("BREZICE_CORE_UM", "").split()
-    if fixed:
-        if len(fixed) != 2:
-            raise SystemExit(f"floorplan: BREZICE_CORE_UM needs a width and a height, got {fixed}")
-        width, height = float(fixed[0]), float(fixed[1])
-    else:
-        width, height = size_core(standard_area + macro_area, utilization, aspect)
-    core = [MARGIN_UM, MARGIN_UM, round(MARGIN_UM + width, 4), round(MARGIN_UM + height, 4)]
-    die = [0.0, 0.0, round(core[2] + MARGIN_UM, 4), round(core[3] + MARGIN_UM, 4)]
+def bank_row(block, banks, maps, store, core, channel, halo):
+    """The base: the eight window banks in one row along the north edge, flush east, as four
+    MY, R0 pairs facing a channel; the flag maps as a pair and the store in the south-west."""
     core_left, core_bottom, core_right, core_top = core
+    width, height = core_right - core_left, core_top - core_bottom
 
     dbu = block.getDbUnitsPerMicron()
 
@@ -184,6 +160,143 @@ def main():
         "scan_*": ("bottom", store_left + store_width + 2 * halo, core_right),
     }
 
+    return places, channels, pin_regions
+
+
+def bank_block(block, banks, maps, store, core, channel, map_channel, halo, corner):
+    """The compact derivative: the eight window banks as a block of two rows of four in a
+    north corner (ne or nw), each column pair MY then R0 facing a channel that runs through
+    both rows; the flag maps as a pair and the store in the opposite south corner."""
+    core_left, core_bottom, core_right, core_top = core
+    dbu = block.getDbUnitsPerMicron()
+
+    def size(inst):
+        master = inst.getMaster()
+        return master.getWidth() / dbu, master.getHeight() / dbu
+
+    places = {}
+    channels = []
+
+    # Window banks: banks 0 to 3 in the north row, 4 to 7 under them; the block is flush
+    # north and with the east (ne) or west (nw) core edge
+    bank_width, bank_height = size(banks[0])
+    north_y = round(math.floor((core_top - bank_height) / MACRO_TRACK_UM + 1e-6) * MACRO_TRACK_UM, 4)
+    south_y = round(north_y - bank_height, 4)
+    pair_width = 2 * bank_width + channel
+    block_width = 2 * pair_width
+    block_left = core_right - block_width if corner == "ne" else core_left
+    block_right = block_left + block_width
+    for row, y in enumerate((north_y, south_y)):
+        for pair in range(2):
+            left = block_left + pair * pair_width
+            west, east = banks[4 * row + 2 * pair], banks[4 * row + 2 * pair + 1]
+            places[west.getName()] = (round(left, 4), y, "MY")
+            places[east.getName()] = (round(left + bank_width + channel, 4), y, "R0")
+    for pair in range(2):
+        left = block_left + pair * pair_width
+        channels.append([round(left + bank_width, 4), south_y, round(left + bank_width + channel, 4), core_top])
+
+    # Flag maps: a mirrored pair around a shared channel in the opposite south corner, the
+    # store back to back with the inner map, its pins facing the logic
+    map_width, map_height = size(maps[0])
+    store_width, store_height = size(store)
+    group_width = 2 * map_width + map_channel + store_width
+    if corner == "ne":
+        maps_left = core_left
+        places[maps[0].getName()] = (maps_left, core_bottom, "MY")
+        places[maps[1].getName()] = (round(maps_left + map_width + map_channel, 4), core_bottom, "R0")
+        store_left = round(maps_left + 2 * map_width + map_channel, 4)
+        places[store.getName()] = (store_left, core_bottom, "MY")
+        group_left, group_right = core_left, store_left + store_width
+    else:
+        group_left = round(core_right - group_width, 4)
+        store_left = group_left
+        places[store.getName()] = (store_left, core_bottom, "R0")
+        maps_left = round(group_left + store_width, 4)
+        places[maps[0].getName()] = (maps_left, core_bottom, "MY")
+        places[maps[1].getName()] = (round(maps_left + map_width + map_channel, 4), core_bottom, "R0")
+        group_right = core_right
+    channels.append([round(maps_left + map_width, 4), core_bottom,
+                     round(maps_left + map_width + map_channel, 4), round(core_bottom + map_height, 4)])
+
+    # Nothing stands under the bank block, and a column of logic stays between the groups
+    if corner == "ne" and group_right + 2 * halo > block_left:
+        fail(f"the map group reaches under the bank block ({group_right:.2f} > {block_left:.2f})")
+    if corner == "nw" and block_right + 2 * halo > group_left:
+        fail(f"the map group reaches under the bank block ({group_left:.2f} < {block_right:.2f})")
+    if south_y - core_bottom < 20.0 or core_top - (core_bottom + map_height) < 20.0:
+        fail("less than 20 um of logic under the bank block or over the flag maps")
+
+    # Pin sides (die coordinates): fetch over the bank block, current block over the
+    # column between the groups, seeds and ring beside the free west strip, results and
+    # filter flags beside the free east strip, clock, resets and scan beside the free south strip
+    maps_top = core_bottom + map_height
+    if corner == "ne":
+        middle = (group_right + 2 * halo, block_left - 2 * halo)
+        west = (maps_top + 2 * halo, core_top)
+        east = (core_bottom, south_y - 2 * halo)
+        south = (group_right + 2 * halo, core_right)
+    else:
+        middle = (block_right + 2 * halo, group_left - 2 * halo)
+        west = (core_bottom, south_y - 2 * halo)
+        east = (maps_top + 2 * halo, core_top)
+        south = (core_left, group_left - 2 * halo)
+    pin_regions = {
+        "fetch_*": ("top", block_left, block_right),
+        "cur_*": ("top",) + middle,
+        "seed_*": ("left",) + west,
+        "ring_*": ("left",) + west,
+        "result_*": ("right",) + east,
+        "filter_*": ("right",) + east,
+        "clk": ("bottom",) + south,
+        "rst_n": ("bottom",) + south,
+        "scan_*": ("bottom",) + south,
+    }
+    return places, channels, pin_regions
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--plan", required=True)
+    options = parser.parse_args()
+
+    utilization = float(os.environ.get("BREZICE_UTILIZATION", "54")) / 100.0
+    aspect = float(os.environ.get("BREZICE_ASPECT", "1.5"))
+    channel = float(os.environ.get("BREZICE_CHANNEL_UM", "5.0"))
+    halo = float(os.environ.get("BREZICE_HALO_UM", "1.0"))
+
+    database = odb.dbDatabase.create()
+    odb.read_db(database, options.odb)
+    block = database.getChip().getBlock()
+    banks, maps, store = find_macros(block)
+    standard_area, macro_area = cell_areas(block)
+
+    # Outline: sized from the netlist until RTL freeze, fixed after it
+    fixed = os.environ.get("BREZICE_CORE_UM", "").split()
+    if fixed:
+        if len(fixed) != 2:
+            raise SystemExit(f"floorplan: BREZICE_CORE_UM needs a width and a height, got {fixed}")
+        width, height = float(fixed[0]), float(fixed[1])
+    else:
+        width, height = size_core(standard_area + macro_area, utilization, aspect)
+    core = [MARGIN_UM, MARGIN_UM, round(MARGIN_UM + width, 4), round(MARGIN_UM + height, 4)]
+    die = [0.0, 0.0, round(core[2] + MARGIN_UM, 4), round(core[3] + MARGIN_UM, 4)]
+    dbu = block.getDbUnitsPerMicron()
+
+    arrangement = os.environ.get("BREZICE_ARRANGEMENT", "bank_row")
+    if arrangement == "bank_row":
+        places, channels, pin_regions = bank_row(block, banks, maps, store, core, channel, halo)
+    elif arrangement == "bank_block":
+        corner = os.environ.get("BREZICE_BANK_CORNER", "ne")
+        if corner not in ("ne", "nw"):
+            fail(f"BREZICE_BANK_CORNER is {corner}, not ne or nw")
+        map_channel = float(os.environ.get("BREZICE_MAP_CHANNEL_UM", str(channel)))
+        places, channels, pin_regions = bank_block(block, banks, maps, store, core, channel, map_channel, halo, corner)
+    else:
+        fail(f"BREZICE_ARRANGEMENT is {arrangement}, not bank_row or bank_block")
+
     os.makedirs(options.out, exist_ok=True)
     with open(os.path.join(options.out, "outline.tcl"), "w") as stream:
         stream.write("# Generated by flow/floorplan.py\n")
@@ -209,6 +322,7 @@ def main():
                          f"-pin_names [get_ports {{{pattern}}}]\n")
 
     plan = {
+        "arrangement": arrangement,
         "die": die,
         "core": core,
         "standard_cell_area_um2": round(standard_area, 3),

@@ -13,6 +13,7 @@ set core [$block getCoreArea]
 set core_bottom [expr { [$core yMin] / double($dbu) }]
 set core_left [expr { [$core xMin] / double($dbu) }]
 set bank_bottom {}
+set maps_left {}
 set maps_right {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -28,6 +29,10 @@ foreach inst [$block getInsts] {
     set x [expr { [$box xMax] / double($dbu) }]
     if { $maps_right eq "" || $x > $maps_right } {
       set maps_right $x
+    }
+    set x [expr { [$box xMin] / double($dbu) }]
+    if { $maps_left eq "" || $x < $maps_left } {
+      set maps_left $x
     }
   }
 }
@@ -45,7 +50,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 
 # Top mesh. The straps along each macro group are twice as wide: M8 runs
 # along the bank row and M9 along the flag maps, the two densest parts of
-# the die, which sit on core edges far from the middle of the mesh.
+# the die, which sit on core edges far from the middle of the mesh. The M8
+# straps from the bank row's (or bank block's) lower edge up are wide.
 set mesh_pitch 10.8
 set narrow 1.0
 set wide 2.0
@@ -54,11 +60,21 @@ add_pdn_stripe -grid core -layer M8 -width $narrow -spacing 1.0 -pitch $mesh_pit
   -offset 2.0 -number_of_straps $below_row
 add_pdn_stripe -grid core -layer M8 -width $wide -spacing 1.0 -pitch $mesh_pitch \
   -offset [expr { $below_row * $mesh_pitch + 2.0 }]
-set over_maps [expr { int(ceil(($maps_right - $core_left) / $mesh_pitch)) }]
-add_pdn_stripe -grid core -layer M9 -width $wide -spacing 1.0 -pitch $mesh_pitch \
-  -offset 2.0 -number_of_straps $over_maps
-add_pdn_stripe -grid core -layer M9 -width $narrow -spacing 1.0 -pitch $mesh_pitch \
-  -offset [expr { $over_maps * $mesh_pitch + 2.0 }]
+if { $maps_left - $core_left < 1.0 } {
+  # maps on the west edge (the base)
+  set over_maps [expr { int(ceil(($maps_right - $core_left) / $mesh_pitch)) }]
+  add_pdn_stripe -grid core -layer M9 -width $wide -spacing 1.0 -pitch $mesh_pitch \
+    -offset 2.0 -number_of_straps $over_maps
+  add_pdn_stripe -grid core -layer M9 -width $narrow -spacing 1.0 -pitch $mesh_pitch \
+    -offset [expr { $over_maps * $mesh_pitch + 2.0 }]
+} else {
+  # maps on the east edge (compact, banks north-west)
+  set before_maps [expr { int(floor(($maps_left - $core_left) / $mesh_pitch)) }]
+  add_pdn_stripe -grid core -layer M9 -width $narrow -spacing 1.0 -pitch $mesh_pitch \
+    -offset 2.0 -number_of_straps $before_maps
+  add_pdn_stripe -grid core -layer M9 -width $wide -spacing 1.0 -pitch $mesh_pitch \
+    -offset [expr { $before_maps * $mesh_pitch + 2.0 }]
+}
 
 # Default via arrays above M6 break the cut spacing, so the cut pitch is set
 add_pdn_connect -grid core -layers {M1 M2}

@@ -4,7 +4,10 @@
 
 PYTHON ?= python3
 DESIGN_DB ?=
-OWN_CHECKS_DIR := build/own
+OWN_CHECKS_DIR := build/own$(VARIANT_SUFFIX)
+
+# The scripts find the variant's databases by it
+export BREZICE_VARIANT := $(VARIANT)
 
 .PHONY: check-scan check-idle-power check-vt own-checks
 

@@ -2,8 +2,8 @@
 # late and early models of each mode and corner compared with the flat
 # timing (flow/port_timing.tcl, flow/compare_models.py)
 
-HANDOFF_VIEWS ?= build/views
-HANDOFF_OUT ?= build/handoff
+HANDOFF_VIEWS ?= $(VIEWS_DIR)
+HANDOFF_OUT ?= build/handoff$(VARIANT_SUFFIX)
 HANDOFF_KIT ?= build/kit/asap7
 HANDOFF_CPUS ?= $(FLOW_CPUS)
 HANDOFF_FLAT = $(HANDOFF_VIEWS)/characterisation

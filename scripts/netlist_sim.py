@@ -7,7 +7,9 @@ import subprocess
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-RESULTS = ROOT / "build/flow/results/asap7/brezice_gdr/base"
+# The layout variant (make VARIANT=NAME exports BREZICE_VARIANT); base by default
+VARIANT = os.environ.get("BREZICE_VARIANT", "base")
+RESULTS = ROOT / "build/flow/results/asap7/brezice_gdr" / VARIANT
 KIT_CELLS = "platforms/asap7/verilog/stdcell"
 MACRO_MODELS = ["models/fakeram_256x64.sv", "models/fakeram_256x128.sv"]
 FLOP_DELAY_NS = 0.05

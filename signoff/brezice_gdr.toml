@@ -1,14 +1,18 @@
-include = "signoff/brezice_gdr.limits.toml"
+include = ["signoff/brezice_gdr.limits.toml", "signoff/variants/$variant.toml"]
+name = "brezice_gdr$suffix"
 design = "design.json"
 patience = 4
 
-# the flow's final layout, or an earlier stage's database by -D stage=4_cts
+# the flow's final layout, or an earlier stage's database by -D stage=4_cts;
+# a layout variant by -D variant=compact -D suffix=-compact (make VARIANT=compact),
+# which reads signoff/variants/compact.toml and runs as brezice_gdr-compact
 [vars]
 stage = "6_final"
 variant = "base"
+suffix = ""
 
 [files]
-synth = "build/flow/results/asap7/brezice_gdr/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/brezice_gdr/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/brezice_gdr/$variant/$stage.odb"
 gds = "build/flow/results/asap7/brezice_gdr/$variant/6_final.gds"
 
@@ -96,16 +100,6 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Hand-off views committed under views/ equal the ones that make views builds
-# from the layout that this run judges
-[[rebuilt]]
-committed = "views/brezice_gdr.lef"
-built = "build/views/brezice_gdr.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/views/*.lib"
-
 # memories, with own models because the kit's model ORs writes
 [[macro]]
 name = "fakeram_256x64"
@@ -165,15 +159,3 @@ scheme = "qualified"
 from = ["u_config_sync.hold_*", "u_config_sync.status_data[*]_reg"]
 reason = "held stable while the request is high, captured only after the synchronized acknowledge or request"
 
-[power]
-# bump feed points, written by flow/bump_sources.py from build/flow/results/asap7/brezice_gdr/base/6_final.odb
-sources.VDD = [["M9", 17.96, 14.0], ["M9", 17.96, 18.0], ["M9", 17.96, 22.0], ["M9", 17.96, 26.0], ["M9", 17.96, 54.0], ["M9", 17.96, 58.0], ["M9", 17.96, 62.0], ["M9", 17.96, 66.0], ["M9", 17.96, 94.0], ["M9", 17.96, 98.0], ["M9", 17.96, 102.0], ["M9", 17.96, 106.0], ["M9", 17.96, 134.0], ["M9", 17.96, 138.0], ["M9", 60.16, 14.0], ["M9", 60.16, 18.0], ["M9", 60.16, 22.0], ["M9", 60.16, 26.0], ["M9", 60.16, 54.0], ["M9", 60.16, 58.0], ["M9", 60.16, 62.0], ["M9", 60.16, 66.0], ["M9", 60.16, 94.0], ["M9", 60.16, 98.0], ["M9", 60.16, 102.0], ["M9", 60.16, 106.0], ["M9", 60.16, 134.0], ["M9", 60.16, 138.0], ["M9", 92.56, 14.0], ["M9", 92.56, 18.0], ["M9", 92.56, 22.0], ["M9", 92.56, 26.0], ["M9", 92.56, 54.0], ["M9", 92.56, 58.0], ["M9", 92.56, 62.0], ["M9", 92.56, 66.0], ["M9", 92.56, 94.0], ["M9", 92.56, 98.0], ["M9", 92.56, 102.0], ["M9", 92.56, 106.0], ["M9", 92.56, 134.0], ["M9", 92.56, 138.0], ["M9", 103.36, 14.0], ["M9", 103.36, 18.0], ["M9", 103.36, 22.0], ["M9", 103.36, 26.0], ["M9", 103.36, 54.0], ["M9", 103.36, 58.0], ["M9", 103.36, 62.0], ["M9", 103.36, 66.0], ["M9", 103.36, 94.0], ["M9", 103.36, 98.0], ["M9", 103.36, 102.0], ["M9", 103.36, 106.0], ["M9", 103.36, 134.0], ["M9", 103.36, 138.0], ["M9", 135.76, 14.0], ["M9", 135.76, 18.0], ["M9", 135.76, 22.0], ["M9", 135.76, 26.0], ["M9", 135.76, 54.0], ["M9", 135.76, 58.0], ["M9", 135.76, 62.0], ["M9", 135.76, 66.0], ["M9", 135.76, 94.0], ["M9", 135.76, 98.0], ["M9", 135.76, 102.0], ["M9", 135.76, 106.0], ["M9", 135.76, 134.0], ["M9", 135.76, 138.0], ["M9", 146.56, 14.0], ["M9", 146.56, 18.0], ["M9", 146.56, 22.0], ["M9", 146.56, 26.0], ["M9", 146.56, 54.0], ["M9", 146.56, 58.0], ["M9", 146.56, 62.0], ["M9", 146.56, 66.0], ["M9", 146.56, 94.0], ["M9", 146.56, 98.0], ["M9", 146.56, 102.0], ["M9", 146.56, 106.0], ["M9", 146.56, 134.0], ["M9", 146.56, 138.0], ["M9", 178.96, 14.0], ["M9", 178.96, 18.0], ["M9", 178.96, 22.0], ["M9", 178.96, 26.0], ["M9", 178.96, 54.0], ["M9", 178.96, 58.0], ["M9", 178.96, 62.0], ["M9", 178.96, 66.0], ["M9", 178.96, 94.0], ["M9", 178.96, 98.0], ["M9", 178.96, 102.0], ["M9", 178.96, 106.0], ["M9", 178.96, 134.0], ["M9", 178.96, 138.0]]
-sources.VSS = [["M9", 36.56, 34.0], ["M9", 36.56, 38.0], ["M9", 36.56, 42.0], ["M9", 36.56, 46.0], ["M9", 36.56, 74.0], ["M9", 36.56, 78.0], ["M9", 36.56, 82.0], ["M9", 36.56, 86.0], ["M9", 36.56, 114.0], ["M9", 36.56, 118.0], ["M9", 36.56, 122.0], ["M9", 36.56, 126.0], ["M9", 47.36, 34.0], ["M9", 47.36, 38.0], ["M9", 47.36, 42.0], ["M9", 47.36, 46.0], ["M9", 47.36, 74.0], ["M9", 47.36, 78.0], ["M9", 47.36, 82.0], ["M9", 47.36, 86.0], ["M9", 47.36, 114.0], ["M9", 47.36, 118.0], ["M9", 47.36, 122.0], ["M9", 47.36, 126.0], ["M9", 79.76, 34.0], ["M9", 79.76, 38.0], ["M9", 79.76, 42.0], ["M9", 79.76, 46.0], ["M9", 79.76, 74.0], ["M9", 79.76, 78.0], ["M9", 79.76, 82.0], ["M9", 79.76, 86.0], ["M9", 79.76, 114.0], ["M9", 79.76, 118.0], ["M9", 79.76, 122.0], ["M9", 79.76, 126.0], ["M9", 112.16, 34.0], ["M9", 112.16, 38.0], ["M9", 112.16, 42.0], ["M9", 112.16, 46.0], ["M9", 112.16, 74.0], ["M9", 112.16, 78.0], ["M9", 112.16, 82.0], ["M9", 112.16, 86.0], ["M9", 112.16, 114.0], ["M9", 112.16, 118.0], ["M9", 112.16, 122.0], ["M9", 112.16, 126.0], ["M9", 122.96, 34.0], ["M9", 122.96, 38.0], ["M9", 122.96, 42.0], ["M9", 122.96, 46.0], ["M9", 122.96, 74.0], ["M9", 122.96, 78.0], ["M9", 122.96, 82.0], ["M9", 122.96, 86.0], ["M9", 122.96, 114.0], ["M9", 122.96, 118.0], ["M9", 122.96, 122.0], ["M9", 122.96, 126.0], ["M9", 155.36, 34.0], ["M9", 155.36, 38.0], ["M9", 155.36, 42.0], ["M9", 155.36, 46.0], ["M9", 155.36, 74.0], ["M9", 155.36, 78.0], ["M9", 155.36, 82.0], ["M9", 155.36, 86.0], ["M9", 155.36, 114.0], ["M9", 155.36, 118.0], ["M9", 155.36, 122.0], ["M9", 155.36, 126.0], ["M9", 166.16, 34.0], ["M9", 166.16, 38.0], ["M9", 166.16, 42.0], ["M9", 166.16, 46.0], ["M9", 166.16, 74.0], ["M9", 166.16, 78.0], ["M9", 166.16, 82.0], ["M9", 166.16, 86.0], ["M9", 166.16, 114.0], ["M9", 166.16, 118.0], ["M9", 166.16, 122.0], ["M9", 166.16, 126.0], ["M9", 198.56, 34.0], ["M9", 198.56, 38.0], ["M9", 198.56, 42.0], ["M9", 198.56, 46.0], ["M9", 198.56, 74.0], ["M9", 198.56, 78.0], ["M9", 198.56, 82.0], ["M9", 198.56, 86.0], ["M9", 198.56, 114.0], ["M9", 198.56, 118.0], ["M9", 198.56, 122.0], ["M9", 198.56, 126.0]]
-# end of bump feed points
-workload = "test=workload"
-# The specification's macro power for IR: 3 mW a window bank, 5 mW a flag
-# map, 2 mW for the vector store. The window banks and the vector store share
-# fakeram_256x64, so the store is counted at 3 mW. Sign-off adds these to
-# each instance on top of its Liberty power on the workload.
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeram_256x128 = 5.0
