@@ -2,7 +2,8 @@
 
 Run inside OpenROAD's Python:
   openroad -python -exit scripts/check_floorplan.py --odb PLACED.odb --synth-odb 1_synth.odb \
-      --plan floorplan_plan.json --chains scan_chains.json --config flow/config.mk
+      --plan floorplan_plan.json --chains scan_chains.json --config flow/config.mk \
+      [--variant flow/variants/VARIANT.mk]
 """
 
 import argparse
@@ -13,12 +14,10 @@ import sys
 
 import odb
 
-UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 1.0
-ASPECT = 1.5
 ASPECT_TOLERANCE = 0.02
 PLACE_TOLERANCE_UM = 0.05
-CHANNEL_UM = (4.5, 5.5)
+CHANNEL_TOLERANCE_UM = 0.5
 CORE_CHAINS = 16
 TOP_SIGNAL_LEVEL = 7
 SLVT_SHARE = 0.28
@@ -32,21 +31,71 @@ def check(condition, message):
     return condition
 
 
+# Exit 2, apart from the 1 of a missed target, so that a caller expecting failures
+# can tell a check that could not judge the layout from one that judged it
+def cannot_run(message):
+    print(f"check_floorplan: {message}")
+    sys.exit(2)
+
+
 def read_block(path):
     database = odb.dbDatabase.create()
     if odb.read_db(database, path) is None or database.getChip() is None:
-        sys.exit(f"check_floorplan: cannot read {path}")
+        cannot_run(f"cannot read {path}")
     return database, database.getChip().getBlock()
 
 
-def read_settings(path):
-    settings = {}
-    with open(path) as stream:
-        for line in stream:
-            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+# Settings as make sees them: a later assignment overrides, ?= only fills a gap.
+# A variant file holds nothing but assignments, so any other line in it is an error.
+def read_settings(path, settings, strict=False):
+    try:
+        with open(path) as stream:
+            lines = stream.readlines()
+    except OSError as error:
+        cannot_run(f"cannot read the settings {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        bare = re.sub(r"#.*", "", line).strip()
+        match = re.match(r"export\s+(\w+)\s*([?:]?=)\s*(.*)$", bare)
+        if match:
+            name, operator, value = match.groups()
+            if operator != "?=" or name not in settings:
+                settings[name] = value.strip()
+        elif strict and bare:
+            cannot_run(f"{path}:{number}: unparsed line: {line.strip()}")
     return settings
+
+
+def number_setting(settings, name, default=None):
+    value = settings.get(name, default)
+    if value is None:
+        cannot_run(f"flow setting {name} missing")
+    try:
+        return float(value)
+    except ValueError:
+        cannot_run(f"flow setting {name} = {value} is no number")
+
+
+# Targets of the variant's floorplan
+def floorplan_targets(settings):
+    channel = number_setting(settings, "BREZICE_CHANNEL_UM")
+    targets = {
+        "utilization": number_setting(settings, "BREZICE_UTILIZATION"),
+        "aspect": number_setting(settings, "BREZICE_ASPECT"),
+        "channel": channel,
+        "map_channel": number_setting(settings, "BREZICE_MAP_CHANNEL_UM", channel),
+        # Defaults as in flow/floorplan.py
+        "arrangement": settings.get("BREZICE_ARRANGEMENT", "bank_row"),
+        "corner": settings.get("BREZICE_BANK_CORNER", "ne"),
+    }
+    if targets["arrangement"] not in ("bank_row", "bank_block"):
+        cannot_run(f"BREZICE_ARRANGEMENT is {targets['arrangement']}, not bank_row or bank_block")
+    if targets["arrangement"] == "bank_block" and targets["corner"] not in ("ne", "nw"):
+        cannot_run(f"BREZICE_BANK_CORNER is {targets['corner']}, not ne or nw")
+    place = f" in the {targets['corner']} corner" if targets["arrangement"] == "bank_block" else ""
+    print(f"targets: {targets['arrangement']}{place}, utilization {targets['utilization']:g}% "
+          f"+- {UTILIZATION_TOLERANCE:g}, aspect {targets['aspect']:g}, bank channel {channel:g} um "
+          f"and map channel {targets['map_channel']:g} um +- {CHANNEL_TOLERANCE_UM:g}")
+    return targets
 
 
 def plain(name):
@@ -62,7 +111,7 @@ def near(a, b, tolerance=PLACE_TOLERANCE_UM):
 
 
 # Floorplan outline
-def check_outline(block, synth_block, plan, dbu):
+def check_outline(block, synth_block, plan, targets, dbu):
     core = box_um(block.getCoreArea(), dbu)
     width, height = core[2] - core[0], core[3] - core[1]
     standard = macro = 0.0
@@ -77,15 +126,16 @@ def check_outline(block, synth_block, plan, dbu):
     aspect = width / height
     print(f"outline: core {width:.3f} x {height:.3f} um, utilization at floorplan {utilization:.2f}% "
           f"({standard:.1f} um2 cells, {macro:.1f} um2 macros), aspect {aspect:.4f}")
-    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"utilization at floorplan {utilization:.2f}% is not {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
-    check(abs(aspect / ASPECT - 1.0) <= ASPECT_TOLERANCE, f"aspect {aspect:.4f} is not 3:2 +- 2%")
+    check(abs(utilization - targets["utilization"]) <= UTILIZATION_TOLERANCE,
+          f"utilization at floorplan {utilization:.2f}% is not {targets['utilization']:g} +- {UTILIZATION_TOLERANCE:g}")
+    check(abs(aspect / targets["aspect"] - 1.0) <= ASPECT_TOLERANCE,
+          f"aspect {aspect:.4f} is not {targets['aspect']:g} +- {100 * ASPECT_TOLERANCE:g}%")
     check(all(near(a, b) for a, b in zip(core, plan["core"])), f"core {core} is not the planned {plan['core']}")
     return core
 
 
 # Macros: planned place, edges, orientation, pins on track, keep-outs
-def check_macros(block, plan, core, dbu):
+def check_macros(block, plan, core, targets, dbu):
     tracks = set()
     for layer_grid in block.getTrackGrids():
         if layer_grid.getTechLayer().getName() == "M4":
@@ -118,33 +168,21 @@ def check_macros(block, plan, core, dbu):
         check(halo is not None and min(halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) >= round(plan["halo_um"] * dbu),
               f"{name} has no keep-out of {plan['halo_um']} um")
 
-    # Sides and orientation by rule, independent of the plan's numbers
-    banks = sorted((boxes[n], placed[n].getOrient(), n) for n in boxes if "gen_bank" in n)
-    check(len(banks) == 8, f"{len(banks)} window banks found")
-    if len(banks) == 8:
-        check(all(near(box[3], core[3]) for box, _, _ in banks), "a window bank is not flush with the north core edge")
-        check(near(banks[-1][0][2], core[2]), "the bank row is not flush with the east core edge")
-        check([orient for _, orient, _ in banks] == ["MY", "R0"] * 4, "the bank row is not four MY, R0 pairs")
-        for pair in range(4):
-            gap = banks[2 * pair + 1][0][0] - banks[2 * pair][0][2]
-            check(CHANNEL_UM[0] <= gap <= CHANNEL_UM[1], f"bank pair {pair} faces a {gap:.2f} um channel")
-        row_bottom = min(box[1] for box, _, _ in banks)
-        row_left = banks[0][0][0]
-        for name, box in boxes.items():
-            if "gen_bank" not in name:
-                check(box[3] < row_bottom and (box[2] <= row_left or box[3] + 20.0 <= row_bottom),
-                      f"{name} stands under the bank row")
-    maps = sorted((boxes[n], placed[n].getOrient(), n) for n in boxes if "u_flag_map" in n)
-    if check(len(maps) == 2, f"{len(maps)} flag maps found"):
-        check(near(maps[0][0][0], core[0]), "the flag maps are not flush with the west core edge")
-        check(all(near(box[1], core[1]) for box, _, _ in maps), "a flag map is not flush with the south core edge")
-        check([orient for _, orient, _ in maps] == ["MY", "R0"], "the flag maps are not a MY, R0 pair")
-        gap = maps[1][0][0] - maps[0][0][2]
-        check(CHANNEL_UM[0] <= gap <= CHANNEL_UM[1], f"the flag maps face a {gap:.2f} um channel")
-    stores = [(boxes[n], placed[n].getOrient()) for n in boxes if "u_colloc_store" in n]
-    if check(len(stores) == 1, f"{len(stores)} collocated stores found"):
-        check(near(stores[0][0][1], core[1]), "the collocated store is not on the south core edge")
-        check(stores[0][1] == "MY", "the collocated store's pins do not face east")
+    # Sides and orientation by rule, independent of the plan's numbers. Plans
+    # written before the bank block carry no arrangement.
+    planned_arrangement = plan.get("arrangement", targets["arrangement"])
+    check(planned_arrangement == targets["arrangement"],
+          f"arrangement: the plan has a {planned_arrangement}, the settings a {targets['arrangement']}")
+    groups = {"banks": [], "maps": [], "stores": []}
+    for name, box in boxes.items():
+        group = "banks" if "gen_bank" in name else "maps" if "u_flag_map" in name else \
+            "stores" if "u_colloc_store" in name else None
+        if group:
+            groups[group].append((box, placed[name].getOrient(), name))
+    if targets["arrangement"] == "bank_row":
+        check_bank_row(groups, boxes, core, targets)
+    else:
+        check_bank_block(groups, boxes, core, targets)
 
     # Soft blockages over the pin channels
     soft = [box_um(blockage.getBBox(), dbu) for blockage in block.getBlockages() if blockage.isSoft()]
@@ -153,6 +191,88 @@ def check_macros(block, plan, core, dbu):
                       and b[3] >= channel[3] - 0.01 for b in soft)
         check(covered, f"no soft blockage over the channel {channel}")
     print(f"macros: {len(boxes)} checked, {len(soft)} soft blockages")
+
+
+# A west MY and an east R0 macro with their pin edges facing a channel
+def check_pair(label, west, east, channel):
+    check([west[1], east[1]] == ["MY", "R0"], f"{label} is {west[1]}, {east[1]}, not a MY, R0 pair")
+    gap = east[0][0] - west[0][2]
+    check(abs(gap - channel) <= CHANNEL_TOLERANCE_UM,
+          f"{label} faces a {gap:.2f} um channel, not {channel:g} +- {CHANNEL_TOLERANCE_UM:g}")
+
+
+# The base: banks in one row flush north and east, maps and store in the south-west
+def check_bank_row(groups, boxes, core, targets):
+    banks = sorted(groups["banks"])
+    check(len(banks) == 8, f"bank row: {len(banks)} window banks found")
+    if len(banks) == 8:
+        check(all(near(box[3], core[3]) for box, _, _ in banks), "bank row: a window bank is not flush with the north core edge")
+        check(near(banks[-1][0][2], core[2]), "bank row: the row is not flush with the east core edge")
+        for pair in range(4):
+            check_pair(f"bank row: bank pair {pair}", banks[2 * pair], banks[2 * pair + 1], targets["channel"])
+        row_bottom = min(box[1] for box, _, _ in banks)
+        row_left = banks[0][0][0]
+        for name, box in boxes.items():
+            if "gen_bank" not in name:
+                check(box[3] < row_bottom and (box[2] <= row_left or box[3] + 20.0 <= row_bottom),
+                      f"bank row: {name} stands under the bank row")
+    maps = sorted(groups["maps"])
+    if check(len(maps) == 2, f"{len(maps)} flag maps found"):
+        check(near(maps[0][0][0], core[0]), "the flag maps are not flush with the west core edge")
+        check(all(near(box[1], core[1]) for box, _, _ in maps), "a flag map is not flush with the south core edge")
+        check_pair("the flag map pair", maps[0], maps[1], targets["map_channel"])
+    stores = groups["stores"]
+    if check(len(stores) == 1, f"{len(stores)} collocated stores found"):
+        check(near(stores[0][0][1], core[1]), "the collocated store is not on the south core edge")
+        check(stores[0][1] == "MY", "the collocated store's pins do not face east")
+
+
+# The derivative: banks as two rows of four in a north corner, maps and store in the opposite south corner
+def check_bank_block(groups, boxes, core, targets):
+    banks_east = targets["corner"] == "ne"
+    banks = sorted(groups["banks"], key=lambda bank: (-bank[0][3], bank[0][0]))
+    if check(len(banks) == 8, f"bank block: {len(banks)} window banks found"):
+        north, south = sorted(banks[:4]), sorted(banks[4:])
+        check(all(near(box[3], core[3]) for box, _, _ in north),
+              "bank block: a bank of the north row is not flush with the north core edge")
+        north_bottom = min(box[1] for box, _, _ in north)
+        check(all(near(box[3], north_bottom) for box, _, _ in south),
+              "bank block: the south row does not stand right under the north row")
+        check(all(near(upper[0][0], lower[0][0]) for upper, lower in zip(north, south)),
+              "bank block: the rows are not column on column")
+        for row, label in ((north, "north"), (south, "south")):
+            for pair in range(2):
+                check_pair(f"bank block: {label} bank pair {pair}", row[2 * pair], row[2 * pair + 1], targets["channel"])
+        block_left = min(box[0] for box, _, _ in banks)
+        block_right = max(box[2] for box, _, _ in banks)
+        if banks_east:
+            check(near(block_right, core[2]), "bank block: the block is not flush with the east core edge")
+        else:
+            check(near(block_left, core[0]), "bank block: the block is not flush with the west core edge")
+        for name, box in boxes.items():
+            if "gen_bank" not in name:
+                check(box[2] <= block_left + PLACE_TOLERANCE_UM or box[0] >= block_right - PLACE_TOLERANCE_UM,
+                      f"bank block: {name} stands under the bank block")
+
+    maps = sorted(groups["maps"])
+    if not check(len(maps) == 2, f"{len(maps)} flag maps found"):
+        return
+    check(all(near(box[1], core[1]) for box, _, _ in maps), "a flag map is not flush with the south core edge")
+    if banks_east:
+        check(near(maps[0][0][0], core[0]), "the flag maps are not flush with the west core edge")
+    else:
+        check(near(maps[1][0][2], core[2]), "the flag maps are not flush with the east core edge")
+    check_pair("the flag map pair", maps[0], maps[1], targets["map_channel"])
+    stores = groups["stores"]
+    if check(len(stores) == 1, f"{len(stores)} collocated stores found"):
+        box, orient, _ = stores[0]
+        check(near(box[1], core[1]), "the collocated store is not on the south core edge")
+        if banks_east:
+            check(near(box[0], maps[1][0][2]), "the collocated store is not back to back with the east flag map")
+            check(orient == "MY", "the collocated store's pins do not face east, away from the flag maps")
+        else:
+            check(near(box[2], maps[0][0][0]), "the collocated store is not back to back with the west flag map")
+            check(orient == "R0", "the collocated store's pins do not face west, away from the flag maps")
 
 
 # Pins by side
@@ -384,17 +504,25 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--variant")
     options = parser.parse_args()
+
+    settings = read_settings(options.config, {})
+    if options.variant:
+        read_settings(options.variant, settings, strict=True)
+    targets = floorplan_targets(settings)
 
     _, block = read_block(options.odb)
     _, synth_block = read_block(options.synth_odb)
-    with open(options.plan) as stream:
-        plan = json.load(stream)
-    settings = read_settings(options.config)
+    try:
+        with open(options.plan) as stream:
+            plan = json.load(stream)
+    except (OSError, json.JSONDecodeError) as error:
+        cannot_run(f"floorplan plan {options.plan} unreadable: {error}")
     dbu = block.getDbUnitsPerMicron()
 
-    core = check_outline(block, synth_block, plan, dbu)
-    check_macros(block, plan, core, dbu)
+    core = check_outline(block, synth_block, plan, targets, dbu)
+    check_macros(block, plan, core, targets, dbu)
     check_pins(block, plan, dbu)
     check_chains(block, options.chains)
     check_layers(block, settings)
