@@ -74,7 +74,7 @@ define refresh_stamp
 endef
 
 .PHONY: kit synth floorplan place global-place cts global-route route final views bump-sources ci-flow flow-check \
-	check-withdrawn flow-image routed-image FORCE
+	flow-check-mismatch check-withdrawn flow-image routed-image FORCE
 FORCE:
 
 kit:
@@ -174,6 +174,11 @@ flow-check: $(GLOBAL_PLACED_ODB)
 		--odb $(GLOBAL_PLACED_ODB) --synth-odb $(FLOW_RESULTS)/1_synth.odb \
 		--plan $(FLOW_RESULTS)/floorplan_plan.json --chains $(SCAN_CHAINS) --config flow/config.mk \
 		$(if $(VARIANT_SETTINGS),--variant $(VARIANT_SETTINGS))
+
+# The compact floorplan held to the base's settings alone must fail, on the
+# utilization and the bank row, and for no other reason
+flow-check-mismatch:
+	bash tests/floorplan/check_mismatch.sh $(FLOW_WORK)/results/asap7/brezice_gdr/compact
 
 ci-flow: kit
 	$(MAKE) global-place
