@@ -31,7 +31,8 @@ signoff-early: global-place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(GLOBAL_PLACED_ODB) --out build/signoff-early
 
 # the CI entry point: function checks of the sign-off command beside the flow through
-# global placement, then the own checks and the early sign-off run on the placed database
+# global placement of the base and the compact floorplan, each with its own checks, and
+# the compact one against the base's settings; then the early sign-off run on the base
 ci:
 	mkdir -p build
 	$(MAKE) check-unit

@@ -180,10 +180,25 @@ flow-check: $(GLOBAL_PLACED_ODB)
 flow-check-mismatch:
 	bash tests/floorplan/check_mismatch.sh $(FLOW_WORK)/results/asap7/brezice_gdr/compact
 
+# Both floorplans through global placement and their checks, the compact one
+# beside the base and logged apart; the flow stages of either use a core or
+# two, so both share the flow's cores unless CI_COMPACT_CPUS gives it its own
+CI_COMPACT_CPUS ?= $(FLOW_CPUS)
+ci_variant = $(MAKE) VARIANT=$(1) FLOW_CPUS=$(2) global-place && \
+	$(MAKE) VARIANT=$(1) FLOW_CPUS=$(2) flow-check && \
+	$(MAKE) VARIANT=$(1) FLOW_CPUS=$(2) check-withdrawn WITHDRAWN_STAGE=placed
+
 ci-flow: kit
-	$(MAKE) global-place
-	$(MAKE) flow-check
-	$(MAKE) check-withdrawn WITHDRAWN_STAGE=placed
+	mkdir -p build
+	rm -f build/ci-flow-compact.log build/ci-flow-compact.status
+	+{ { $(call ci_variant,compact,$(CI_COMPACT_CPUS)); } > build/ci-flow-compact.log 2>&1; \
+	  echo $$? > build/ci-flow-compact.status; } & \
+	status=0; \
+	{ $(call ci_variant,base,$(FLOW_CPUS)); } || status=1; \
+	wait; \
+	cat build/ci-flow-compact.log; \
+	test "$$(cat build/ci-flow-compact.status)" = 0 && test $$status = 0
+	$(MAKE) flow-check-mismatch
 
 flow-image: $(PLACED_ODB)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" RUN_SCRIPT=flow/layout_image.tcl run
