@@ -737,7 +737,11 @@ proc balance_clock_gates { late_ps max_um per_net rounds file } {
       set best_left [expr { abs($late) }]
       set best_shift 0
       for { set level 0 } { $level < 10 } { incr level } {
-        set upper [net_driver [[[$driver getInst] findITerm A] getNet]]
+        set buffer_input [[$driver getInst] findITerm A]
+        if { $buffer_input == "NULL" } {
+          break
+        }
+        set upper [net_driver [$buffer_input getNet]]
         if { $upper == "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]] } {
           break
         }
