@@ -73,7 +73,7 @@ define refresh_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: kit synth floorplan place global-place cts global-route route final views bump-sources ci-flow flow-check \
+.PHONY: kit synth floorplan place global-place cts global-route route final views bump-sources ci-flow flow-check congestion-image \
 	flow-check-mismatch check-withdrawn flow-image routed-image FORCE
 FORCE:
 
@@ -208,3 +208,8 @@ routed-image: $(FINAL_ODB)
 	IMAGE_ODB=$(FINAL_ODB) IMAGE_PNG=$(FLOW_WORK)/brezice_gdr$(VARIANT_SUFFIX)_routed.png \
 		$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" RUN_SCRIPT=flow/layout_image.tcl run
 	convert $(FLOW_WORK)/brezice_gdr$(VARIANT_SUFFIX)_routed.png -resize 1200x -colors 64 $(FLOW_WORK)/brezice_gdr$(VARIANT_SUFFIX)_routed_small.png
+
+# Congestion map of the global route, routed again from 5_1_grt.odb
+congestion-image: $(GRT_ODB)
+	IMAGE_ODB=$(GRT_ODB) IMAGE_PNG=$(FLOW_WORK)/brezice_gdr$(VARIANT_SUFFIX)_congestion.png \
+		$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" RUN_SCRIPT=flow/congestion_image.tcl run
