@@ -167,3 +167,74 @@ bench run or flow run that covers it. Bench runs are named by their
      - high
      - A clean block keeps a merge candidate only while ``REF`` is above 0.
      - bench ``restart`` (vectors left of the picture)
+
+Compact derivative
+------------------
+
+The plan for the compact derivative (the same RTL in a 3:2 outline of at
+most 24,284 um2) was read the same way before the work, against the
+released floorplan, its checks and the sign-off configuration. The fixes
+below were in the plan before any of it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The floorplan and scan check held every floorplan to 54% +- 1%
+       starting utilization, 4.5 to 5.5 um bank channels and the base's
+       bank row, while the compact core starts near 68%, so no compact
+       floorplan could pass it.
+     - high
+     - The check reads each variant's own targets (utilization, channel
+       widths, arrangement) from its settings, and the base keeps its
+       figures.
+     - ``make ci-flow`` (both floorplans), ``make flow-check-mismatch``
+       (the compact floorplan against the base's settings fails on
+       utilization and the bank row only)
+   * - D2
+     - The base arrangement does not fit. A bank row with the map pair
+       beside it needs about 194 um of the 186.5 um core width, and maps
+       under the row need 128 um of the 122.9 um height. Routed cells fill
+       about 63% of the room outside the macros, against 44% in the base,
+       and most hold buffers of the base stood in its 5 um channels.
+     - high
+     - A new arrangement (a block of two bank rows, 7 um channels), with
+       detailed routing only from a global route without overflow and
+       with setup at SS no worse than -10 ps.
+     - runs ``compact-t1`` and ``compact-t2`` (placement, global route,
+       congestion maps, worst paths, hold buffers near the SRAMs)
+   * - D3
+     - If the area goal stays pending, the compact run ends SIGNOFF OPEN
+       and cannot pass a release run, and a pending row under the shared
+       name would also stand over the base.
+     - medium
+     - In that case the compact variant is released as not signed off,
+       with the goal pending under its own name, and the base's release
+       stands.
+     - release record of 1.2
+   * - D4
+     - Both variants ran under one sign-off name, so record rows, pending
+       rows, the drop run's feed points and the synthesis path collided,
+       and recording the compact variant would fail the base's record
+       check by 20% on die area.
+     - high
+     - Each variant has its own sign-off name (``brezice_gdr`` and
+       ``brezice_gdr-compact``) and its own file for what differs
+       (``signoff/variants/``).
+     - both variants' ``make signoff SIGNOFF_FLAGS=--record`` from one
+       commit
+   * - D5
+     - A third table point at the middle of an interval makes a
+       comparison there exact by construction, and the interpolation
+       error moves to the new half intervals, where nothing is compared.
+     - medium
+     - The models are compared at the midpoint of every interval of
+       their final tables, in both modes at every corner.
+     - ``make handoff-views`` on both variants, with its failing case on
+       a model with one table lowered

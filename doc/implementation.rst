@@ -35,6 +35,76 @@ The core is fixed at RTL freeze: 208.602 x 138.240 um in a die of
 the freeze (``BREZICE_CORE_UM`` in ``flow/config.mk``). Signals use M2 to
 M7; M8 and M9 carry only the grid.
 
+Compact derivative
+------------------
+
+``make VARIANT=compact`` builds the same netlist, with the same synthesis,
+memories and pin sides, in a die of 190.728 x 127.170 um (24,254.9 um2,
+80% of the base's). The core is 186.408 x 122.850 um, and the cells and
+macros of RTL freeze fill 67.9% of it at the floorplan
+(``flow/variants/compact.mk``). Each variant has its own results, logs and
+views under ``build/``, and its own sign-off name.
+
+The bank row of the base does not fit this core. Eight banks and four
+channels are 153.8 um wide, and the map pair beside them makes 192 um.
+With the maps under the row the macros need 126 um of height. So the
+banks stand as a block of two rows of four in the north-east corner:
+
+.. figure:: ../runs/compact-t1_placed.png
+
+   The compact floorplan after detailed placement (run ``compact-t1``).
+
+===========================  ====================================  =============================================================
+macro                        place                                 reason
+===========================  ====================================  =============================================================
+banks 0 to 3                 north row, flush north and east       under the fetch pins, which span the block's 80.9 um
+banks 4 to 7                 under banks 0 to 3                    the read bus leaves both rows through two channels into the
+                                                                   logic south and west of the block, next to the aligner and
+                                                                   the search array
+bank channels                7 um, one per column pair             each takes the pins of four banks (556), twice the base's
+                                                                   load, and the hold buffers on the write data
+flag maps                    mirrored pair, flush south and west   with the banks north-east, the only south corner whose 84 um
+                                                                   column has no bank above it, as in the base
+collocated store             south edge, back to back with map 1   pins face east, towards the merge and filter gate
+===========================  ====================================  =============================================================
+
+The placer fills the rest. In ``compact-t1`` the register centres of the
+units after detailed placement were:
+
+======================  =========  ================
+unit                    registers  centre (um)
+======================  =========  ================
+seed intake             810        34, 98
+ring node               138        11, 100
+pass sequencer          1,660      57, 85
+window buffer           1,727      84, 95
+search array            3,218      93, 53
+constraint checker      298        108, 6
+merge and filter gate   788        133, 14
+result packer           273        179, 18
+======================  =========  ================
+
+So the merge and filter gate settles south-east under the bank block,
+between the checker and the result pins, and not beside the maps, which
+stand 80 to 130 um west of it. Its paths to the maps have room: at global
+route the worst SRAM input path (the write data of map 1) had 305 ps of
+setup slack at SS. Fetch pins lie over the bank block, current block pins
+over the middle column, seed and ring pins on the west edge above the
+maps, result and filter pins on the east edge below the block, and clock,
+reset and scan pins on the south edge east of the store.
+
+We also tried the mirror image, with the banks north-west and the maps
+south-east (run ``compact-t2``). Its setup was better at global route
+(+7.4 ps against +2.3 ps), but hold repair left four write-data inputs of
+bank 6 at -16.7 ps at FF, so the north-east block was taken
+(``runs/2026-12-24-compact-trials.rst``). Of the 2,897 hold buffers of
+``compact-t1`` at global route, 965 stood within 10 um of an SRAM, against
+1,744 of 4,380 in the base.
+
+The grid is the base's, with the wide M9 straps over the maps on
+whichever side they stand and the wide M8 straps from the bank block's
+lower edge up.
+
 Clock tree
 ----------
 

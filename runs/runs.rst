@@ -47,6 +47,8 @@ release-r1  GDS, sign-off fail   -7.2 ps     -7.2 ps     +5.2 ps     0         0
 final-r8    GDS, sign-off pass   +25.0 ps    0           +5.2 ps     0         0          n/a
 final-r9    GDS, sign-off pass   +25.0 ps    0           +5.2 ps     0         0          n/a
 final-r10   GDS, sign-off pass   +25.0 ps    0           +5.2 ps     0         0          n/a
+compact-t1  global route         +2.3 ps     0           +8.2 ps     0         n/a        16,953 um2 (74%)
+compact-t2  global route         +7.4 ps     0           -16.7 ps    0         n/a        16,985 um2 (74%)
 ==========  ===================  ==========  ==========  ==========  ========  =========  ==================
 
 The misses of ``grt-r1``, ``cts-r2`` and ``grt-r3`` are all in the
@@ -98,3 +100,7 @@ earlier build folders, and repeated ``final-r8`` in every figure of its
 records. ``final-r10`` is the clean run of the release commit of release
 1.1, which adds the hand-off views to ``make signoff`` (record
 ``2026-12-24-release-1.1.rst``).
+``compact-t1`` and ``compact-t2`` are the first trials of the compact
+derivative, with the bank block north-east and north-west, taken through
+global route (record ``2026-12-24-compact-trials.rst``). The compact
+variant's area is that of its 186.408 x 122.850 um core.
