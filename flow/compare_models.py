@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
 """Compare the port figures of the late and early Liberty models with the
-flat timing of the block, for each mode and corner, at the two compared
-points (P1: the input slew and output load that a chip most likely uses;
-P2: the largest of the tables).
+flat timing of the block, for each mode and corner, at every point of the
+grid that flow/port_timing.tcl measures: the points of the tables and the
+middle of every interval between them.
 
 Both sides come from flow/port_timing.tcl: flat_MODE_CORNER.tsv from the
 flat netlist with its parasitics, model_MODE_CORNER.tsv from the models read
-as a max and min pair. Every arc is compared by port, kind (setup, hold,
-latest, earliest), edge and clock. A model is optimistic where its setup,
-hold or latest change is smaller than the flat figure, or its earliest
-change later. The comparison fails on any optimistic arc, on an arc that
-only one side has, and on pessimism over the bar at P1.
+as a max and min pair. Every arc is compared by point, port, kind (setup,
+hold, latest, earliest), edge and clock. A model is optimistic where its
+setup, hold or latest change is smaller than the flat figure, or its
+earliest change later. The comparison fails on any optimistic arc, on an arc
+or a point that only one side has, and on pessimism over the bar at the
+first point (least slews and load).
 
 Usage: compare_models.py --flat-dir DIR --model-dir DIR --report FILE
        [--modes func shift] [--corners SS TT FF] [--bar 5.0]
@@ -23,7 +24,6 @@ from decimal import Decimal
 from pathlib import Path
 
 KINDS = ("setup", "hold", "latest", "earliest")
-COMPARED = ("P1", "P2")
 GROUPS = (
     ("fetch", r"^fetch_"), ("cur", r"^cur_"), ("seed", r"^seed_"), ("result", r"^result_"),
     ("filter", r"^filter_"), ("ring", r"^ring_(in|out)_"), ("scan", r"^(ring_)?scan_(in|out)"),
@@ -44,12 +44,17 @@ def read_rows(path, source):
     lines = path.read_text().splitlines()
     if not lines or lines[-1] != "# end":
         raise SystemExit(f"compare_models: {path} is not complete")
-    if not lines[0].startswith(f"# port timing, source {source},"):
+    if not re.match(rf"# port timing, source {source}, mode \w+, corner \w+$", lines[0]):
         raise SystemExit(f"compare_models: {path} is not a {source} port timing file")
+    points = {}
     figures = {}
     arrivals = {}
     for line in lines[1:-1]:
         if line.startswith("# point "):
+            fields = line.split()
+            if len(fields) != 9:
+                raise SystemExit(f"compare_models: unreadable line in {path}: {line}")
+            points[fields[2]] = tuple(Decimal(fields[index]) for index in (4, 6, 8))
             continue
         fields = line.split("\t")
         if len(fields) != 9:
@@ -57,16 +62,41 @@ def read_rows(path, source):
         point, port, direction, kind, edge, clock, other, value, where = fields
         if kind == "mean_arrival":
             arrivals[port] = value
-        if kind in KINDS and point in COMPARED:
+        if kind in KINDS:
+            if point not in points:
+                raise SystemExit(f"compare_models: {path} has a figure at {point}, which it does not define")
             try:
                 figures[(point, port, kind, edge, clock)] = (Decimal(value), where)
             except ArithmeticError:
                 raise SystemExit(f"compare_models: unreadable value in {path}: {line}")
-    return figures, arrivals
+    return points, figures, arrivals
+
+
+def places(points, path):
+    """Place of each point on the grid: its index on the clock slew axis and
+    on the data axis (data slew and load)."""
+    clock = sorted({setting[0] for setting in points.values()})
+    data = sorted({setting[1:] for setting in points.values()})
+    found = {name: (clock.index(setting[0]), data.index(setting[1:])) for name, setting in points.items()}
+    if len(clock) < 3 or len(clock) % 2 == 0 or len(data) != len(clock) or len(set(found.values())) != len(clock) ** 2 \
+            or len(found) != len(clock) ** 2:
+        raise SystemExit(f"compare_models: the points of {path} make no grid of table points and middles")
+    return found
 
 
 def pessimism(kind, model, flat):
     return flat - model if kind == "earliest" else model - flat
+
+
+def span(entry, key):
+    if entry[key] is None:
+        return f"{'-':>7} {'-':>7}"
+    return f"{entry[key][0]:>7.2f} {entry[key][1]:>7.2f}"
+
+
+def widen(entry, key, margin):
+    low, high = entry[key] if entry[key] is not None else (margin, margin)
+    entry[key] = (min(low, margin), max(high, margin))
 
 
 def main():
@@ -80,16 +110,26 @@ def main():
     args = parser.parse_args()
 
     faults = []
-    summary = {}
+    by_group = {}
+    by_case = {}
     arrival_rows = []
     arcs = 0
+    grid = None
     for mode in args.modes:
         for corner in args.corners:
-            flat, arrivals = read_rows(Path(args.flat_dir) / f"flat_{mode}_{corner}.tsv", "flat")
-            model, _ = read_rows(Path(args.model_dir) / f"model_{mode}_{corner}.tsv", "model")
+            flat_path = Path(args.flat_dir) / f"flat_{mode}_{corner}.tsv"
+            model_path = Path(args.model_dir) / f"model_{mode}_{corner}.tsv"
+            flat_points, flat, arrivals = read_rows(flat_path, "flat")
+            model_points, model, _ = read_rows(model_path, "model")
             arrival_rows.append((mode, corner, arrivals.get("clk", "none"), arrivals.get("ring_clk", "none")))
+            if flat_points != model_points:
+                faults.append(f"{mode} {corner}: the flat timing and the model have other points")
+                continue
+            grid = places(flat_points, flat_path)
+            first = next(name for name, place in grid.items() if place == (0, 0))
             if not flat:
                 faults.append(f"{mode} {corner}: the flat timing has no arc")
+            case = by_case.setdefault((mode, corner), {"arcs": 0, "first": None, "table": None, "middle": None})
             for key in sorted(set(flat) | set(model)):
                 point, port, kind, edge, clock = key
                 if key not in model:
@@ -102,38 +142,59 @@ def main():
                 flat_value, where = flat[key]
                 model_value = model[key][0]
                 margin = pessimism(kind, model_value, flat_value)
+                middle = grid[point][0] % 2 == 1 or grid[point][1] % 2 == 1
                 if margin < 0:
                     faults.append(f"{mode} {corner} {point} {port} {kind} {edge} {clock}: model {model_value} is"
-                                  f" optimistic against flat {flat_value} by {-margin} ps ({where})")
-                elif point == "P1" and margin > args.bar:
+                                  f" optimistic against flat {flat_value} by {-margin} ps"
+                                  f" ({'middle' if middle else 'table point'}, {where})")
+                elif point == first and margin > args.bar:
                     faults.append(f"{mode} {corner} {point} {port} {kind} {edge} {clock}: model {model_value} is"
                                   f" {margin} ps pessimistic against flat {flat_value}, over the bar of {args.bar} ps")
-                slot = (mode, group_of(port), kind, corner, point)
-                entry = summary.setdefault(slot, {"arcs": 0, "flat": None, "model": None, "least": None, "most": None})
-                entry["arcs"] += 1
+                slot = (mode, group_of(port), kind, corner)
+                entry = by_group.setdefault(slot, {"arcs": 0, "flat": None, "model": None, "first": None,
+                                                   "table": None, "middle": None})
                 worse = min if kind == "earliest" else max
-                entry["flat"] = flat_value if entry["flat"] is None else worse(entry["flat"], flat_value)
-                entry["model"] = model_value if entry["model"] is None else worse(entry["model"], model_value)
-                entry["least"] = margin if entry["least"] is None else min(entry["least"], margin)
-                entry["most"] = margin if entry["most"] is None else max(entry["most"], margin)
+                if point == first:
+                    entry["arcs"] += 1
+                    case["arcs"] += 1
+                    entry["flat"] = flat_value if entry["flat"] is None else worse(entry["flat"], flat_value)
+                    entry["model"] = model_value if entry["model"] is None else worse(entry["model"], model_value)
+                    widen(entry, "first", margin)
+                    widen(case, "first", margin)
+                widen(entry, "middle" if middle else "table", margin)
+                widen(case, "middle" if middle else "table", margin)
 
+    points_line = "none"
+    if grid:
+        table = sorted(name for name, place in grid.items() if place[0] % 2 == 0 and place[1] % 2 == 0)
+        points_line = (f"{len(grid)} points, {len(table)} of them table points ({' '.join(table)}),"
+                       f" the others in the middle of an interval")
     lines = ["Mean clock arrival at the registers, ps (flat)", "",
              f"{'mode':<6} {'corner':<6} {'clk':>10} {'ring_clk':>10}"]
     lines += [f"{mode:<6} {corner:<6} {clk:>10} {ring:>10}" for mode, corner, clk, ring in arrival_rows]
-    lines += ["", "Worst port figure by group, ps from the clock edge at the block's clock pin: flat timing and",
-              "model, and the model's pessimism over flat (least and most over the group's arcs and edges).",
-              f"P1: the first index of each table; P2: the last. Bar: no arc optimistic (pessimism under 0),"
-              f" pessimism at P1 at most {args.bar} ps.", ""]
-    header = f"{'mode':<6} {'group':<8} {'kind':<9} {'corner':<6} {'point':<5} {'arcs':>5} {'flat':>9} {'model':>9}" \
-             f" {'least':>7} {'most':>7}"
+    lines += ["", f"Compared points: {points_line}. C0D0 is the first point, with the least slews and load.",
+              "Pessimism of the model over flat in ps, least and most over the arcs and edges: at the first point,",
+              "at the table points and in the middles. Bar: no arc optimistic (pessimism under 0),"
+              f" pessimism at the first point at most {args.bar} ps.", ""]
+    header = f"{'mode':<6} {'corner':<6} {'arcs':>5}  {'first':>15}  {'table points':>15}  {'middles':>15}"
+    lines += [header, "-" * len(header)]
+    for (mode, corner), case in by_case.items():
+        lines.append(f"{mode:<6} {corner:<6} {case['arcs']:>5}  {span(case, 'first')}  {span(case, 'table')}"
+                     f"  {span(case, 'middle')}")
+    lines += ["", "By group: the worst port figure at the first point, ps from the clock edge at the block's clock pin,",
+              "of flat timing and model, and the pessimism as above.", ""]
+    header = f"{'mode':<6} {'group':<8} {'kind':<9} {'corner':<6} {'arcs':>5} {'flat':>9} {'model':>9}" \
+             f"  {'first':>15}  {'table points':>15}  {'middles':>15}"
     lines += [header, "-" * len(header)]
     order = {name: index for index, (name, _) in enumerate(GROUPS)}
-    for slot in sorted(summary, key=lambda s: (args.modes.index(s[0]), order.get(s[1], 99), KINDS.index(s[2]),
-                                                 args.corners.index(s[3]), s[4])):
-        mode, group, kind, corner, point = slot
-        entry = summary[slot]
-        lines.append(f"{mode:<6} {group:<8} {kind:<9} {corner:<6} {point:<5} {entry['arcs']:>5} {entry['flat']:>9.2f}"
-                     f" {entry['model']:>9.2f} {entry['least']:>7.2f} {entry['most']:>7.2f}")
+    for slot in sorted(by_group, key=lambda s: (args.modes.index(s[0]), order.get(s[1], 99), KINDS.index(s[2]),
+                                                  args.corners.index(s[3]))):
+        mode, group, kind, corner = slot
+        entry = by_group[slot]
+        flat_text = f"{entry['flat']:>9.2f}" if entry["flat"] is not None else f"{'-':>9}"
+        model_text = f"{entry['model']:>9.2f}" if entry["model"] is not None else f"{'-':>9}"
+        lines.append(f"{mode:<6} {group:<8} {kind:<9} {corner:<6} {entry['arcs']:>5} {flat_text} {model_text}"
+                     f"  {span(entry, 'first')}  {span(entry, 'table')}  {span(entry, 'middle')}")
     lines.append("")
     if faults:
         lines.append(f"compare_models: FAIL, {len(faults)} faults in {arcs} compared arcs:")
@@ -142,7 +203,8 @@ def main():
             lines.append(f"... and {len(faults) - 50} more")
     else:
         lines.append(f"compare_models: PASS, {arcs} arcs compared in {' '.join(args.modes)} at"
-                     f" {' '.join(args.corners)}, none optimistic, pessimism at P1 within {args.bar} ps")
+                     f" {' '.join(args.corners)} at {len(grid)} points each, none optimistic,"
+                     f" pessimism at the first point within {args.bar} ps")
     Path(args.report).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     if faults:

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Late and early Liberty timing models of the block at one corner and in one
-mode, written from the flat timing that flow/port_timing.tcl measured at the
-four points of the tables.
+mode, written from the flat timing that flow/port_timing.tcl measured on a
+grid: the points of the tables and the middle of every interval between them.
 
 The late model holds the setup times and the latest output changes and
 transitions, with the block's late derates; the early model holds the hold
@@ -9,6 +9,14 @@ times and the earliest output changes and transitions, with the early
 derates. Both carry the same arcs, setup and hold included, so that a chip
 can read them as a max and min pair. Every figure is rounded away from the
 optimistic side to 0.01 ps, after a guard of 0.01 ps.
+
+The tables interpolate in straight lines, and the flat figure in the middle
+of an interval can lie beyond the line. There the table's points are moved
+to the pessimistic side until the line covers it, all but the first point
+(least slews and load), which keeps its own figure.
+
+The pins carry the tables' range as max_transition (inputs and clocks) and
+max_capacitance (outputs), so that a chip's timing flags what lies beyond it.
 
 Usage: liberty_model.py --flat TSV --lef LEF --kit KIT --out DIR
 """
@@ -19,13 +27,9 @@ import re
 import sys
 from pathlib import Path
 
-POINTS = ("P1", "P2", "P3", "P4")
 CLOCK_PORTS = ("clk", "ring_clk")
-# Each table's rows follow the clock pin's slew and its columns the data
-# pin's slew (constraints) or the output load (delays):
-#   [[P1, P3], [P4, P2]]
-TABLE = (("P1", "P3"), ("P4", "P2"))
 KINDS = ("setup", "hold", "latest", "earliest", "slew_latest", "slew_earliest")
+STEP = decimal.Decimal("0.01")
 
 
 def fail(message):
@@ -37,7 +41,7 @@ def read_flat(path):
     text = Path(path).read_text().splitlines()
     if not text or text[-1] != "# end":
         fail(f"{path} is not complete")
-    header = re.match(r"# port timing, source flat, mode (\w+), corner (\w+),", text[0])
+    header = re.match(r"# port timing, source flat, mode (\w+), corner (\w+)$", text[0])
     if not header:
         fail(f"{path} is not a flat port timing file")
     mode, corner = header.groups()
@@ -61,63 +65,90 @@ def read_flat(path):
             caps[port] = float(value)
         elif kind == "mean_arrival":
             arrivals[port] = float(value)
-        elif kind in KINDS and point in POINTS and edge in ("rise", "fall"):
-            figures[(port, kind, clock, edge, point)] = float(value)
+        elif kind in KINDS and point in points and edge in ("rise", "fall"):
+            figures[(port, kind, clock, edge, point)] = decimal.Decimal(value)
         else:
             fail(f"unreadable line in {path}: {line}")
-    if sorted(points) != list(POINTS):
-        fail(f"{path} has the points {sorted(points)}, not {list(POINTS)}")
     if set(arrivals) != set(CLOCK_PORTS):
         fail(f"{path} lacks the mean clock arrival of {set(CLOCK_PORTS) - set(arrivals)}")
     return mode, corner, points, ports, caps, arrivals, figures
 
 
-def axes(points):
-    """Index values of the tables, from the points."""
-    clock = (points["P1"]["clock_slew"], points["P2"]["clock_slew"])
-    data = (points["P1"]["data_slew"], points["P2"]["data_slew"])
-    load = (points["P1"]["load"], points["P2"]["load"])
-    expected = {
-        "P3": {"clock_slew": clock[0], "data_slew": data[1], "load": load[1]},
-        "P4": {"clock_slew": clock[1], "data_slew": data[0], "load": load[0]},
-    }
-    for name, setting in expected.items():
-        if points[name] != setting:
-            fail(f"point {name} is {points[name]}, expected {setting}")
-    return clock, data, load
+def grid(points):
+    """Measured axes and the point at each place of the grid. Data slew and
+    load share an index, since each point sets both. An axis holds the
+    table's points at even places and the middle of each interval at odd
+    ones."""
+    clock = sorted({setting["clock_slew"] for setting in points.values()})
+    data = sorted({setting["data_slew"] for setting in points.values()})
+    load = sorted({setting["load"] for setting in points.values()})
+    if len(data) != len(load):
+        fail(f"data slews {data} and loads {load} do not pair up")
+    for name, axis in (("clock slew", clock), ("data slew", data), ("load", load)):
+        if len(axis) < 3 or len(axis) % 2 == 0:
+            fail(f"the {name} axis {axis} has no middle for each interval")
+        for index in range(1, len(axis), 2):
+            if abs(axis[index] - (axis[index - 1] + axis[index + 1]) / 2) > 1e-9:
+                fail(f"the {name} axis {axis} has {axis[index]} off the middle of its interval")
+    places = {}
+    for name, setting in points.items():
+        place = (clock.index(setting["clock_slew"]), data.index(setting["data_slew"]))
+        if load.index(setting["load"]) != place[1]:
+            fail(f"point {name} pairs data slew {setting['data_slew']} with load {setting['load']}")
+        if place in places:
+            fail(f"points {places[place]} and {name} are the same")
+        places[place] = name
+    if len(places) != len(clock) * len(data):
+        fail(f"{len(places)} points do not fill the {len(clock)} x {len(data)} grid")
+    return clock, data, load, places
 
 
-def outward(value, kind, late):
-    """Move 0.01 ps to the pessimistic side and round to 0.01 ps away from
-    the optimistic side. The guard covers OpenSTA's single-precision times,
-    which read back a figure of a 10 ns period up to 0.001 ps off."""
-    step = decimal.Decimal("0.01")
-    number = decimal.Decimal(repr(value))
-    if kind == "earliest" or (kind.startswith("slew") and not late):
-        rounded = (number - step).quantize(step, rounding=decimal.ROUND_FLOOR)
-    else:
-        rounded = (number + step).quantize(step, rounding=decimal.ROUND_CEILING)
-    return f"{rounded:.2f}"
+def covering_table(values, sign):
+    """Table points that cover the flat figures on the grid: at each table
+    point the figure and the guard, and in the middle of each interval an
+    interpolation no less than that. sign is 1 where larger is pessimistic and
+    -1 where smaller is. The guard of 0.01 ps covers OpenSTA's
+    single-precision times, which read back a figure of a 10 ns period up to
+    0.001 ps off. Raising a point never lowers another place's interpolation,
+    so one pass over the middles is enough."""
+    rows, columns = len(values), len(values[0])
+    need = [[sign * value + STEP for value in row] for row in values]
+    table = {(row, column): need[row][column] for row in range(0, rows, 2) for column in range(0, columns, 2)}
+    for row in range(rows):
+        for column in range(columns):
+            if row % 2 == 0 and column % 2 == 0:
+                continue
+            around = sorted({(r, c) for r in (row - row % 2, row + row % 2) for c in (column - column % 2, column + column % 2)})
+            shortfall = need[row][column] - sum(table[place] for place in around) / len(around)
+            if shortfall <= 0:
+                continue
+            raised = [place for place in around if place != (0, 0)]
+            for place in raised:
+                table[place] += shortfall * len(around) / len(raised)
+    return [[sign * table[(row, column)].quantize(STEP, rounding=decimal.ROUND_CEILING)
+             for column in range(0, columns, 2)] for row in range(0, rows, 2)]
 
 
 def number_list(values):
     return ", ".join(f"{value:g}" for value in values)
 
 
-def table(figures, key, kind, late, template, axis_1, axis_2):
-    rows = []
-    for row in TABLE:
-        cells = []
-        for point in row:
+def table(figures, key, kind, late, template, places, axis_1, axis_2):
+    values = []
+    for row in range(len(axis_1)):
+        values.append([])
+        for column in range(len(axis_2)):
+            point = places[(row, column)]
             if key + (point,) not in figures:
                 fail(f"{key} has no figure at {point}")
-            cells.append(outward(figures[key + (point,)], kind, late))
-        rows.append(", ".join(cells))
+            values[-1].append(figures[key + (point,)])
+    sign = -1 if kind == "earliest" or (kind.startswith("slew") and not late) else 1
+    rows = covering_table(values, sign)
     return [
         f"{template} {{",
-        f"  index_1 (\"{number_list(axis_1)}\");",
-        f"  index_2 (\"{number_list(axis_2)}\");",
-        "  values (" + ", ".join(f"\"{row}\"" for row in rows) + ");",
+        f"  index_1 (\"{number_list(axis_1[::2])}\");",
+        f"  index_2 (\"{number_list(axis_2[::2])}\");",
+        "  values (" + ", ".join("\"" + ", ".join(f"{value:.2f}" for value in row) + "\"" for row in rows) + ");",
         "}",
     ]
 
@@ -145,7 +176,9 @@ def block_area(lef):
 
 
 def write_model(path, late, mode, corner, points, ports, caps, arrivals, figures, nominal_values, area):
-    clock_axis, data_axis, load_axis = axes(points)
+    clock_axis, data_axis, load_axis, places = grid(points)
+    first = places[(0, 0)]
+    size = f"{len(clock_axis[::2])}x{len(data_axis[::2])}"
     kinds = ("setup", "hold", "latest" if late else "earliest")
     slew_kind = "slew_latest" if late else "slew_earliest"
     which = "late" if late else "early"
@@ -160,6 +193,8 @@ def write_model(path, late, mode, corner, points, ports, caps, arrivals, figures
         " * changes are after it. "
         + ("Latest output changes and transitions, late derates." if late
            else "Earliest output changes and transitions, early derates."),
+        " * The tables cover the flat timing at their points and in the middle of each",
+        " * interval; max_transition and max_capacitance give their range.",
         " * Read with the other model of the pair as -max (late) and -min (early).",
         " */",
         f"library ({name}) {{",
@@ -182,17 +217,17 @@ def write_model(path, late, mode, corner, points, ports, caps, arrivals, figures
         f"  nom_process : {nominal_values['nom_process']};",
         f"  nom_temperature : {nominal_values['nom_temperature']};",
         f"  nom_voltage : {nominal_values['nom_voltage']};",
-        "  lu_table_template (constraint_2x2) {",
+        f"  lu_table_template (constraint_{size}) {{",
         "    variable_1 : related_pin_transition;",
         "    variable_2 : constrained_pin_transition;",
-        f"    index_1 (\"{number_list(clock_axis)}\");",
-        f"    index_2 (\"{number_list(data_axis)}\");",
+        f"    index_1 (\"{number_list(clock_axis[::2])}\");",
+        f"    index_2 (\"{number_list(data_axis[::2])}\");",
         "  }",
-        "  lu_table_template (delay_2x2) {",
+        f"  lu_table_template (delay_{size}) {{",
         "    variable_1 : input_net_transition;",
         "    variable_2 : total_output_net_capacitance;",
-        f"    index_1 (\"{number_list(clock_axis)}\");",
-        f"    index_2 (\"{number_list(load_axis)}\");",
+        f"    index_1 (\"{number_list(clock_axis[::2])}\");",
+        f"    index_2 (\"{number_list(load_axis[::2])}\");",
         "  }",
     ]
     buses = {}
@@ -236,6 +271,11 @@ def write_model(path, late, mode, corner, points, ports, caps, arrivals, figures
         out = [f"{pad}pin ({port}) {{", f"{pad}  direction : {direction};"]
         cap = caps.get(port, 0.0) if direction == "input" else 0.0
         out.append(f"{pad}  capacitance : {cap:.4f};")
+        if direction == "input":
+            most = clock_axis[-1] if port in CLOCK_PORTS else data_axis[-1]
+            out.append(f"{pad}  max_transition : {most:g};")
+        else:
+            out.append(f"{pad}  max_capacitance : {load_axis[-1]:g};")
         if port in CLOCK_PORTS:
             out.append(f"{pad}  clock : true;")
             # The mean clock arrival at the registers, as the insertion delay
@@ -251,26 +291,26 @@ def write_model(path, late, mode, corner, points, ports, caps, arrivals, figures
             if clock not in CLOCK_PORTS:
                 fail(f"{port} is related to {clock}, which is no clock port")
             for kind in kinds:
-                edges = [edge for edge in ("rise", "fall") if (port, kind, clock, edge, "P1") in figures]
+                edges = [edge for edge in ("rise", "fall") if (port, kind, clock, edge, first) in figures]
                 if not edges:
                     continue
                 if direction == "input":
                     timing_type = {"setup": "setup_rising", "hold": "hold_rising"}[kind]
-                    groups = [(f"{edge}_constraint (constraint_2x2)", kind, edge) for edge in edges]
+                    groups = [(f"{edge}_constraint (constraint_{size})", kind, edge) for edge in edges]
                     axis_2 = data_axis
                 else:
                     timing_type = "rising_edge"
                     groups = []
                     for edge in edges:
-                        groups.append((f"cell_{edge} (delay_2x2)", kind, edge))
-                        groups.append((f"{edge}_transition (delay_2x2)", slew_kind, edge))
+                        groups.append((f"cell_{edge} (delay_{size})", kind, edge))
+                        groups.append((f"{edge}_transition (delay_{size})", slew_kind, edge))
                     axis_2 = load_axis
                 out += [f"{pad}  timing () {{", f"{pad}    related_pin : \"{clock}\";",
                         f"{pad}    timing_type : {timing_type};"]
                 for template, figure_kind, edge in groups:
                     key_clock = "-" if figure_kind.startswith("slew") else clock
                     body = table(figures, (port, figure_kind, key_clock, edge), figure_kind, late, template,
-                                 clock_axis, axis_2)
+                                 places, clock_axis, axis_2)
                     out += [f"{pad}    {text}" for text in body]
                 out.append(f"{pad}  }}")
         out.append(f"{pad}}}")

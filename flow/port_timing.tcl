@@ -1,11 +1,12 @@
-# Port timing of the block at one corner and in one mode, measured at the
-# points of the timing model's tables. With PT_SOURCE = flat it reads the
-# flat netlist with its parasitics and the mode's SDC, and its figures are
-# the characterisation from which flow/liberty_model.py writes the models.
-# With PT_SOURCE = model it reads the late and early models as a max and min
-# pair in a top of one instance, and its figures are compared with the flat
-# ones by flow/compare_models.py. One corner and one mode a session, since
-# with several corners loaded a generated view takes the slow corner's clock
+# Port timing of the block at one corner and in one mode, measured on a grid
+# of points: the points of the timing model's tables and the middle of every
+# interval between them. With PT_SOURCE = flat it reads the flat netlist with
+# its parasitics and the mode's SDC, and its figures are the
+# characterisation from which flow/liberty_model.py writes the models. With
+# PT_SOURCE = model it reads the late and early models as a max and min pair
+# in a top of one instance, and its figures are compared with the flat ones
+# by flow/compare_models.py. One corner and one mode a session, since with
+# several corners loaded a generated view takes the slow corner's clock
 # arrival at the fast one.
 #
 # Environment:
@@ -15,19 +16,20 @@
 #   PT_VIEWS    views folder (brezice_gdr.v, brezice_gdr.spef, constraints/)
 #   PT_KIT      run-time copy of the platform (lib/NLDM)
 #   PT_OUT      output TSV
-#   PT_SLEWS    two input slews in ps, the first the comparison's point
-#   PT_LOADS    two output loads in fF, the first the comparison's point
-#   PT_POINTS   the points to measure, of P1 P2 P3 P4 (default all)
+#   PT_SLEWS    the tables' input slews in ps, ascending
+#   PT_LOADS    the tables' output loads in fF, ascending
 #   PT_FLAT     with PT_SOURCE = model: the flat TSV that gives each port's
 #               launch or capture clock
 #   PT_LATE, PT_EARLY  with PT_SOURCE = model: the two Liberty files
 #
-# Points: P1 = clock and data slew low, load low (the point a chip most
-# likely uses, and the first compared); P2 = all high (the second compared);
-# P3 = clock slew low, data slew and load high; P4 = clock slew high, data
-# slew and load low. Input figures (setup, hold) are in ps from the clock
-# edge at the block's clock pin to the data edge at the port; output figures
-# (latest, earliest) are the change at the port after that clock edge.
+# Points: the slews and loads of the tables with the middle of each interval
+# put between them make the measured axes. Point CiDj sets the clock pins'
+# slew to place i of the slew axis, and the data inputs' slew and the
+# outputs' load to place j of theirs; even places are the tables' points.
+# C0D0 is the first point, the one a chip most likely uses. Input figures
+# (setup, hold) are in ps from the clock edge at the block's clock pin to the
+# data edge at the port; output figures (latest, earliest) are the change at
+# the port after that clock edge.
 #
 # Output rows, tab-separated:
 #   point port direction kind edge clock other_clock value where
@@ -48,9 +50,6 @@ set corner $::env(PT_CORNER)
 set views [file normalize $::env(PT_VIEWS)]
 set kit [file normalize $::env(PT_KIT)]
 set out_file [file normalize $::env(PT_OUT)]
-lassign $::env(PT_SLEWS) slew_low slew_high
-lassign $::env(PT_LOADS) load_low load_high
-set point_names [expr { [info exists ::env(PT_POINTS)] && $::env(PT_POINTS) ne "" ? $::env(PT_POINTS) : "P1 P2 P3 P4" }]
 if { $source_kind ni {flat model} } {
   error "port_timing: PT_SOURCE must be flat or model, not $source_kind"
 }
@@ -60,37 +59,65 @@ if { $mode ni {func shift} } {
 if { $corner ni {SS TT FF} } {
   error "port_timing: PT_CORNER must be SS, TT or FF, not $corner"
 }
-foreach value [list $slew_low $slew_high $load_low $load_high] {
-  if { ![string is double -strict $value] } {
-    error "port_timing: PT_SLEWS and PT_LOADS need two numbers each"
+
+# Measured axes: the tables' points with the middle of each interval
+proc measured_axis { name values } {
+  if { [llength $values] < 2 } {
+    error "port_timing: $name needs two numbers or more"
   }
+  set axis {}
+  foreach value $values {
+    if { ![string is double -strict $value] } {
+      error "port_timing: $name has $value, which is no number"
+    }
+    if { [llength $axis] } {
+      set last [lindex $axis end]
+      if { $value <= $last } {
+        error "port_timing: $name must ascend"
+      }
+      lappend axis [expr { ($last + $value) / 2.0 }]
+    }
+    lappend axis $value
+  }
+  return [lmap value $axis { format %g $value }]
 }
-set points [dict create \
-  P1 [list $slew_low $slew_low $load_low] \
-  P2 [list $slew_high $slew_high $load_high] \
-  P3 [list $slew_low $slew_high $load_high] \
-  P4 [list $slew_high $slew_low $load_low]]
-foreach point $point_names {
-  if { ![dict exists $points $point] } {
-    error "port_timing: unknown point $point"
+set slew_axis [measured_axis PT_SLEWS $::env(PT_SLEWS)]
+set load_axis [measured_axis PT_LOADS $::env(PT_LOADS)]
+if { [llength $slew_axis] != [llength $load_axis] } {
+  error "port_timing: PT_SLEWS and PT_LOADS need as many numbers each"
+}
+set points [dict create]
+for { set data_place 0 } { $data_place < [llength $slew_axis] } { incr data_place } {
+  for { set clock_place 0 } { $clock_place < [llength $slew_axis] } { incr clock_place } {
+    dict set points C${clock_place}D${data_place} [list [lindex $slew_axis $clock_place] \
+      [lindex $slew_axis $data_place] [lindex $load_axis $data_place]]
   }
 }
 set clock_ports {clk ring_clk}
 set started [clock seconds]
 
-# Figures of one port, one kind and one edge: the worst path of each clock.
-# Setup and hold are the times that the data edge needs before and after the
-# clock edge at the clock pin: the period less the launch and the slack, and
-# the launch less the slack. The worst path by slack is the worst figure, as
-# period and launch are fixed for one port and clock.
-proc port_figures { port kind edge } {
-  set figures [dict create]
+# In func the periods of clk and ring_clk (1111 and 8000 ps) have no common
+# multiple within OpenSTA's search, and it warns at every path search. Every
+# path between the two clocks is bounded by set_max_delay and has no hold
+# check (constraints/crossings.sdc), so the warning is dropped.
+suppress_msg 1010
+
+# Figures of ports, one kind and one edge: the worst path of each port and
+# clock. Setup and hold are the times that the data edge needs before and
+# after the clock edge at the clock pin: the period less the launch and the
+# slack, and the launch less the slack. The worst path by slack is the worst
+# figure, as period and launch are fixed for one port and clock. Inputs are
+# searched from a group at a time, and no two inputs of a group reach a
+# common pin, so the worst path at each endpoint is one port's.
+proc port_figures { names kind edge } {
+  set ports [get_ports $names]
   switch $kind {
-    setup { set paths [find_timing_paths -${edge}_from $port -path_delay max -group_path_count 1 -endpoint_path_count 1] }
-    hold { set paths [find_timing_paths -${edge}_from $port -path_delay min -group_path_count 1 -endpoint_path_count 1] }
-    latest { set paths [find_timing_paths -${edge}_to $port -path_delay max -group_path_count 1 -endpoint_path_count 1] }
-    earliest { set paths [find_timing_paths -${edge}_to $port -path_delay min -group_path_count 1 -endpoint_path_count 1] }
+    setup { set paths [find_timing_paths -${edge}_from $ports -path_delay max -group_path_count 1000000 -endpoint_path_count 1] }
+    hold { set paths [find_timing_paths -${edge}_from $ports -path_delay min -group_path_count 1000000 -endpoint_path_count 1] }
+    latest { set paths [find_timing_paths -${edge}_to $ports -path_delay max -group_path_count 1000000 -endpoint_path_count 1] }
+    earliest { set paths [find_timing_paths -${edge}_to $ports -path_delay min -group_path_count 1000000 -endpoint_path_count 1] }
   }
+  set figures [dict create]
   foreach path $paths {
     set capture [get_property $path endpoint_clock]
     set launch_clock [get_property $path startpoint_clock]
@@ -108,34 +135,40 @@ proc port_figures { port kind edge } {
     set points [get_property $path points]
     set launch [get_property [lindex $points 0] arrival]
     set slack [get_property $path slack]
+    set startpoint [get_full_name [get_property $path startpoint]]
+    set endpoint [get_full_name [get_property $path endpoint]]
     switch $kind {
       setup {
+        set port $startpoint
         set clock $capture
         set other $launch_clock
         set value [expr { [get_property [get_clocks $capture] period] - $launch - $slack }]
-        set where [get_full_name [get_property $path endpoint]]
+        set where $endpoint
       }
       hold {
+        set port $startpoint
         set clock $capture
         set other $launch_clock
         set value [expr { $launch - $slack }]
-        set where [get_full_name [get_property $path endpoint]]
+        set where $endpoint
       }
       default {
+        set port $endpoint
         set clock $launch_clock
         set other $capture
         set value [get_property [lindex $points end] arrival]
-        set where [get_full_name [get_property $path startpoint]]
-        if { [get_property [get_property $path startpoint] direction] eq "input" \
-               && [get_full_name [get_property $path startpoint]] ni $::clock_ports } {
-          error "port_timing: [get_full_name $port] has a path from the input [get_full_name [get_property $path startpoint]];\
-            the models have no combinational arcs"
+        set where $startpoint
+        if { [get_property [get_property $path startpoint] direction] eq "input" && $startpoint ni $::clock_ports } {
+          error "port_timing: $port has a path from the input $startpoint; the models have no combinational arcs"
         }
       }
     }
+    if { $port ni $names } {
+      error "port_timing: a path of $kind $edge of [llength $names] ports names $port"
+    }
     set worse [expr { $kind eq "earliest" ? "<" : ">" }]
-    if { ![dict exists $figures $clock] || [expr "$value $worse [lindex [dict get $figures $clock] 1]"] } {
-      dict set figures $clock [list $other $value $where]
+    if { ![dict exists $figures $port $clock] || [expr "$value $worse [lindex [dict get $figures $port $clock] 1]"] } {
+      dict set figures $port $clock [list $other $value $where]
     }
   }
   return $figures
@@ -169,8 +202,10 @@ if { $source_kind eq "flat" } {
   cd $views
   set ::clock_tree_built 1
   # The models carry no input driver, which the chip adds itself: the SDC's
-  # set_driving_cell is left out while it is read (OpenSTA has no command
-  # that removes a driving cell, and set_drive 0 leaves it in place).
+  # set_driving_cell is left out while it is read. OpenSTA has no command
+  # that removes a driving cell, and set_drive 0 is no way round it: it
+  # leaves the cell in place, and on a port without one it sets an ideal
+  # driver that holds the port's slew at 0 whatever set_input_transition says.
   rename set_driving_cell ::port_timing_set_driving_cell
   proc set_driving_cell { args } {}
   read_sdc constraints/$mode.sdc
@@ -217,7 +252,7 @@ if { $source_kind eq "flat" } {
     lassign [split $line "\t"] point name direction kind edge clock other
     if { $kind eq "port" } {
       lappend port_names [list $name $direction]
-    } elseif { $kind in {setup hold latest earliest} && $point eq "P1" } {
+    } elseif { $kind in {setup hold latest earliest} } {
       dict set port_clock $name $other
     }
   }
@@ -266,11 +301,9 @@ if { $source_kind eq "flat" } {
 }
 
 set stream [open $out_file.partial w]
-puts $stream "# port timing, source $source_kind, mode $mode, corner $corner, views $views"
+puts $stream "# port timing, source $source_kind, mode $mode, corner $corner"
 dict for {point setting} $points {
-  if { $point in $point_names } {
-    puts $stream "# point $point clock_slew [lindex $setting 0] data_slew [lindex $setting 1] load [lindex $setting 2]"
-  }
+  puts $stream "# point $point clock_slew [lindex $setting 0] data_slew [lindex $setting 1] load [lindex $setting 2]"
 }
 
 # Every port, and the capacitance that the chip's driver sees at each input:
@@ -298,17 +331,93 @@ if { $source_kind eq "flat" } {
   }
 }
 
-proc measure_ports { stream point names } {
-  foreach name $names {
-    set port [get_ports $name]
-    if { $name in $::clock_ports } {
-      continue
+# The pins that each input reaches, through the timing graph
+proc reached_pins { name } {
+  set reached [dict create]
+  set vertices [[sta::get_port_pin_error "port" [get_ports $name]] vertices]
+  while { [llength $vertices] } {
+    set vertex [lindex $vertices end]
+    set vertices [lreplace $vertices end end]
+    set edges [$vertex out_edge_iterator]
+    while { [$edges has_next] } {
+      set pin [[$edges next] to_pin]
+      set pin_name [get_full_name $pin]
+      if { ![dict exists $reached $pin_name] } {
+        dict set reached $pin_name 1
+        lappend vertices {*}[$pin vertices]
+      }
     }
-    set direction [get_property $port direction]
+    $edges finish
+  }
+  return [dict keys $reached]
+}
+
+# Inputs in groups that share no reached pin, each in the first group it fits
+proc input_groups { names } {
+  set groups {}
+  set owners [dict create]
+  foreach name $names {
+    set pins [reached_pins $name]
+    set taken {}
+    foreach pin $pins {
+      if { [dict exists $owners $pin] } {
+        lappend taken {*}[dict get $owners $pin]
+      }
+    }
+    set group 0
+    while { $group in $taken } {
+      incr group
+    }
+    if { $group == [llength $groups] } {
+      lappend groups {}
+    }
+    lset groups $group [concat [lindex $groups $group] [list $name]]
+    foreach pin $pins {
+      dict lappend owners $pin $group
+    }
+  }
+  return $groups
+}
+
+set data_inputs [lmap name $port_list {
+  expr { $name ni $clock_ports && [get_property [get_ports $name] direction] eq "input" ? $name : [continue] }
+}]
+set outputs [lmap name $port_list {
+  expr { [get_property [get_ports $name] direction] eq "output" ? $name : [continue] }
+}]
+set groups [input_groups $data_inputs]
+puts "port_timing: [llength $data_inputs] inputs in [llength $groups] groups that reach no common pin,\
+  [expr { [clock seconds] - $started }] s"
+
+proc measure_ports { stream point groups outputs } {
+  set figures [dict create]
+  foreach group $groups {
+    foreach kind {setup hold} {
+      foreach edge {rise fall} {
+        dict for {port by_clock} [port_figures $group $kind $edge] {
+          dict set figures $port $kind $edge $by_clock
+        }
+      }
+    }
+  }
+  if { [llength $outputs] } {
+    foreach kind {latest earliest} {
+      foreach edge {rise fall} {
+        dict for {port by_clock} [port_figures $outputs $kind $edge] {
+          dict set figures $port $kind $edge $by_clock
+        }
+      }
+    }
+  }
+  foreach name [lsort -dictionary [concat {*}$groups $outputs]] {
+    set direction [get_property [get_ports $name] direction]
     set kinds [expr { $direction eq "input" ? {setup hold} : {latest earliest} }]
     foreach kind $kinds {
       foreach edge {rise fall} {
-        dict for {clock entry} [port_figures $port $kind $edge] {
+        if { ![dict exists $figures $name $kind $edge] } {
+          continue
+        }
+        dict for {clock entry} [dict get $figures $name $kind $edge] {
           lassign $entry other value where
           put_row $stream [list $point $name $direction $kind $edge $clock $other [format %.3f $value] $where]
         }
@@ -318,56 +427,71 @@ proc measure_ports { stream point names } {
       foreach {kind min_max} {slew_latest max slew_earliest min} {
         foreach edge {rise fall} {
           put_row $stream [list $point $name $direction $kind $edge - - \
-            [format %.3f [get_property $port slew_${min_max}_$edge]] -]
+            [format %.3f [get_property [get_ports $name] slew_${min_max}_$edge]] -]
         }
       }
     }
   }
 }
 
-# Slews are annotated on the ports' vertices, in seconds: set_input_transition
-# leaves the port's slew at 0 in this OpenSTA (checked on the block's netlist,
-# with and without a driving cell).
-proc annotate_slew { port slew_ps } {
-  set pin [sta::get_port_pin_error "port" $port]
-  foreach vertex [$pin vertices] {
-    sta::set_annotated_slew $vertex [sta::cmd_scene] all rise_fall [expr { $slew_ps * 1e-12 }]
-  }
-}
-
+# Slews by set_input_transition and loads by set_load, checked once timing
+# is updated. A slew annotated on the port instead reaches the far pins of
+# the port's net unchanged, as if the net had no wire.
+#
+# This OpenSTA reduces a port net's parasitics with the port's load of the
+# first delay calculation and keeps that reduction when set_load changes.
+# The extraction is read again at every new load, and each output net's
+# wire capacitance must stay that of the first point.
+set applied_load ""
+set wire_caps [dict create]
 proc apply_point { setting } {
   lassign $setting clock_slew data_slew load
-  set_load $load [all_outputs]
-  set data_port [lindex [lsort [lmap port [all_inputs] { get_full_name $port }]] end]
-  # Every point starts from no annotation, and the ports' slews are read
-  # back once timing is updated
-  for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
-    sta::remove_delay_slew_annotations
-    foreach port [all_inputs] {
-      annotate_slew $port [expr { [get_full_name $port] in $::clock_ports ? $clock_slew : $data_slew }]
+  if { $load ne $::applied_load } {
+    set_load $load [all_outputs]
+    if { $::source_kind eq "flat" } {
+      read_spef $::views/brezice_gdr.spef
     }
-    sta::delays_invalid
-    sta::worst_slack_cmd max
-    set wrong {}
-    foreach {name expected} [list clk $clock_slew ring_clk $clock_slew $data_port $data_slew] {
-      foreach property {slew_max_rise slew_min_fall} {
-        set actual [get_property [get_ports $name] $property]
-        if { abs($actual - $expected) > 0.001 } {
-          lappend wrong "$name $property $actual ps for $expected ps"
-        }
+    set ::applied_load $load
+  }
+  set data_ports [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] {^(clk|ring_clk)$}]
+  set_input_transition $clock_slew [get_ports $::clock_ports]
+  set_input_transition $data_slew [get_ports $data_ports]
+  sta::delays_invalid
+  sta::worst_slack_cmd max
+
+  set wrong {}
+  foreach {name expected} [list clk $clock_slew ring_clk $clock_slew [lindex $data_ports 0] $data_slew \
+                             [lindex $data_ports end] $data_slew] {
+    foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+      set actual [get_property [get_ports $name] $property]
+      if { abs($actual - $expected) > 0.001 } {
+        lappend wrong "$name $property $actual ps for $expected ps"
       }
     }
-    if { ![llength $wrong] } {
-      return
-    }
-    puts "port_timing: annotation $attempt did not take: [join $wrong {, }]"
   }
-  error "port_timing: the point's slews did not take: [join $wrong {, }]"
+  if { $::source_kind eq "flat" } {
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      set net [get_nets -quiet $name]
+      if { $net eq "" } {
+        continue
+      }
+      set wire [expr { [$net wire_capacitance [sta::cmd_scene] max] * 1e15 }]
+      if { ![dict exists $::wire_caps $name] } {
+        dict set ::wire_caps $name $wire
+      } elseif { abs($wire - [dict get $::wire_caps $name]) > 0.001 } {
+        lappend wrong "$name wire [format %.3f $wire] fF for [format %.3f [dict get $::wire_caps $name]] fF"
+      }
+    }
+  }
+  if { [llength $wrong] } {
+    error "port_timing: the point's slews or loads did not take: [join [lrange $wrong 0 9] {, }]"
+  }
 }
 
-foreach point $point_names {
-  apply_point [dict get $points $point]
-  measure_ports $stream $point $port_list
+dict for {point setting} $points {
+  apply_point $setting
+  measure_ports $stream $point $groups $outputs
   puts "port_timing: $point measured, [expr { [clock seconds] - $started }] s"
 }
 
@@ -376,9 +500,9 @@ foreach point $point_names {
 # taken off, and written as arcs of the shift models.
 if { $source_kind eq "flat" && $mode eq "shift" } {
   unset_case_analysis $scan_enables
-  foreach point $point_names {
-    apply_point [dict get $points $point]
-    measure_ports $stream $point scan_en
+  dict for {point setting} $points {
+    apply_point $setting
+    measure_ports $stream $point {scan_en} {}
   }
   puts "port_timing: scan_en measured without its case analysis, [expr { [clock seconds] - $started }] s"
 }

@@ -5,11 +5,11 @@
 # abstract LEF, the SDC of both modes, and late and early Liberty models of
 # each mode at SS, TT and FF. The models are written by flow/liberty_model.py
 # from the flat timing that flow/port_timing.tcl measures at the tables'
-# points, one session a mode and corner, side by side. MANIFEST.txt lists
-# every file with its size and SHA-256.
+# points and in the middle of each interval, one session a mode and corner,
+# side by side. MANIFEST.txt lists every file with its size and SHA-256.
 VIEWS_DIR := build/views$(VARIANT_SUFFIX)
-MODEL_SLEWS := 0 80
-MODEL_LOADS := 4 32
+MODEL_SLEWS := 0 40 80
+MODEL_LOADS := 4 18 32
 MODEL_MODES := func shift
 MODEL_CORNERS := SS TT FF
 MODEL_CPUS ?= $(FLOW_CPUS)

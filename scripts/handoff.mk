@@ -15,10 +15,10 @@ HANDOFF_CASES = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),
 HANDOFF_VIEW_FILES = $(addprefix $(HANDOFF_VIEWS)/,brezice_gdr.lef brezice_gdr.v brezice_gdr.spef constraints/func.sdc \
 	$(foreach case,$(HANDOFF_CASES),brezice_gdr_$(case)_late.lib brezice_gdr_$(case)_early.lib characterisation/flat_$(case).tsv))
 
-# The model session of one mode and corner, at the two compared points:
-# $(1) mode, $(2) corner, $(3) late model, $(4) output TSV
+# The model session of one mode and corner, at the table points and the
+# middles: $(1) mode, $(2) corner, $(3) late model, $(4) output TSV
 handoff_model = PT_SOURCE=model PT_MODE=$(1) PT_CORNER=$(2) PT_VIEWS=$(HANDOFF_VIEWS) PT_KIT=$(HANDOFF_KIT) \
-	PT_OUT=$(4) PT_POINTS="P1 P2" PT_SLEWS="$(MODEL_SLEWS)" PT_LOADS="$(MODEL_LOADS)" \
+	PT_OUT=$(4) PT_SLEWS="$(MODEL_SLEWS)" PT_LOADS="$(MODEL_LOADS)" \
 	PT_FLAT=$(HANDOFF_FLAT)/flat_$(1)_$(2).tsv PT_LATE=$(3) PT_EARLY=$(HANDOFF_VIEWS)/brezice_gdr_$(1)_$(2)_early.lib \
 	$(HANDOFF_STA) flow/port_timing.tcl
 
@@ -62,10 +62,12 @@ check-model-optimistic: | handoff-inputs
 	if $(PYTHON) flow/compare_models.py --flat-dir $(HANDOFF_FLAT) --model-dir $(HANDOFF_FAULT) --modes func --corners SS \
 		--report $(HANDOFF_FAULT)/port_timing.txt > $(HANDOFF_FAULT)/compare.log 2>&1; then \
 	  echo "check-model-optimistic: FAIL, the comparison passed a model with a setup table 10 ps smaller"; exit 1; fi
-	grep -q "optimistic against flat" $(HANDOFF_FAULT)/compare.log || \
-	  { echo "check-model-optimistic: FAIL, the comparison failed for another reason"; tail -5 $(HANDOFF_FAULT)/compare.log; exit 1; }
-	grep -m3 "optimistic against flat" $(HANDOFF_FAULT)/compare.log
-	@echo "check-model-optimistic: PASS, the comparison fails a model with one setup table 10 ps smaller"
+	for place in "table point" middle; do \
+	  grep -q "optimistic against flat .*($$place," $(HANDOFF_FAULT)/compare.log || \
+	    { echo "check-model-optimistic: FAIL, no optimistic arc found at a $$place"; tail -5 $(HANDOFF_FAULT)/compare.log; exit 1; }; \
+	  grep -m2 "optimistic against flat .*($$place," $(HANDOFF_FAULT)/compare.log; \
+	done
+	@echo "check-model-optimistic: PASS, the comparison fails a model with one setup table 10 ps smaller, at table points and middles"
 
 handoff-views: $(HANDOFF_OUT)/views_top.def $(HANDOFF_OUT)/port_timing.txt check-model-optimistic
 
