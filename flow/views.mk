@@ -24,10 +24,10 @@ views: $(FINAL_GDS)
 	$(ORFS_VIEW) RUN_LOG_NAME_STEM=7_views run
 	{ echo "$(LEF_HEADER)"; cat $(VIEWS_DIR)/brezice_gdr.lef; } > $(VIEWS_DIR)/brezice_gdr.lef.new
 	mv $(VIEWS_DIR)/brezice_gdr.lef.new $(VIEWS_DIR)/brezice_gdr.lef
-	cp $(FINAL_GDS) $(VIEWS_DIR)/brezice_gdr.gds
+	$(PYTHON) flow/view_dates.py gds $(FINAL_GDS) $(VIEWS_DIR)/brezice_gdr.gds
 	cp $(FLOW_RESULTS)/6_final.def $(VIEWS_DIR)/brezice_gdr.def
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/brezice_gdr.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/brezice_gdr.spef
+	$(PYTHON) flow/view_dates.py spef $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/brezice_gdr.spef
 	cp constraints/*.sdc $(VIEWS_DIR)/constraints/
 	pids=""; \
 	for mode in $(MODEL_MODES); do for corner in $(MODEL_CORNERS); do \
@@ -49,7 +49,7 @@ views: $(FINAL_GDS)
 	for view in brezice_gdr.lef brezice_gdr_lvs.v brezice_gdr.gds brezice_gdr.def brezice_gdr.v brezice_gdr.spef \
 	  $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),brezice_gdr_$(mode)_$(corner)_late.lib brezice_gdr_$(mode)_$(corner)_early.lib)); do \
 	  test -s $(VIEWS_DIR)/$$view || { echo "views: $$view missing"; exit 1; }; done
-	cd $(VIEWS_DIR) && { echo "# size sha256 file, of every view in build/views; written by make views"; \
+	cd $(VIEWS_DIR) && { echo "# size sha256 file, of every view in $(VIEWS_DIR); written by make views"; \
 	  find . -type f ! -name MANIFEST.txt ! -name '*.log' | sort | while read -r file; do \
 	    echo "$$(stat -c %s "$$file") $$(sha256sum < "$$file" | cut -d' ' -f1) $${file#./}"; done; } > MANIFEST.txt
 	cat $(VIEWS_DIR)/MANIFEST.txt
