@@ -22,7 +22,7 @@ handoff_model = PT_SOURCE=model PT_MODE=$(1) PT_CORNER=$(2) PT_VIEWS=$(HANDOFF_V
 	PT_FLAT=$(HANDOFF_FLAT)/flat_$(1)_$(2).tsv PT_LATE=$(3) PT_EARLY=$(HANDOFF_VIEWS)/brezice_gdr_$(1)_$(2)_early.lib \
 	$(HANDOFF_STA) flow/port_timing.tcl
 
-.PHONY: handoff-views handoff-inputs check-model-optimistic
+.PHONY: handoff-views handoff-inputs check-model-optimistic check-input-transition check-model-limits
 
 handoff-inputs:
 	@for file in $(HANDOFF_VIEW_FILES) $(HANDOFF_KIT)/lef/asap7_tech_1x_201209.lef; do \
@@ -69,7 +69,21 @@ check-model-optimistic: | handoff-inputs
 	done
 	@echo "check-model-optimistic: PASS, the comparison fails a model with one setup table 10 ps smaller, at table points and middles"
 
-handoff-views: $(HANDOFF_OUT)/views_top.def $(HANDOFF_OUT)/port_timing.txt check-model-optimistic
+# set_input_transition sets a port's slew, and set_drive 0 holds it at 0
+check-input-transition: | handoff-inputs
+	mkdir -p $(HANDOFF_OUT)
+	$(HANDOFF_ENV) $(HANDOFF_STA) tests/handoff/input_transition.tcl 2>&1 | grep -v "^Warning 1212" \
+		| tee $(HANDOFF_OUT)/input_transition.log
+	grep -q "^input_transition: PASS" $(HANDOFF_OUT)/input_transition.log
+
+# A chip's timing run flags a load or a slew beyond the models' tables
+check-model-limits: | handoff-inputs
+	mkdir -p $(HANDOFF_OUT)
+	$(HANDOFF_ENV) $(HANDOFF_STA) tests/handoff/model_limits.tcl 2>&1 | tee $(HANDOFF_OUT)/model_limits.log
+	grep -q "^model_limits: PASS" $(HANDOFF_OUT)/model_limits.log
+
+handoff-views: $(HANDOFF_OUT)/views_top.def $(HANDOFF_OUT)/port_timing.txt check-model-optimistic \
+	check-input-transition check-model-limits
 
 # Pin, supply, reset and scan tables of the integration notes, from the
 # final layout
