@@ -497,11 +497,12 @@ dict for {point setting} $points {
 
 # In shift mode scan_en is held at 1, which leaves it no arc. Its setup and
 # hold at the scan flops and clock gates are measured with that case analysis
-# taken off, and written as arcs of the shift models.
+# taken off, and written as arcs of the shift models. No output is measured
+# here, so the load stays and the extraction is not read again.
 if { $source_kind eq "flat" && $mode eq "shift" } {
   unset_case_analysis $scan_enables
   dict for {point setting} $points {
-    apply_point $setting
+    apply_point [lreplace $setting 2 2 $applied_load]
     measure_ports $stream $point {scan_en} {}
   }
   puts "port_timing: scan_en measured without its case analysis, [expr { [clock seconds] - $started }] s"
