@@ -192,10 +192,10 @@ Hand-off views
 =========================================  =============================================================
 file                                       content
 =========================================  =============================================================
-``brezice_gdr.gds``                        the final layout
+``brezice_gdr.gds``                        the final layout, its dates written as zeros
 ``brezice_gdr.def``, ``.v``                placed and routed DEF, and the netlist without physical cells
 ``brezice_gdr_lvs.v``                      the netlist with supply pins and physical cells, for LVS
-``brezice_gdr.spef``                       parasitics of the extraction rules of the platform
+``brezice_gdr.spef``                       parasitics of the extraction rules of the platform, no date
 ``brezice_gdr.lef``                        abstract with pins and obstructions
 ``brezice_gdr_{func,shift}_*_late.lib``    late timing models at SS, TT and FF
 ``brezice_gdr_{func,shift}_*_early.lib``   early timing models at SS, TT and FF
@@ -207,18 +207,23 @@ file                                       content
 The timing models are not written by ``write_timing_model``, which drops
 the derates and has one clock-to-output table for each edge.
 ``flow/port_timing.tcl`` times every port of the flat netlist instead, one
-mode and corner a session and six sessions side by side, at four points of
-clock slew, data slew and output load, and ``flow/liberty_model.py`` writes
-a late and an early model from those figures. Three things in this
-OpenSTA shaped the script. ``set_input_transition`` leaves a port's slew at
-0 ps, so the slews are annotated on the port vertices, and a new
-annotation over an old one does not always take, so each point clears them
-first and reads them back. ``set_drive 0`` keeps the SDC's driving cell,
-so ``set_driving_cell`` is left out while the SDC is read. A clock gate
-whose test enable is held at 1 passes no rising edge, so in ``shift`` the
-scan enable is held at the scan flops alone. The SRAM views are typical
-only, so every arc through an SRAM is an estimate at the slow and fast
-corners.
+mode and corner a session and six sessions side by side, on a grid of 25
+points of clock slew, data slew and output load: the three points of each
+table axis and the middle of every interval. ``flow/liberty_model.py``
+writes a late and an early model from those figures, with its table
+points moved to the pessimistic side where a middle lies beyond the
+straight line. Four things in this OpenSTA shaped the script. A slew
+annotated on a port reaches the far pins of its net unchanged, so the
+slews are set with ``set_input_transition`` and read back. ``set_drive 0``
+keeps the SDC's driving cell, and on a port without one holds the slew at
+0 ps, so ``set_driving_cell`` is left out while the SDC is read. A port
+net's parasitics stay reduced with the first load timed, so the
+extraction is read again at each load. A clock gate whose test enable is
+held at 1 passes no rising edge, so in ``shift`` the scan enable is held
+at the scan flops alone. The inputs are searched in groups that reach no
+common pin, which gives each port's worst path at about a thirtieth of the
+time of a search a port. The SRAM views are typical only, so every arc
+through an SRAM is an estimate at the slow and fast corners.
 
 The LEF and the models are committed under ``views/``, and sign-off's
 ``rebuilt`` check compares them with the ones that ``make views`` builds,

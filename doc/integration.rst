@@ -22,8 +22,12 @@ Views
 ``build/views``, with ``MANIFEST.txt`` giving the size and SHA-256 of each
 file. The LEF and the Liberty models are also committed under ``views/``,
 and sign-off's ``rebuilt`` check compares them with the ones that
-``make views`` builds. The release record lists the manifest of
-``final-r10``.
+``make views`` builds. The GDS and the SPEF are written with their dates
+cleared and the characterisation names no folder, so two builds of one
+layout give the same manifest. The release record lists the manifest of
+``final-r10`` as release 1.1 built it, and
+``runs/final-r10_views_manifest_repeat.txt`` the manifest of the present
+views.
 
 =================================  ==========================================================  =========
 view                               content                                                     run
@@ -238,10 +242,10 @@ path, from ``scan_in[15]`` to the scan input of
 the test enable of the clock gates. Sign-off holds it constant in both
 modes, and the flow's constraints (``constraints/flow.sdc``) bound its
 paths by the 10 ns shift period. Its arcs are in the ``shift`` models,
-measured with its case analysis taken off. At SS it must arrive 726.0 ps
+measured with its case analysis taken off. At SS it must arrive 714.5 ps
 after the ``clk`` edge at the pin at the latest for the ``clk`` registers
-and 1,021.3 ps for the ``ring_clk`` gates, and must hold until 316.6 ps
-after the edge. At FF the figures are 467.8, 613.7 and 205.0 ps. The chip
+and 1,021.4 ps for the ``ring_clk`` gates, and must hold until 329.7 ps
+after the edge. At FF the figures are 459.7, 613.8 and 214.2 ps. The chip
 can therefore change ``scan_en`` from a ``clk`` register at the shift rate
 with a wide margin, and sees it in its timing of the ``shift`` models.
 
@@ -364,7 +368,7 @@ Checks of the views
 the way a chip would and writes its results to ``build/handoff``.
 ``HANDOFF_VIEWS`` names the views, by default ``build/views``. It runs in
 every ``make signoff`` with the project's own checks, and for
-``final-r10`` its table is kept in ``runs/final-r10_port_timing.txt``.
+``final-r10`` its table is kept in ``runs/final-r10_port_timing_midpoints.txt``.
 
 Load
 ~~~~
@@ -420,17 +424,40 @@ The models are not written by ``write_timing_model``. That command leaves
 out the derates and gives one clock-to-output table for each edge, so the
 models of release 1.0 were up to 65 ps optimistic at SS. ``flow/port_timing.tcl``
 measures every port of the flat netlist instead, with the flow's
-parasitics and the mode's SDC, per edge and per clock, at four points of
-the tables, and ``flow/liberty_model.py`` writes the tables from those
-figures. The tables have two points on each axis:
+parasitics and the mode's SDC, per edge and per clock, and
+``flow/liberty_model.py`` writes the tables from those figures. The tables
+have three points on each axis:
 
-===========================  ==============  =============
-axis                         first point     second point
-===========================  ==============  =============
-slew at the clock pin        0 ps            80 ps
-slew at a data input         0 ps            80 ps
-load on an output            4 fF            32 fF
-===========================  ==============  =============
+===========================  ===========  ============  ==========
+axis                         first point  middle point  last point
+===========================  ===========  ============  ==========
+slew at the clock pin        0 ps         40 ps         80 ps
+slew at a data input         0 ps         40 ps         80 ps
+load on an output            4 fF         18 fF         32 fF
+===========================  ===========  ============  ==========
+
+The block is measured on a grid of 25 points. Each axis holds the three
+table points and the middle of each interval between them (20 and 60 ps,
+11 and 25 fF). A point sets the slew of the clock pins from one axis, and
+the slew of the data inputs and the load of the outputs together from the
+other. The slew is set at the port with ``set_input_transition``, so the
+block's own wire from the pin to its first cell shapes the edge, as it
+does in the chip. The extraction is read again for each load, since
+OpenSTA keeps a port net's parasitics as it reduced them with the first
+load that it timed.
+
+The tables interpolate in straight lines, and the flat figures bend
+between the points. With two points on each axis the lines fell up to
+3.1 ps short of the flat figures at SS, and a line between the first and
+the last point cannot be raised to cover its middle without taking up to
+four times that on the far points. We therefore put in a third point and
+also cover the middles. The third point halves every interval, which
+leaves up to 1.1 ps to cover. Where a middle of the final tables still
+lies beyond the line, ``flow/liberty_model.py`` moves the table points
+around it to the pessimistic side until the line covers it. The first
+point keeps its own figure, since it is the point that a chip most likely
+uses and carries the 5 ps bar, and the others take the rise. This costs
+25 measured points where two points on each axis took four.
 
 Every figure is relative to the clock edge at the block's clock pin. The
 clock tree's insertion delay is inside the arcs, and the clock pins carry
@@ -440,54 +467,66 @@ pessimistic side and rounded away from the optimistic side to 0.01 ps,
 which covers the single-precision times of OpenSTA. The models hold no
 clock uncertainty and no input driver.
 
+Each input and clock pin of the models carries a ``max_transition`` of
+80 ps and each output a ``max_capacitance`` of 32 fF, the range of the
+tables. A chip's timing run with the models reports a slew or a load
+beyond that range among its limit violations
+(``report_check_types -max_slew -max_capacitance``), as
+``tests/handoff/model_limits.tcl`` shows with 100 ps on ``fetch_valid``
+and 40 fF on ``result_valid``. Loads under 4 fF are extrapolated from the
+tables, are not reported and were not compared.
+
 ``make handoff-views`` times the models in a top of one instance and
-compares each arc, per edge and clock, with the flat figure at the first
-and at the second point of the tables. The comparison fails when a model
-is optimistic on any arc, when an arc is in only one of the two, or when a
+compares each arc, per edge and clock, with the flat figure at all 25
+points of the grid. The comparison fails when a model is optimistic on
+any arc at any point, when an arc is in only one of the two, or when a
 model is more than 5 ps pessimistic at the first point. It failed as it
 should on a copy of the ``func`` SS late model with one setup table 10 ps
-smaller (``make check-model-optimistic``, part of ``make handoff-views``).
+smaller, at the table points and in the middles
+(``make check-model-optimistic``, part of ``make handoff-views``).
 
-====================  ===============  ======================================
-mode and corner       arcs each point  model over flat at either point (ps)
-====================  ===============  ======================================
-``func`` SS, TT, FF   1,740            0.01 to 0.02, none optimistic
-``shift`` SS, TT, FF  1,746            0.01 to 0.02, none optimistic
-====================  ===============  ======================================
+======================  ===============  ============  ============  ============
+mode and corner         arcs each point  first point   table points  middles
+======================  ===============  ============  ============  ============
+``func`` SS             1,740            0.01 to 0.02  0.01 to 2.26  0.01 to 2.07
+``func`` TT             1,740            0.01 to 0.02  0.01 to 3.02  0.01 to 2.37
+``func`` FF             1,740            0.01 to 0.02  0.01 to 2.86  0.01 to 2.49
+``shift`` SS, TT, FF    1,746            as ``func``   as ``func``   as ``func``
+======================  ===============  ============  ============  ============
 
-An arc is one port, kind, edge and clock. The models are pessimistic only
-by the guard and the rounding, so the figures a chip reads from them are
-those of the flat timing at the two points.
+The figures are the pessimism of the model over flat timing in ps, least
+and most over the arcs. An arc is one port, kind, edge and clock, and
+none is optimistic at any of the 25 points. Between the points of the
+grid the models were not compared.
 
-Between the points the tables interpolate in straight lines, and there
-the models can be optimistic. A trial on the ``func`` models of
-``final-r9`` at 40 ps of slew and 18 fF of load found half to two thirds of the
-arcs optimistic, by at most 3.0 ps at SS, 2.4 ps at TT and 4.0 ps at FF
-(``runs/final-r9_model_midpoint.txt``). We suggest the chip adds 4 ps to
-the block's port checks where its slews or loads lie between the points,
-or times the ports at the points themselves. A middle point on each axis
-would reduce this, and is not in release 1.1.
+A chip that has read the models first released with 1.1 should take the
+present ones instead. Those were measured with slews annotated on the
+ports, which left out the ports' own wires, and with output loads that
+OpenSTA did not apply to the parasitics of the output nets. Against the
+present characterisation they are up to 13 ps optimistic at the first
+point and up to 86 ps at 32 fF, on ``cur_ready`` at SS (*Release 1.1:
+hand-off views of the released layout*, section *Correction*).
 
 The table below gives the worst flat figure of each interface
 at SS at the first point, from ``build/handoff/port_timing.txt``
-(``runs/final-r10_port_timing.txt``).
+(``runs/final-r10_port_timing_midpoints.txt``).
 
 =====================  =====  ========  ========  ========  ========
 interface, ``func``    ports  setup     hold      latest    earliest
 =====================  =====  ========  ========  ========  ========
-fetch                  130    32.9      311.3     714.5     612.0
-current block          66     46.0      389.3     660.7     566.3
-seed                   64     -58.5     315.7     603.8     526.4
-result                 92     81.5      303.6     620.0     472.0
-filter                 26     30.6      307.1     577.8     474.9
-ring in and out        22     353.0     74.3      264.8     203.5
-scan                   34     -39.4     330.8     670.2     212.7
+fetch                  130    22.2      323.6     716.3     613.5
+current block          66     48.5      391.5     662.5     567.8
+seed                   64     -69.6     328.8     605.5     527.9
+result                 92     80.1      305.3     633.1     483.5
+filter                 26     29.2      308.8     585.4     486.4
+ring in and out        22     352.3     75.3      265.8     204.1
+scan                   34     -37.9     332.4     683.3     213.3
 =====================  =====  ========  ========  ========  ========
 
 The ``func`` and ``shift`` figures agree on every functional port, since
 the port paths are the same and the budgets count from the clock edge.
 They differ on the resets, whose one-period bound becomes a setup time
-of 6,917.2 ps against the 8 ns ``ring_clk`` in ``func`` and of 30.1 ps
+of 6,917.3 ps against the 8 ns ``ring_clk`` in ``func`` and of 30.2 ps
 at 10 ns in ``shift``, and on ``scan_en``, which has arcs in ``shift``
 alone.
 
@@ -499,13 +538,11 @@ carry the block's derates (``set_timing_derate`` on the block's cell at
 counts from an ideal edge at the clock pin, so it is 394.8 ps at SS, not
 the 458.6 ps of sign-off, which models the clock pin's driver with the
 SDC's ``BUFx2``. A chip clock driver that gives a slower edge than 80 ps
-at the pin lies outside the tables.
+at the pin lies outside the tables, and the chip's timing run reports it.
 
 The characterisation reads the flow's extraction (``6_final.spef``), one
 file for every corner. Sign-off's extraction of each corner of
-``final-r9`` differs from it only in the date line, and a trial of the
-characterisation on sign-off's SS file gave the same figures for all
-1,740 ``func`` arcs at the first point.
+``final-r9`` differs from it only in the date line.
 
 Basis of the views
 ~~~~~~~~~~~~~~~~~~
@@ -522,4 +559,5 @@ Not run
 
 The checks did not route the top in detail, did not try a mirrored or
 rotated placement, and ran no drop analysis at chip level. The models
-were compared with flat timing at the two points of their tables only.
+were compared with flat timing at the 25 points of the grid only, not
+between them and not at loads under 4 fF.

@@ -179,3 +179,29 @@ applicable, in the command's words: the configuration freezes nothing; the
 kit has no antenna rules; no macro is a hardened block with a GDS and no
 netlist; no ``[[fault]]`` is listed for this run. CI (``.ci/run``, pinned
 to three cores on the same machine) passed on 7a73432 and on 2d2d620.
+
+Correction
+----------
+
+Added on 2026-12-24. Two statements of the section *Models* do not hold,
+and the models of this release are optimistic. The record *Port timing
+models checked between their points* gives the measurements.
+
+* ``set_input_transition`` does set a port's slew in ``sta``. The trials
+  held it at 0 ps with ``set_drive 0``, put on the inputs to take out the
+  SDC's driving cell: on a port without a driving cell that sets an ideal
+  driver, which OpenSTA takes ahead of any input transition.
+  ``tests/handoff/input_transition.tcl`` keeps the case of one buffer and
+  one flop.
+* The annotated slews were not the stimulus a chip gives, since they left
+  out the wire of each port's net inside the block, and the output loads
+  other than the SDC's 4 fF did not reach the parasitics of the output
+  nets. The flat timing compared with carried both faults, so the
+  comparison passed. Against the corrected characterisation the models of
+  this release are up to 13.1 ps optimistic at the first point and up to
+  85.8 ps at 32 fF (``cur_ready`` at SS).
+
+The trial between the points (``runs/final-r9_model_midpoint.txt``) was
+measured with the same faults. The views have been rebuilt from the same
+layout without them.
+

@@ -30,16 +30,22 @@ flow or of sign-off.
 
 Release 1.1 changes only the hand-off against 1.0. The layout is that of
 release 1.0 (final-r8), which final-r9 and final-r10 repeated to the
-figure. The Liberty models are now a late and an early model for each mode
-and corner, written from the block's flat timing at the points of their
-tables, with the block's derates, and compared arc by arc with flat timing
-at the two points of the tables in every `make signoff`: none is
-optimistic there, and none is more than 0.02 ps pessimistic
-(`doc/integration.rst`, section *Port timing*). Between the points they
-can be optimistic by up to 4 ps, as listed below. The `shift` mode has models of its own, with arcs for the scan
-ports and `scan_en`. The views are committed under `views/` and checked by
-sign-off, the LVS netlist with supplies and physical cells is among them,
-and the integration notes and results describe the released layout alone.
+figure. The Liberty models are a late and an early model for each mode
+and corner, written from the block's flat timing with the block's
+derates. Their tables have three points on each axis (0, 40 and 80 ps of
+slew, 4, 18 and 32 fF of load) and cover the flat timing in the middle of
+every interval, and every `make signoff` compares them arc by arc with
+flat timing at those 25 points: none is optimistic, none is more than
+0.02 ps pessimistic at the first point and none more than 3.02 ps
+anywhere (`doc/integration.rst`, section *Port timing*). Their pins carry
+the tables' range as `max_transition` and `max_capacitance`. The models
+first released with 1.1 were measured with two faults and were up to
+86 ps optimistic; they have been rebuilt from the same layout
+(`runs/2026-12-24-release-1.1.rst`, section *Correction*). The `shift`
+mode has models of its own, with arcs for the scan ports and `scan_en`.
+The views are committed under `views/` and checked by sign-off, the LVS
+netlist with supplies and physical cells is among them, and the
+integration notes and results describe the released layout alone.
 
 ## Targets and results
 
@@ -69,7 +75,7 @@ the row says otherwise. Its layout and figures are those of final-r8
 | withdrawn macro | no fakeram7_256x256 | none in either netlist, the DEF, the LEF set or the GDS | final-r10, own check |
 | scan | 16 core chains and one ring chain | 16 of 552 to 553 flops and a ring chain of 158, each shifts in simulation of the final netlist | final-r10, own check |
 | reset | no unknown control output after reset | none | four-state simulation (final-r10, CI) |
-| hand-off timing models | never optimistic against flat timing, at most 5 ps pessimistic at the chip's likely point | 20,916 arcs of `func` and `shift` at SS, TT and FF compared at the two points of the tables: none optimistic, 0.01 to 0.02 ps pessimistic; between the points up to 4.0 ps optimistic (trial, `func`) | final-r10, `make handoff-views`; final-r9 trial |
+| hand-off timing models | never optimistic against flat timing, at most 5 ps pessimistic at the chip's likely point | 261,450 arcs of `func` and `shift` at SS, TT and FF compared at the 9 table points and 16 middles: none optimistic, 0.01 to 0.02 ps pessimistic at the first point, at most 3.02 ps elsewhere | final-r10 layout, `make handoff-views` |
 | hand-off views | the committed views equal those of the signed-off layout | `rebuilt` passes for the LEF and 12 Liberty models | final-r10, sign-off `rebuilt` |
 | coverage and mutants | the bars of the limits | 100% of lines and branches; `mutants` passes, the survivor proved equivalent | sign-off `coverage`, `mutants`; `tests/formal` |
 
@@ -77,7 +83,7 @@ Figures through an SRAM rest on the kit's typical-only SRAM views and are
 estimates. `doc/results.rst` holds the detailed tables of the released
 layout, `runs/final-r10_clocks.txt` its clock figures at each corner,
 `runs/final-r10_drop_*.png` its drop maps and
-`runs/final-r10_port_timing.txt` the comparison of its models with flat
+`runs/final-r10_port_timing_midpoints.txt` the comparison of its models with flat
 timing. The notes for chip integration are in `doc/integration.rst`.
 
 ## What is closed and what is open
@@ -101,16 +107,15 @@ Known weaknesses, none of them a failing check:
   final-r7, whose records show it first in the figures ahead of the ECO
   round; that run's logs are gone, so its cause is not known
   (`runs/2026-12-24-release-1.1.rst`);
-- the models are exact only at the points of their tables (0 and 80 ps of
-  slew, 4 and 32 fF of load). Between them they interpolate in straight
-  lines, and a trial at 40 ps and 18 fF found them optimistic by up to
-  3.0 ps at SS and 4.0 ps at FF (`runs/final-r9_model_midpoint.txt`); a
-  middle point on each axis would reduce this;
+- the models were compared with flat timing at the table points and the
+  middles of their intervals only, not between those points and not at
+  loads under 4 fF;
 - hold at FF has 5.3 ps of margin, and the block holds 4,402 hold buffers;
-- OpenSTA in this installation ignores `set_input_transition` and keeps a
-  driving cell after `set_drive 0`, so the characterisation annotates the
-  port slews directly; release 1.0's models carried the SDC's `BUFx2`
-  driver in every arc for that reason.
+- OpenSTA in this installation keeps a driving cell after `set_drive 0`,
+  and on a port without one `set_drive 0` holds the slew at 0 ps whatever
+  `set_input_transition` says; without it `set_input_transition` sets the
+  port's slew (`tests/handoff/input_transition.tcl`). Release 1.0's models
+  carried the SDC's `BUFx2` driver in every arc for that reason.
 
 ## RTL freeze
 
@@ -145,7 +150,7 @@ placed database. Other targets:
 | `make kit` | makes the run-time copy of the ASAP7 platform without the withdrawn macro |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages to the GDS, each rerun only when the content of its inputs changes; `make route` includes the ECO round |
 | `make views` | the hand-off views in `build/views`: GDS, DEF, netlist, netlist with supplies and physical cells for LVS, SPEF, LEF, SDC of both modes, late and early Liberty models of `func` and `shift` at SS, TT and FF, and `MANIFEST.txt` with the size and SHA-256 of each |
-| `make handoff-views` | loads the views in a small top, compares every arc of the models with flat timing at two points of the tables, and shows the comparison failing on an optimistic model (`make check-model-optimistic`) |
+| `make handoff-views` | loads the views in a small top, compares every arc of the models with flat timing at the table points and the middles of their intervals, shows the comparison failing on an optimistic model (`make check-model-optimistic`), and runs the tests of `set_input_transition` and of the models' limits |
 | `make handoff-tables` | the pin, supply, reset and scan tables of the integration notes, measured on the final layout |
 | `make own-checks` | withdrawn macro, floorplan and scan plan, four-state reset, Vt mix, scan shift, idle power and the hand-off views |
 | `make signoff` | builds the layout and the views, then the whole sign-off run beside the own checks, and the drop maps (`SIGNOFF_FLAGS=--record` records it) |
