@@ -1,6 +1,4 @@
-# set_input_transition in this OpenSTA, on one buffer and one flop: the slew
-# at an input port follows it without a driving cell, and set_drive 0 on the
-# port holds the slew at 0 whatever the input transition says
+# set_input_transition on one buffer and one flop, with and without set_drive 0
 
 set kit [file normalize $::env(HANDOFF_KIT)]
 read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz

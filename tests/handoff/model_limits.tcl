@@ -1,6 +1,4 @@
-# A chip's timing run with the late func model at SS: a load on an output
-# beyond the tables and a slew at an input beyond them are reported as limit
-# violations, and loads and slews inside the tables are not
+# Slew and load limits of the late func model at SS in a chip's timing run
 
 set views [file normalize $::env(HANDOFF_VIEWS)]
 read_liberty $views/brezice_gdr_func_SS_late.lib
