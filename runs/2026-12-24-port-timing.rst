@@ -19,10 +19,11 @@ unchanged, so the wire from the pin to the first cell did not slow the
 edge. On ``clk`` at SS that wire turns a 0 ps edge into 42.7 ps at
 ``clkbuf_0_clk/A`` and delays the whole tree by 13 ps. We now set the
 slew with ``set_input_transition``, which does work in this OpenSTA. The
-release record said otherwise because its trials had put ``set_drive 0``
-on the inputs to take out the SDC's driving cell. On a port without a
-driving cell that sets an ideal driver, which holds the port's slew at
-0 ps whatever input transition is given, before or after it. With the
+0 ps that the release record reports for it is what ``set_drive 0``
+gives, and its trials had put ``set_drive 0`` on the inputs to take out
+the SDC's driving cell. On a port without a driving cell that sets an
+ideal driver, which holds the port's slew at 0 ps whatever input
+transition is given, before or after it. With the
 SDC's ``BUFx2`` in place the ports have the buffer's slew (122.9 ps at
 ``clk`` at SS), and ``set_drive 0`` does not change it::
 

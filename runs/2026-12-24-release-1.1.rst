@@ -187,10 +187,11 @@ Added on 2026-12-24. Two statements of the section *Models* do not hold,
 and the models of this release are optimistic. The record *Port timing
 models checked between their points* gives the measurements.
 
-* ``set_input_transition`` does set a port's slew in ``sta``. The trials
-  held it at 0 ps with ``set_drive 0``, put on the inputs to take out the
-  SDC's driving cell: on a port without a driving cell that sets an ideal
-  driver, which OpenSTA takes ahead of any input transition.
+* ``set_input_transition`` does set a port's slew in ``sta``. The 0 ps
+  above is what ``set_drive 0`` gives, which the trials had put on the
+  inputs to take out the SDC's driving cell: on a port without a driving
+  cell it sets an ideal driver, which OpenSTA takes ahead of any input
+  transition.
   ``tests/handoff/input_transition.tcl`` keeps the case of one buffer and
   one flop.
 * The annotated slews were not the stimulus a chip gives, since they left
