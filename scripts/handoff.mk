@@ -15,14 +15,14 @@ HANDOFF_CASES = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),
 HANDOFF_VIEW_FILES = $(addprefix $(HANDOFF_VIEWS)/,brezice_gdr.lef brezice_gdr.v brezice_gdr.spef constraints/func.sdc \
 	$(foreach case,$(HANDOFF_CASES),brezice_gdr_$(case)_late.lib brezice_gdr_$(case)_early.lib characterisation/flat_$(case).tsv))
 
-# The model session of one mode and corner, at the two compared points:
-# $(1) mode, $(2) corner, $(3) late model, $(4) output TSV
+# The model session of one mode and corner, at the table points and the
+# middles: $(1) mode, $(2) corner, $(3) late model, $(4) output TSV
 handoff_model = PT_SOURCE=model PT_MODE=$(1) PT_CORNER=$(2) PT_VIEWS=$(HANDOFF_VIEWS) PT_KIT=$(HANDOFF_KIT) \
-	PT_OUT=$(4) PT_POINTS="P1 P2" PT_SLEWS="$(MODEL_SLEWS)" PT_LOADS="$(MODEL_LOADS)" \
+	PT_OUT=$(4) PT_SLEWS="$(MODEL_SLEWS)" PT_LOADS="$(MODEL_LOADS)" \
 	PT_FLAT=$(HANDOFF_FLAT)/flat_$(1)_$(2).tsv PT_LATE=$(3) PT_EARLY=$(HANDOFF_VIEWS)/brezice_gdr_$(1)_$(2)_early.lib \
 	$(HANDOFF_STA) flow/port_timing.tcl
 
-.PHONY: handoff-views handoff-inputs check-model-optimistic
+.PHONY: handoff-views handoff-inputs check-model-optimistic check-input-transition check-model-limits
 
 handoff-inputs:
 	@for file in $(HANDOFF_VIEW_FILES) $(HANDOFF_KIT)/lef/asap7_tech_1x_201209.lef; do \
@@ -62,12 +62,28 @@ check-model-optimistic: | handoff-inputs
 	if $(PYTHON) flow/compare_models.py --flat-dir $(HANDOFF_FLAT) --model-dir $(HANDOFF_FAULT) --modes func --corners SS \
 		--report $(HANDOFF_FAULT)/port_timing.txt > $(HANDOFF_FAULT)/compare.log 2>&1; then \
 	  echo "check-model-optimistic: FAIL, the comparison passed a model with a setup table 10 ps smaller"; exit 1; fi
-	grep -q "optimistic against flat" $(HANDOFF_FAULT)/compare.log || \
-	  { echo "check-model-optimistic: FAIL, the comparison failed for another reason"; tail -5 $(HANDOFF_FAULT)/compare.log; exit 1; }
-	grep -m3 "optimistic against flat" $(HANDOFF_FAULT)/compare.log
-	@echo "check-model-optimistic: PASS, the comparison fails a model with one setup table 10 ps smaller"
+	for place in "table point" middle; do \
+	  grep -q "optimistic against flat .*($$place," $(HANDOFF_FAULT)/compare.log || \
+	    { echo "check-model-optimistic: FAIL, no optimistic arc found at a $$place"; tail -5 $(HANDOFF_FAULT)/compare.log; exit 1; }; \
+	  grep -m2 "optimistic against flat .*($$place," $(HANDOFF_FAULT)/compare.log; \
+	done
+	@echo "check-model-optimistic: PASS, the comparison fails a model with one setup table 10 ps smaller, at table points and middles"
 
-handoff-views: $(HANDOFF_OUT)/views_top.def $(HANDOFF_OUT)/port_timing.txt check-model-optimistic
+# set_input_transition sets a port's slew, and set_drive 0 holds it at 0
+check-input-transition: | handoff-inputs
+	mkdir -p $(HANDOFF_OUT)
+	$(HANDOFF_ENV) $(HANDOFF_STA) tests/handoff/input_transition.tcl 2>&1 | grep -v "^Warning 1212" \
+		| tee $(HANDOFF_OUT)/input_transition.log
+	grep -q "^input_transition: PASS" $(HANDOFF_OUT)/input_transition.log
+
+# A chip's timing run flags a load or a slew beyond the models' tables
+check-model-limits: | handoff-inputs
+	mkdir -p $(HANDOFF_OUT)
+	$(HANDOFF_ENV) $(HANDOFF_STA) tests/handoff/model_limits.tcl 2>&1 | tee $(HANDOFF_OUT)/model_limits.log
+	grep -q "^model_limits: PASS" $(HANDOFF_OUT)/model_limits.log
+
+handoff-views: $(HANDOFF_OUT)/views_top.def $(HANDOFF_OUT)/port_timing.txt check-model-optimistic \
+	check-input-transition check-model-limits
 
 # Pin, supply, reset and scan tables of the integration notes, from the
 # final layout
