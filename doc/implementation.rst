@@ -58,7 +58,7 @@ banks stand as a block of two rows of four in the north-east corner:
 macro                        place                                 reason
 ===========================  ====================================  =============================================================
 banks 0 to 3                 north row, flush north and east       under the fetch pins, which span the block's 80.9 um
-banks 4 to 7                 under banks 0 to 3                    the read bus leaves both rows through two channels into the
+banks 4 to 7                 0.96 um under banks 0 to 3            the read bus leaves both rows through two channels into the
                                                                    logic south and west of the block, next to the aligner and
                                                                    the search array
 bank channels                7 um, one per column pair             each takes the pins of four banks (556), twice the base's
@@ -67,6 +67,12 @@ flag maps                    mirrored pair, flush south and west   with the bank
                                                                    column has no bank above it, as in the base
 collocated store             south edge, back to back with map 1   pins face east, towards the merge and filter gate
 ===========================  ====================================  =============================================================
+
+The two rows stand 0.96 um apart. The lowest pin of a north bank lies on
+its bottom edge, and with the rows abutted its wire came closer than the
+M4 spacing to the obstruction of the bank below: in run ``compact-r1``
+four such read data pins were left as spacing violations after all 64
+passes of the router.
 
 The placer fills the rest. In ``compact-t1`` the register centres of the
 units after detailed placement were:

@@ -181,7 +181,8 @@ def bank_block(block, banks, maps, store, core, channel, map_channel, halo, corn
     # north and with the east (ne) or west (nw) core edge
     bank_width, bank_height = size(banks[0])
     north_y = round(math.floor((core_top - bank_height) / MACRO_TRACK_UM + 1e-6) * MACRO_TRACK_UM, 4)
-    south_y = round(north_y - bank_height, 4)
+    row_gap = snap(float(os.environ.get("BREZICE_ROW_GAP_UM", "0")), MACRO_TRACK_UM)
+    south_y = round(north_y - bank_height - row_gap, 4)
     pair_width = 2 * bank_width + channel
     block_width = 2 * pair_width
     block_left = core_right - block_width if corner == "ne" else core_left

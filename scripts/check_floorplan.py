@@ -83,6 +83,7 @@ def floorplan_targets(settings):
         "aspect": number_setting(settings, "BREZICE_ASPECT"),
         "channel": channel,
         "map_channel": number_setting(settings, "BREZICE_MAP_CHANNEL_UM", channel),
+        "row_gap": number_setting(settings, "BREZICE_ROW_GAP_UM", 0),
         # Defaults as in flow/floorplan.py
         "arrangement": settings.get("BREZICE_ARRANGEMENT", "bank_row"),
         "corner": settings.get("BREZICE_BANK_CORNER", "ne"),
@@ -236,8 +237,8 @@ def check_bank_block(groups, boxes, core, targets):
         check(all(near(box[3], core[3]) for box, _, _ in north),
               "bank block: a bank of the north row is not flush with the north core edge")
         north_bottom = min(box[1] for box, _, _ in north)
-        check(all(near(box[3], north_bottom) for box, _, _ in south),
-              "bank block: the south row does not stand right under the north row")
+        check(all(near(box[3], north_bottom - targets["row_gap"]) for box, _, _ in south),
+              f"bank block: the south row does not stand {targets['row_gap']:g} um under the north row")
         check(all(near(upper[0][0], lower[0][0]) for upper, lower in zip(north, south)),
               "bank block: the rows are not column on column")
         for row, label in ((north, "north"), (south, "south")):

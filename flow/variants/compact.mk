@@ -14,5 +14,10 @@ export BREZICE_BANK_CORNER = ne
 export BREZICE_CHANNEL_UM  = 7.0
 export BREZICE_MAP_CHANNEL_UM = 5.0
 
+# The lowest pin of a north bank lies on its bottom edge. With the rows
+# abutted, its wire stood closer than the M4 spacing to the south bank's
+# obstruction, 4 violations that 64 router passes kept (compact-r1).
+export BREZICE_ROW_GAP_UM = 0.96
+
 # The logic fills 47% of the room outside the macros at global placement
 export PLACE_DENSITY = 0.65
