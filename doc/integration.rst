@@ -561,3 +561,58 @@ The checks did not route the top in detail, did not try a mirrored or
 rotated placement, and ran no drop analysis at chip level. The models
 were compared with flat timing at the 25 points of the grid only, not
 between them and not at loads under 4 fF.
+
+Compact derivative
+------------------
+
+The compact variant is the same netlist in a smaller outline, for chips
+that want the area back. It has the same ports, pin sides, modes, clocks
+and SDC, and its views are built by ``make VARIANT=compact views`` and
+committed under ``views/compact/``. The figures below come from run
+``compact-r2`` (``runs/2026-12-24-compact-closure.rst``). That layout is
+**not signed off**: sign-off passes every check but ``clocks``, where one
+port register of the 1,050 arrives 75.7 ps after the mean clock arrival
+at SS against the 55.6 ps limit (``signoff/pending``). Use it for
+planning, and take the base for a tape-out until a later release closes
+it.
+
+The outline is 190.728 x 127.170 um (24,254.9 um2, 80% of the base), with
+the core 2.16 um inside on each side. The pins keep their edges but move
+along them (``runs/compact-r2_handoff_tables.txt``):
+
+===================  =====  =====  =====  ============================================
+interface            edge   layer  pins   position along the edge (um)
+===================  =====  =====  =====  ============================================
+fetch                north  M5     258    107.724 to 120.108, 176.364 to 188.556
+current block        north  M5     130    59.340 to 105.612
+seed                 west   M4     98     90.540 to 124.908
+ring                 west   M4     26     88.236 to 125.004
+result               east   M4     130    2.220 to 38.028
+filter               east   M4     34     2.412 to 13.932
+clock, reset, scan   south  M5     35     59.340 to 149.388
+===================  =====  =====  =====  ============================================
+
+``clk`` stands at x = 59.340 um and ``rst_n`` at 131.916 um on the south
+edge, and ``ring_clk`` at y = 96.684 um on the west edge. The grid has 17
+M9 straps of each rail at a 10.8 um pitch.
+
+What else differs from the base, both with sign-off's extraction:
+
+===========================================  ===============  ===============
+figure                                       base             compact
+===========================================  ===============  ===============
+mean ``clk`` arrival at the registers, SS    490.2 ps         524.5 ps
+mean ``clk`` arrival at the registers, TT    360.9 ps         382.6 ps
+mean ``clk`` arrival at the registers, FF    288.6 ps         303.3 ps
+worst register clock slew, TT                31.8 ps          46.2 ps
+mean ``clk`` arrival in the models, SS       394.8 ps         425.4 ps
+power on the workload, TT                    82.50 mW         83.71 mW
+static drop, VDD / VSS, TT                   1.46% / 1.38%    1.03% / 1.23%
+===========================================  ===============  ===============
+
+The models' arrival is measured from an ideal 0 ps edge at the clock pin.
+The compact models are compared with flat timing at the same 25 points as
+the base's and are never optimistic there, at most 0.02 ps pessimistic at
+the first point and at most 2.99 ps anywhere
+(``runs/compact-r2_port_timing.txt``). A chip that balances its clock to
+the base must give the compact block about 31 ps more insertion at SS.

@@ -169,3 +169,42 @@ SLVT     7,158      13.7%
 =======  =========  ======
 
 SLVT stays below the specification's 28%.
+
+Base against compact
+--------------------
+
+The compact variant is the same netlist in 80% of the area. Its figures
+come from run ``compact-r2``, a ``make signoff VARIANT=compact`` from a
+fresh clone of commit c0e69c2, whose sign-off (rerun with ``--record``
+after its views were committed) failed only ``clocks``: one port register
+is 75.7 ps late at SS. The base's come from ``final-r10``. Timing, power
+and drop are sign-off's, the rest the flow's own reports.
+
+===================================  =====================  =====================
+figure                               base (final-r10)       compact (compact-r2)
+===================================  =====================  =====================
+die area                             30,354 um2             24,255 um2
+core area                            28,837 um2             22,900 um2
+utilization at the floorplan         53.9%                  67.9%
+utilization after routing            59.2%                  74.2%
+placed cells                         52,145                 51,561
+hold buffers                         4,402                  3,474
+wire length                          414,761 um             458,809 um
+setup at SS                          +29.1 ps               +17.8 ps
+hold at SS, TT, FF                   +18.2, +12.5, +5.3 ps  +11.9, +11.5, +4.9 ps
+mean clock arrival, SS               490.2 ps               524.5 ps
+port skew, SS                        45.9 ps                75.7 ps (1 register over)
+power on the workload, TT            82.50 mW               83.71 mW
+idle share                           10.52%                 10.10%
+static drop, VDD / VSS               1.46% / 1.38%          1.03% / 1.23%
+SLVT share                           13.7%                  14.0%
+``make signoff`` run time            2 h 6 min              about 2 h 30 min
+===================================  =====================  =====================
+
+The compact layout has 928 fewer hold buffers but 11% more wire, since the
+bank block's channels send the read and write data of four banks each
+over the banks on M5 and M6. Its worst setup path is the base's
+(``filter_ready`` to the credit registers of the result packer), which
+crosses the die from the south-east pins to the seed intake in the
+north-west. Its run time includes a second start of global route and 25
+minutes on the same cores as ``compact-r1``, so it is not a clean figure.

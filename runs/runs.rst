@@ -49,6 +49,8 @@ final-r9    GDS, sign-off pass   +25.0 ps    0           +5.2 ps     0         0
 final-r10   GDS, sign-off pass   +25.0 ps    0           +5.2 ps     0         0          n/a
 compact-t1  global route         +2.3 ps     0           +8.2 ps     0         n/a        16,953 um2 (74%)
 compact-t2  global route         +7.4 ps     0           -16.7 ps    0         n/a        16,985 um2 (74%)
+compact-r1  detailed route       n/a         n/a         n/a         0         4          n/a
+compact-r2  GDS, sign-off fail   +29.2 ps    0           +4.9 ps     0         0          16,999 um2 (74%)
 ==========  ===================  ==========  ==========  ==========  ========  =========  ==================
 
 The misses of ``grt-r1``, ``cts-r2`` and ``grt-r3`` are all in the
@@ -104,3 +106,7 @@ records. ``final-r10`` is the clean run of the release commit of release
 derivative, with the bank block north-east and north-west, taken through
 global route (record ``2026-12-24-compact-trials.rst``). The compact
 variant's area is that of its 186.408 x 122.850 um core.
+``compact-r1`` kept four spacing violations where the bank rows abutted
+and was stopped in its ECO round; ``compact-r2``, a fresh clone with the
+rows 0.96 um apart, routed clean and failed sign-off only on the port
+skew of one register (record ``2026-12-24-compact-closure.rst``).

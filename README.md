@@ -10,6 +10,25 @@ boundary for the loop filter. The block is hardened flat on ASAP7 at
 
 ![Routed layout, run final-r10](runs/brezice_gdr_routed.png)
 
+![Routed layout of the compact variant, run compact-r2](runs/brezice_gdr-compact_routed.png)
+
+**Release 1.2 (in work, not tagged).** Two things are added to release 1.1.
+A compact variant (`make VARIANT=compact`) builds the same netlist in a die
+of 190.728 x 127.170 um, 80% of the base's area, with the eight window
+banks as a block of two rows in the north-east corner
+(`doc/implementation.rst`, section *Compact derivative*). Its run
+compact-r2 ends **SIGNOFF FAIL** on one item, the port skew of one
+register (75.7 ps at SS against 55.6 ps), which stands in
+`signoff/pending` under `brezice_gdr-compact`; every other check and every
+project script passes, the area goal among them. So the compact variant
+is **not signed off**. Second, the hand-off models of both variants are
+rebuilt: the first models of release 1.1 were measured with two faults and
+were up to 86 ps optimistic (`runs/2026-12-24-port-timing.rst`). The base's
+new models come from the unchanged final-r10 layout, and a sign-off run on
+that layout with them ended SIGNOFF PASS with 30 checks, `rebuilt`
+included. Neither variant has had its clean `make signoff` from the
+release commit, nor a `--release` run, so release 1.2 is not made.
+
 **Release 1.1** (tag `v1.1`). The block is **signed off**. Run final-r10 is
 a clean `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
 7a73432 (build folder empty, nothing reused, 12 threads, 2 hours 6
@@ -46,6 +65,26 @@ mode has models of its own, with arcs for the scan ports and `scan_en`.
 The views are committed under `views/` and checked by sign-off, the LVS
 netlist with supplies and physical cells is among them, and the
 integration notes and results describe the released layout alone.
+
+## Base against compact
+
+| figure | base | compact |
+|---|---|---|
+| die area | 30,354 um2 | 24,255 um2 |
+| utilization at floorplan, after routing | 53.9%, 59.2% | 67.9%, 74.2% |
+| placed cells, hold buffers | 52,145, 4,402 | 51,561, 3,474 |
+| wire length | 414,761 um | 458,809 um |
+| setup at SS | +29.1 ps | +17.8 ps |
+| hold at SS, TT, FF | +18.2, +12.5, +5.3 ps | +11.9, +11.5, +4.9 ps |
+| mean clock arrival, SS; port skew, SS | 490.2 ps; 45.9 ps | 524.5 ps; 75.7 ps (1 of 1,050 over) |
+| power at TT; idle share | 82.50 mW; 10.52% | 83.71 mW; 10.10% |
+| drop VDD / VSS at TT | 1.46% / 1.38% | 1.03% / 1.23% |
+| SLVT share | 13.7% | 14.0% |
+| `make signoff` run time | 2 h 6 min | about 2 h 30 min (not a clean figure) |
+| run | final-r10 | compact-r2 (commit c0e69c2) |
+
+`doc/results.rst`, section *Base against compact*, says where each figure
+comes from.
 
 ## Targets and results
 
@@ -99,6 +138,19 @@ setup repair closed the setup miss of release-r1. Earlier passes closed
 hold at every corner, the idle power check and IR with the specification's
 macro power (`runs/2026-12-23-closure.rst`).
 
+Open for release 1.2:
+
+- the compact variant's port skew: `u_window_buffer.gen_bank[7].u_bank.write_data_q[17]_reg`
+  is 75.7 ps late at SS, behind a leaf buffer on a 52 fF branch net that
+  adds 114 ps; the gate balance of the clock stage judges gate groups only
+  (`runs/2026-12-24-compact-closure.rst`);
+- the clean `make signoff SIGNOFF_FLAGS=--record` of each variant from a
+  fresh checkout of the release commit, the `--release` runs and the tag
+  `v1.2`. The base's layout inputs are those of release 1.1 apart from a
+  clock-stage fix for a case the base never reaches and floorplan and grid
+  scripts whose base output is unchanged (checked for the floorplan
+  scripts), but no clean base run was made from this commit.
+
 Known weaknesses, none of them a failing check:
 
 - detailed routing repeated in four of the five clean runs that routed
@@ -141,8 +193,12 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the unit latency benches, the four-state reset simulation, the
 sign-off command's function checks (`lock`, `design`, `bench`, `coverage`,
 `mutants`) beside the flow through global placement, the floorplan and
-scan check, the withdrawn-macro check, and `signoff run --early` on the
-placed database. Other targets:
+scan check and the withdrawn-macro check for both floorplans (base and
+compact), the compact floorplan held to the base's targets, which must
+fail (`make flow-check-mismatch`), and `signoff run --early` on the base's
+placed database. `VARIANT=compact` on any flow, view or sign-off target
+below builds or checks the compact variant in its own folders, under the
+sign-off name `brezice_gdr-compact`. Other targets:
 
 | target | what it does |
 |---|---|
@@ -151,6 +207,7 @@ placed database. Other targets:
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages to the GDS, each rerun only when the content of its inputs changes; `make route` includes the ECO round |
 | `make views` | the hand-off views in `build/views`: GDS, DEF, netlist, netlist with supplies and physical cells for LVS, SPEF, LEF, SDC of both modes, late and early Liberty models of `func` and `shift` at SS, TT and FF, and `MANIFEST.txt` with the size and SHA-256 of each |
 | `make handoff-views` | loads the views in a small top, compares every arc of the models with flat timing at the table points and the middles of their intervals, shows the comparison failing on an optimistic model (`make check-model-optimistic`), and runs the tests of `set_input_transition` and of the models' limits |
+| `make congestion-image` | the global-route congestion map of all layers and of M6, routed again from `5_1_grt.odb` |
 | `make handoff-tables` | the pin, supply, reset and scan tables of the integration notes, measured on the final layout |
 | `make own-checks` | withdrawn macro, floorplan and scan plan, four-state reset, Vt mix, scan shift, idle power and the hand-off views |
 | `make signoff` | builds the layout and the views, then the whole sign-off run beside the own checks, and the drop maps (`SIGNOFF_FLAGS=--record` records it) |
@@ -181,7 +238,7 @@ of it), and 2 hours 6 minutes with the hand-off views (final-r10).
 | `constraints/` | SDC by clock and interface, with the `func` and `shift` modes |
 | `flow/` | ORFS configuration, synthesis script, floorplan script, grid, scan, stage hooks and reports |
 | `scripts/` | the project's own checks (floorplan and scan plan, withdrawn macro, scan shift, idle power, Vt mix) and the hand-off view check |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `views/` | the released LEF and Liberty models, which sign-off's `rebuilt` check compares with the ones `make views` builds |
+| `signoff/` | the sign-off configuration, the locked limits, each variant's own part (`signoff/variants/`) and the pending list |
+| `views/` | the LEF and Liberty models of the base, and under `views/compact/` those of the compact variant, which sign-off's `rebuilt` check compares with the ones `make views` builds |
 | `doc/` | specification, interface, design review, verification, implementation, results and integration notes |
 | `runs/` | table of runs, run records, layout picture and report excerpts |
