@@ -148,8 +148,9 @@ Open for release 1.2:
   fresh checkout of the release commit, the `--release` runs and the tag
   `v1.2`. The base's layout inputs are those of release 1.1 apart from a
   clock-stage fix for a case the base never reaches and floorplan and grid
-  scripts whose base output is unchanged (checked for the floorplan
-  scripts), but no clean base run was made from this commit.
+  scripts whose base output is unchanged. In the CI run of commit 7cc33fc
+  the base's floorplan and global placement wrote the same DEF as
+  final-r10's, but no clean base run past placement was made from it.
 
 Known weaknesses, none of them a failing check:
 
