@@ -686,6 +686,41 @@ proc gate_group_lateness { } {
   return $groups
 }
 
+# Mean arrival of the registers on each clock buffer's output net after the
+# mean of all registers (slow corner, ps), as a dict of buffer instance to
+# {late count}; buffers that drive no register are left out
+proc leaf_group_lateness { } {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [expr { [dict get $means slow] * 1e12 }]
+  set arrival {}
+  dict for {pin corners} $pins {
+    dict set arrival [[sta::sta_to_db_inst [$pin instance]] getName] [expr { [dict get $corners slow] * 1e12 }]
+  }
+  set groups {}
+  foreach leaf [[ord::get_db_block] getInsts] {
+    if { ![string match BUF* [[$leaf getMaster] getName]] } {
+      continue
+    }
+    set net [[$leaf findITerm Y] getNet]
+    if { $net == "NULL" || [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set sum 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      set reg [[$iterm getInst] getName]
+      if { [$iterm getIoType] eq "INPUT" && [dict exists $arrival $reg] } {
+        set sum [expr { $sum + [dict get $arrival $reg] }]
+        incr count
+      }
+    }
+    if { $count } {
+      dict set groups $leaf [list [expr { $sum / $count - $mean }] $count]
+    }
+  }
+  return $groups
+}
+
 # Fine clock gates whose registers arrive late. The tree builder balances a
 # gated branch against the rest by strings of delay buffers, chosen before
 # its own tree under the gate is placed and wired, and in final-r4 it left
@@ -702,10 +737,23 @@ proc gate_group_lateness { } {
 # net, their load slowed the nets and every group below them, and the
 # latest group went from 69 to 86 ps over eight rounds; with copies it
 # stayed at 69 ps while each round mended the groups it moved (cts-r10).
+# With kind leaves, the groups are the registers of each clock buffer's
+# output net and the copy drives that buffer's input: a leaf that the tree
+# builder hung far out on a branch net arrives late inside a gate group that
+# is itself balanced (compact-r2: clkbuf_leaf_55__39614_, 126 um from its
+# driver, its registers 51.8 ps after the mean in the placement estimate and
+# 76.0 ps at sign-off).
 # Each net takes at most per_net copies a round, the latest groups first,
 # and the arrivals are measured again before the next round. Buffers left
 # without a load are removed. Legalisation follows in the caller.
-proc balance_clock_gates { late_ps max_um per_net rounds file } {
+proc balance_clock_gates { late_ps max_um per_net rounds file {kind gates} } {
+  if { $kind eq "gates" } {
+    set clock_pin CLK
+  } elseif { $kind eq "leaves" } {
+    set clock_pin A
+  } else {
+    error "balance_clock_gates: kind must be gates or leaves, not $kind"
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set out [open $file w]
@@ -714,7 +762,11 @@ proc balance_clock_gates { late_ps max_um per_net rounds file } {
   set removed 0
   for { set round 1 } { 1 } { incr round } {
     estimate_parasitics -placement
-    set groups [gate_group_lateness]
+    if { $kind eq "gates" } {
+      set groups [gate_group_lateness]
+    } else {
+      set groups [leaf_group_lateness]
+    }
     set worst [lindex [lsort -real -decreasing -index 1 [lmap {gate entry} $groups { list [$gate getName] [lindex $entry 0] }]] 0]
     puts $out [format "round %d: latest group %s at %+.1f ps" $round {*}$worst]
     if { $round > $rounds } {
@@ -726,7 +778,7 @@ proc balance_clock_gates { late_ps max_um per_net rounds file } {
       if { $late <= $late_ps } {
         continue
       }
-      set input [$gate findITerm CLK]
+      set input [$gate findITerm $clock_pin]
       lassign [$input getAvgXY] found gx gy
       set driver [net_driver [$input getNet]]
       if { $driver == "NULL" } {
@@ -772,7 +824,7 @@ proc balance_clock_gates { late_ps max_um per_net rounds file } {
       }
       dict incr taken $above
       set from [[$input getNet] getName]
-      set copy [copy_clock_driver $buffer gate_$total [list $input]]
+      set copy [copy_clock_driver $buffer [expr { $kind eq "gates" ? "gate" : "leaf" }]_$total [list $input]]
       $copy setLocation {*}[$buffer getLocation]
       puts $out [format "%-5d %-28s %5d %+9.1f %-28s %-28s %9.1f" $round [$gate getName] $count $late $from "copy of [$buffer getName]" $shift]
       incr moved
@@ -802,15 +854,23 @@ proc balance_clock_gates { late_ps max_um per_net rounds file } {
       }
     }
   }
-  puts $out "fed $total gates from copies of buffers ahead of them, removed $removed unloaded clock buffers (groups over $late_ps ps late, buffers within $max_um um, $per_net copies a net a round)"
+  if { $kind eq "gates" } {
+    puts $out "fed $total gates from copies of buffers ahead of them, removed $removed unloaded clock buffers (groups over $late_ps ps late, buffers within $max_um um, $per_net copies a net a round)"
+  } else {
+    puts $out "fed $total leaf buffers from copies of buffers ahead of them, removed $removed unloaded clock buffers (leaf groups over $late_ps ps late, buffers within $max_um um, $per_net copies a net a round)"
+  }
   close $out
   global_connect
-  puts "cts: fed $total late clock gates from copies of buffers ahead of them, removed $removed unloaded clock buffers"
+  puts "cts: fed $total late clock [expr { $kind eq "gates" ? "gates" : "leaf buffers" }] from copies of buffers ahead of them, removed $removed unloaded clock buffers"
 }
 
 # The latest gate groups at a step of the stage, appended to file
-proc report_gate_groups { label late_ps file } {
-  set groups [gate_group_lateness]
+proc report_gate_groups { label late_ps file {kind gates} } {
+  if { $kind eq "gates" } {
+    set groups [gate_group_lateness]
+  } else {
+    set groups [leaf_group_lateness]
+  }
   set ranked [lsort -real -decreasing -index 1 [lmap {gate entry} $groups { list [$gate getName] [lindex $entry 0] }]]
   set over 0
   foreach entry $ranked {
@@ -819,7 +879,7 @@ proc report_gate_groups { label late_ps file } {
     }
   }
   set out [open $file a]
-  puts $out [format "%s: %d gate groups, %d over %d ps late, latest %s" $label [llength $ranked] $over $late_ps \
+  puts $out [format "%s: %d %s groups, %d over %d ps late, latest %s" $label [llength $ranked] [expr { $kind eq "gates" ? "gate" : "leaf" }] $over $late_ps \
     [join [lmap entry [lrange $ranked 0 2] { format "%s %+.1f ps" {*}$entry }] ", "]]
   close $out
 }

@@ -34,9 +34,21 @@ estimate_parasitics -placement
 # its port registers 70.2 ps after the mean. Buffers up to 120 um away, four
 # copies a net a round, for eight rounds.
 balance_clock_gates 20 120 4 8 $::env(REPORTS_DIR)/4_cts_gate_balance.rpt
+
+# Late leaves inside balanced gate groups, fed the same way. In compact-r2 the
+# only port registers over 55.6 ps at sign-off (+76.0 ps at SS) hung on the
+# two leaves that the placement estimate read latest, at +50.1 and +51.8 ps,
+# both over 100 um from their driver on one branch net; every leaf at or
+# below +45.4 ps there read at most +41.0 ps at sign-off, and in the base
+# (final-r10) the latest leaf reads +41.7 ps at the end of the stage and
+# sign-off's port skew was 45.9 ps. Leaves over 46 ps late are moved. A copy
+# drives a single buffer input, so its reach is 150 um: the nearest buffer
+# ahead of compact-r2's latest leaf stood 142.7 um from it.
+balance_clock_gates 46 150 4 4 $::env(REPORTS_DIR)/4_cts_leaf_balance.rpt leaves
 detailed_placement
 estimate_parasitics -placement
 report_gate_groups "after legalisation" 20 $::env(REPORTS_DIR)/4_cts_gate_balance.rpt
+report_gate_groups "after legalisation" 46 $::env(REPORTS_DIR)/4_cts_leaf_balance.rpt leaves
 
 # SRAM clocks
 hang_srams_on_register_tree $::sram_clock_pins 50 BUFx4_ASAP7_75t_L 25 4
@@ -53,5 +65,6 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_gate_groups "after repair" 20 $::env(REPORTS_DIR)/4_cts_gate_balance.rpt
+report_gate_groups "after repair" 46 $::env(REPORTS_DIR)/4_cts_leaf_balance.rpt leaves
 
 report_stage_timing 4_cts
