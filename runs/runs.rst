@@ -51,6 +51,8 @@ compact-t1  global route         +2.3 ps     0           +8.2 ps     0         n
 compact-t2  global route         +7.4 ps     0           -16.7 ps    0         n/a        16,985 um2 (74%)
 compact-r1  detailed route       n/a         n/a         n/a         0         4          n/a
 compact-r2  GDS, sign-off fail   +29.2 ps    0           +4.9 ps     0         0          16,999 um2 (74%)
+compact-t3  global route         +17.2 ps    0           +9.2 ps     0         n/a        16,980 um2 (74%)
+cts-r15     clock tree           +18.5 ps    0           +8.7 ps     n/a       n/a        16,997 um2 (59%)
 ==========  ===================  ==========  ==========  ==========  ========  =========  ==================
 
 The misses of ``grt-r1``, ``cts-r2`` and ``grt-r3`` are all in the
@@ -110,3 +112,7 @@ variant's area is that of its 186.408 x 122.850 um core.
 and was stopped in its ECO round; ``compact-r2``, a fresh clone with the
 rows 0.96 um apart, routed clean and failed sign-off only on the port
 skew of one register (record ``2026-12-24-compact-closure.rst``).
+``compact-t3`` took ``compact-r2``'s placement through the clock tree and
+global route with the leaf balance of commit 6171b64, and ``cts-r15``
+built the base to its clock tree with the same commit, which moved nothing
+there (record ``2026-12-24-leaf-balance.rst``).
