@@ -183,6 +183,20 @@ report gives the sign-off's figures (mean 460.7 ps, latest +75.8 ps, 8
 over). Nine gate groups without port registers stay over 20 ps late (at
 most +57 ps), and gates whose registers arrive early are left alone.
 
+A gate group can be on time while one of its leaves is late. In
+``compact-r2`` the tree builder hung two leaves of the bank write data gate
+105 and 126 um from their driver on a 52 fF branch net; the placement
+estimate read their registers +50.1 and +51.8 ps after the mean, sign-off
++76 ps, and port skew failed on one of them. Every other leaf read at most
++45.4 ps in the estimate and +41.0 ps at sign-off, and the base's latest
+leaf reads +41.7 ps. The same balance therefore runs a second time on leaf
+groups, the registers of each clock buffer's output net: a leaf over 46 ps
+late is fed from a copy of a buffer ahead of it, within 150 um, since the
+copy drives a single buffer input and the buffer ahead of the latest leaf
+stood 142.7 um away (``4_cts_leaf_balance.rpt``). On ``compact-r2``'s
+placement it moved the two leaves to +18.0 and +6.2 ps, and in the base it
+moves nothing (record ``2026-12-24-leaf-balance.rst``).
+
 Each SRAM clock buffer stands at its tap net's pin nearest the SRAM, so
 that the wire to the SRAM hangs on the buffer, not on the tree. With the
 buffers at the SRAM pins, the first tap round read the SRAMs 30 to 126 ps
