@@ -195,7 +195,10 @@ late is fed from a copy of a buffer ahead of it, within 150 um, since the
 copy drives a single buffer input and the buffer ahead of the latest leaf
 stood 142.7 um away (``4_cts_leaf_balance.rpt``). On ``compact-r2``'s
 placement it moved the two leaves to +18.0 and +6.2 ps, and in the base it
-moves nothing (record ``2026-12-24-leaf-balance.rst``).
+moves nothing (record ``2026-12-24-leaf-balance.rst``). On the routed
+``compact-r3`` sign-off's port skew at SS is 49.7 ps, on a register that
+is early, and the latest port register reads +48.3 ps
+(``runs/compact-r3_clocks.txt``).
 
 Each SRAM clock buffer stands at its tap net's pin nearest the SRAM, so
 that the wire to the SRAM hangs on the buffer, not on the tree. With the

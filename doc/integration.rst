@@ -569,16 +569,13 @@ The compact variant is the same netlist in a smaller outline, for chips
 that want the area back. It has the same ports, pin sides, modes, clocks
 and SDC, and its views are built by ``make VARIANT=compact views`` and
 committed under ``views/compact/``. The figures below come from run
-``compact-r2`` (``runs/2026-12-24-compact-closure.rst``). That layout is
-**not signed off**: sign-off passes every check but ``clocks``, where one
-port register of the 1,050 arrives 75.7 ps after the mean clock arrival
-at SS against the 55.6 ps limit (``signoff/pending``). Use it for
-planning, and take the base for a tape-out until a later release closes
-it.
+``compact-r3``, the release run of the variant
+(``runs/2026-12-24-release-1.2.rst``), which sign-off passes: the compact
+layout is **signed off** with release 1.2.
 
 The outline is 190.728 x 127.170 um (24,254.9 um2, 80% of the base), with
 the core 2.16 um inside on each side. The pins keep their edges but move
-along them (``runs/compact-r2_handoff_tables.txt``):
+along them (``runs/compact-r3_handoff_tables.txt``):
 
 ===================  =====  =====  =====  ============================================
 interface            edge   layer  pins   position along the edge (um)
@@ -601,12 +598,12 @@ What else differs from the base, both with sign-off's extraction:
 ===========================================  ===============  ===============
 figure                                       base             compact
 ===========================================  ===============  ===============
-mean ``clk`` arrival at the registers, SS    490.2 ps         524.5 ps
-mean ``clk`` arrival at the registers, TT    360.9 ps         382.6 ps
-mean ``clk`` arrival at the registers, FF    288.6 ps         303.3 ps
-worst register clock slew, TT                31.8 ps          46.2 ps
-mean ``clk`` arrival in the models, SS       394.8 ps         425.4 ps
-power on the workload, TT                    82.50 mW         83.71 mW
+mean ``clk`` arrival at the registers, SS    490.2 ps         521.0 ps
+mean ``clk`` arrival at the registers, TT    360.9 ps         380.7 ps
+mean ``clk`` arrival at the registers, FF    288.6 ps         302.1 ps
+worst register clock slew, TT                31.8 ps          46.8 ps
+mean ``clk`` arrival in the models, SS       394.8 ps         421.5 ps
+power on the workload, TT                    82.50 mW         83.62 mW
 static drop, VDD / VSS, TT                   1.46% / 1.38%    1.03% / 1.23%
 ===========================================  ===============  ===============
 
@@ -614,5 +611,10 @@ The models' arrival is measured from an ideal 0 ps edge at the clock pin.
 The compact models are compared with flat timing at the same 25 points as
 the base's and are never optimistic there, at most 0.02 ps pessimistic at
 the first point and at most 2.99 ps anywhere
-(``runs/compact-r2_port_timing.txt``). A chip that balances its clock to
-the base must give the compact block about 31 ps more insertion at SS.
+(``runs/compact-r3_port_timing.txt``). A chip that balances its clock to
+the base must give the compact block about 27 ps more insertion at SS by
+the models (31 ps by the registers' mean arrival with sign-off's
+extraction). The compact block's own hold margin is thin at FF
+(+0.9 ps on one register pair of the merge and filter gate, against the
+base's +5.3 ps), so a chip that times the block flat should check hold
+inside it at FF in its own run.

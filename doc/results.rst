@@ -174,37 +174,45 @@ Base against compact
 --------------------
 
 The compact variant is the same netlist in 80% of the area. Its figures
-come from run ``compact-r2``, a ``make signoff VARIANT=compact`` from a
-fresh clone of commit c0e69c2, whose sign-off (rerun with ``--record``
-after its views were committed) failed only ``clocks``: one port register
-is 75.7 ps late at SS. The base's come from ``final-r10``. Timing, power
-and drop are sign-off's, the rest the flow's own reports.
+come from run ``compact-r3``, the clean ``make signoff VARIANT=compact
+SIGNOFF_FLAGS=--record`` of release 1.2 from a fresh clone of commit
+6171b64, whose sign-off failed only ``rebuilt`` (the committed models were
+then those of ``compact-r2``) and passed it on the release run. The base's
+come from ``final-r10``, which ``final-r11`` repeats. Timing, power and drop
+are sign-off's, the rest the flow's own reports.
 
 ===================================  =====================  =====================
-figure                               base (final-r10)       compact (compact-r2)
+figure                               base (final-r10)       compact (compact-r3)
 ===================================  =====================  =====================
 die area                             30,354 um2             24,255 um2
 core area                            28,837 um2             22,900 um2
 utilization at the floorplan         53.9%                  67.9%
 utilization after routing            59.2%                  74.2%
-placed cells                         52,145                 51,561
-hold buffers                         4,402                  3,474
-wire length                          414,761 um             458,809 um
-setup at SS                          +29.1 ps               +17.8 ps
-hold at SS, TT, FF                   +18.2, +12.5, +5.3 ps  +11.9, +11.5, +4.9 ps
-mean clock arrival, SS               490.2 ps               524.5 ps
-port skew, SS                        45.9 ps                75.7 ps (1 register over)
-power on the workload, TT            82.50 mW               83.71 mW
-idle share                           10.52%                 10.10%
+placed cells                         52,145                 51,457
+hold buffers                         4,402                  3,386
+wire length                          414,761 um             454,714 um
+setup at SS                          +29.1 ps               +19.0 ps
+hold at SS, TT, FF                   +18.2, +12.5, +5.3 ps  +26.0, +10.7, +0.9 ps
+mean clock arrival, SS               490.2 ps               521.0 ps
+port skew, SS                        45.9 ps                49.7 ps
+power on the workload, TT            82.50 mW               83.62 mW
+idle share                           10.52%                 10.08%
 static drop, VDD / VSS               1.46% / 1.38%          1.03% / 1.23%
 SLVT share                           13.7%                  14.0%
-``make signoff`` run time            2 h 6 min              about 2 h 30 min
+``make signoff`` run time            2 h 6 min              2 h 41 min
 ===================================  =====================  =====================
 
-The compact layout has 928 fewer hold buffers but 11% more wire, since the
-bank block's channels send the read and write data of four banks each
+The compact layout has 1,016 fewer hold buffers but 10% more wire, since
+the bank block's channels send the read and write data of four banks each
 over the banks on M5 and M6. Its worst setup path is the base's
 (``filter_ready`` to the credit registers of the result packer), which
 crosses the die from the south-east pins to the seed intake in the
-north-west. Its run time includes a second start of global route and 25
-minutes on the same cores as ``compact-r1``, so it is not a clean figure.
+north-west. Its hold margin at FF is 0.9 ps, on
+``u_merge_filter_gate.stage1_q[31]_reg`` to ``stage2_q[31]_reg``: the
+ECO round left three endpoints under its 5 ps target. Its run time was
+measured beside the base's release run (``final-r11``) on the same 15
+cores, which shared them for about an hour of it, so it is an upper
+bound.
+The mean clock arrival is that of ``flow/report_clocks.tcl`` over every
+register; sign-off's own mean, from which it measures port skew, is
+488.0 ps for the compact variant.

@@ -53,6 +53,8 @@ compact-r1  detailed route       n/a         n/a         n/a         0         4
 compact-r2  GDS, sign-off fail   +29.2 ps    0           +4.9 ps     0         0          16,999 um2 (74%)
 compact-t3  global route         +17.2 ps    0           +9.2 ps     0         n/a        16,980 um2 (74%)
 cts-r15     clock tree           +18.5 ps    0           +8.7 ps     n/a       n/a        16,997 um2 (59%)
+compact-r3  GDS, sign-off pass   +26.0 ps    0           +0.9 ps     0         0          16,987 um2 (74%)
+final-r11   GDS, sign-off pass   +25.0 ps    0           +5.2 ps     0         0          n/a
 ==========  ===================  ==========  ==========  ==========  ========  =========  ==================
 
 The misses of ``grt-r1``, ``cts-r2`` and ``grt-r3`` are all in the
@@ -116,3 +118,8 @@ skew of one register (record ``2026-12-24-compact-closure.rst``).
 global route with the leaf balance of commit 6171b64, and ``cts-r15``
 built the base to its clock tree with the same commit, which moved nothing
 there (record ``2026-12-24-leaf-balance.rst``).
+``compact-r3`` and ``final-r11`` are the clean runs of release 1.2, each a
+``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit
+6171b64, the first with ``VARIANT=compact``; their release runs are made
+on a clean checkout of the record commit in the same clones and build
+folders (record ``2026-12-24-release-1.2.rst``).

@@ -10,24 +10,26 @@ boundary for the loop filter. The block is hardened flat on ASAP7 at
 
 ![Routed layout, run final-r10](runs/brezice_gdr_routed.png)
 
-![Routed layout of the compact variant, run compact-r2](runs/brezice_gdr-compact_routed.png)
+![Routed layout of the compact variant, run compact-r3](runs/brezice_gdr-compact_routed.png)
 
-**Release 1.2 (in work, not tagged).** Two things are added to release 1.1.
-A compact variant (`make VARIANT=compact`) builds the same netlist in a die
-of 190.728 x 127.170 um, 80% of the base's area, with the eight window
-banks as a block of two rows in the north-east corner
-(`doc/implementation.rst`, section *Compact derivative*). Its run
-compact-r2 ends **SIGNOFF FAIL** on one item, the port skew of one
-register (75.7 ps at SS against 55.6 ps), which stands in
-`signoff/pending` under `brezice_gdr-compact`; every other check and every
-project script passes, the area goal among them. So the compact variant
-is **not signed off**. Second, the hand-off models of both variants are
-rebuilt: the first models of release 1.1 were measured with two faults and
-were up to 86 ps optimistic (`runs/2026-12-24-port-timing.rst`). The base's
-new models come from the unchanged final-r10 layout, and a sign-off run on
-that layout with them ended SIGNOFF PASS with 30 checks, `rebuilt`
-included. Neither variant has had its clean `make signoff` from the
-release commit, nor a `--release` run, so release 1.2 is not made.
+**Release 1.2** (release commit; its release runs follow it). Release
+1.2 adds two things to release 1.1. First, a compact variant
+(`make VARIANT=compact`) builds the same netlist in a die of 190.728 x
+127.170 um, 80% of the base's area, with the eight window banks as a
+block of two rows in the north-east corner (`doc/implementation.rst`,
+section *Compact derivative*). Its run compact-r3, a clean
+`make signoff VARIANT=compact SIGNOFF_FLAGS=--record` from a fresh clone
+of commit 6171b64, passed every check but `rebuilt`, which compared the
+new models with those of the earlier compact-r2; the record commit
+carries compact-r3's models, which the release run on it checks. Every
+project script passed. Second, the hand-off models
+of both variants are rebuilt after the review of release 1.1: compared
+with flat timing at the table points and at the middle of every interval,
+in both modes at every corner, none is optimistic. The base keeps the
+layout of release 1.1: its clean run final-r11 from the same commit
+repeated final-r10 at every stage, its views have the manifest of the
+final-r10 layout's views file for file, and its sign-off ended SIGNOFF
+PASS with `rebuilt` passing (`runs/2026-12-24-release-1.2.rst`).
 
 **Release 1.1** (tag `v1.1`). The block is **signed off**. Run final-r10 is
 a clean `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
@@ -72,16 +74,16 @@ integration notes and results describe the released layout alone.
 |---|---|---|
 | die area | 30,354 um2 | 24,255 um2 |
 | utilization at floorplan, after routing | 53.9%, 59.2% | 67.9%, 74.2% |
-| placed cells, hold buffers | 52,145, 4,402 | 51,561, 3,474 |
-| wire length | 414,761 um | 458,809 um |
-| setup at SS | +29.1 ps | +17.8 ps |
-| hold at SS, TT, FF | +18.2, +12.5, +5.3 ps | +11.9, +11.5, +4.9 ps |
-| mean clock arrival, SS; port skew, SS | 490.2 ps; 45.9 ps | 524.5 ps; 75.7 ps (1 of 1,050 over) |
-| power at TT; idle share | 82.50 mW; 10.52% | 83.71 mW; 10.10% |
+| placed cells, hold buffers | 52,145, 4,402 | 51,457, 3,386 |
+| wire length | 414,761 um | 454,714 um |
+| setup at SS | +29.1 ps | +19.0 ps |
+| hold at SS, TT, FF | +18.2, +12.5, +5.3 ps | +26.0, +10.7, +0.9 ps |
+| mean clock arrival, SS; port skew, SS | 490.2 ps; 45.9 ps | 521.0 ps; 49.7 ps |
+| power at TT; idle share | 82.50 mW; 10.52% | 83.62 mW; 10.08% |
 | drop VDD / VSS at TT | 1.46% / 1.38% | 1.03% / 1.23% |
 | SLVT share | 13.7% | 14.0% |
-| `make signoff` run time | 2 h 6 min | about 2 h 30 min (not a clean figure) |
-| run | final-r10 | compact-r2 (commit c0e69c2) |
+| `make signoff` run time | 2 h 6 min | 2 h 41 min (beside final-r11 on the same cores) |
+| run | final-r10 (commit 7a73432); final-r11 (commit 6171b64) repeats it | compact-r3 (commit 6171b64) |
 
 `doc/results.rst`, section *Base against compact*, says where each figure
 comes from.
@@ -138,21 +140,31 @@ setup repair closed the setup miss of release-r1. Earlier passes closed
 hold at every corner, the idle power check and IR with the specification's
 macro power (`runs/2026-12-23-closure.rst`).
 
-Open for release 1.2:
+Closed in release 1.2: the compact variant's layout at 24,255 um2, on
+which compact-r3 passed every project script and every check of the
+sign-off command but `rebuilt`, which compared the models of compact-r2. Its
+last failing item, the port skew of compact-r2 (75.7 ps), closed with the
+leaf balance of the clock stage at commit 6171b64
+(`runs/2026-12-24-leaf-balance.rst`), and reads 49.7 ps in compact-r3.
+The hand-off models of both variants are compared at the middle of every
+interval as well as at the table points, carry their range as
+`max_transition` and `max_capacitance`, and the GDS and SPEF are written
+without their dates and the characterisation tables without the build
+folder's path, so that a manifest repeats (`doc/integration.rst`).
 
-- the compact variant's port skew: `u_window_buffer.gen_bank[7].u_bank.write_data_q[17]_reg`
-  is 75.7 ps late at SS, behind a leaf buffer on a 52 fF branch net that
-  adds 114 ps; the gate balance of the clock stage judges gate groups only
-  (`runs/2026-12-24-compact-closure.rst`);
-- the clean `make signoff SIGNOFF_FLAGS=--record` of each variant from a
-  fresh checkout of the release commit, the `--release` runs and the tag
-  `v1.2`. The base's layout inputs are those of release 1.1 apart from a
-  clock-stage fix for a case the base never reaches and floorplan and grid
-  scripts whose base output is unchanged. In the CI run of commit 7cc33fc
-  the base's floorplan and global placement wrote the same DEF as
-  final-r10's, but no clean base run past placement was made from it.
+Open: nothing on the pending list, which is empty for both sign-off
+names.
 
 Known weaknesses, none of them a failing check:
+
+- the compact variant's hold margin at FF is +0.9 ps, on one register
+  pair of the merge and filter gate; the ECO round repairs to a 5 ps
+  target and left three endpoints under it in compact-r3;
+- the compact variant's detailed route did not repeat between the first
+  start of its release run, on an earlier machine, and compact-r3 (ECO
+  round after: +25.4 / +4.1 ps against +26.0 / +0.9 ps); the first
+  start's logs were lost with that machine
+  (`runs/2026-12-24-release-1.2.rst`);
 
 - detailed routing repeated in four of the five clean runs that routed
   the present placement at 12 threads (release-r1, final-r8, final-r9 and
