@@ -157,7 +157,23 @@ wire length 458,809 to 454,714 um. The base rows are unchanged.
 Release runs
 ------------
 
-The release run of each variant is ``signoff run signoff/brezice_gdr.toml
---release`` (with ``-D variant=compact -D suffix=-compact`` for the
-compact variant) in its clone and build folder, on a clean checkout of
-the record commit. Their verdicts are added here once made.
+The record commit is db75e2f. In each clone, checked out clean at
+db75e2f, the release run is ``signoff run signoff/brezice_gdr.toml
+--release -j 7`` with the build folder of its run (``-D variant=compact
+-D suffix=-compact`` for the compact variant, ``--out`` in a folder of its
+own). The two ran side by side from 21:07 UTC.
+
+* Compact, on ``compact-r3``'s build: ``SIGNOFF PASS brezice_gdr-compact:
+  30 passed; not applicable: frozen, antenna, levels, faults``, with
+  ``rebuilt`` (13 of 13, the committed compact models now those of
+  ``compact-r3``), ``record`` (17 of 17) and ``goals`` (3 of 3, the die
+  area at most 24,284 um2 among them) passing; 14 minutes.
+* Base, on ``final-r11``'s build: ``SIGNOFF PASS brezice_gdr: 30 passed;
+  not applicable: frozen, antenna, levels, faults``, with ``rebuilt``
+  (13 of 13), ``record`` (17 of 17) and ``goals`` (2 of 2) passing;
+  16 minutes.
+
+Tag ``v1.2`` stands on db75e2f. The record commit's own layout was not
+built again, since against 6171b64 it changes no input of the flow; the
+compact models it adds are those that ``compact-r3`` built, and its
+``rebuilt`` check compares them with that build.

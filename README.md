@@ -12,8 +12,8 @@ boundary for the loop filter. The block is hardened flat on ASAP7 at
 
 ![Routed layout of the compact variant, run compact-r3](runs/brezice_gdr-compact_routed.png)
 
-**Release 1.2** (release commit; its release runs follow it). Release
-1.2 adds two things to release 1.1. First, a compact variant
+**Release 1.2** (tag `v1.2`, release commit db75e2f). Both variants are
+**signed off**. Release 1.2 adds two things to release 1.1. First, a compact variant
 (`make VARIANT=compact`) builds the same netlist in a die of 190.728 x
 127.170 um, 80% of the base's area, with the eight window banks as a
 block of two rows in the north-east corner (`doc/implementation.rst`,
@@ -21,15 +21,16 @@ section *Compact derivative*). Its run compact-r3, a clean
 `make signoff VARIANT=compact SIGNOFF_FLAGS=--record` from a fresh clone
 of commit 6171b64, passed every check but `rebuilt`, which compared the
 new models with those of the earlier compact-r2; the record commit
-carries compact-r3's models, which the release run on it checks. Every
-project script passed. Second, the hand-off models
+carries compact-r3's models, and the release run on it ended
+**SIGNOFF PASS**. Every project script passed. Second, the hand-off models
 of both variants are rebuilt after the review of release 1.1: compared
 with flat timing at the table points and at the middle of every interval,
 in both modes at every corner, none is optimistic. The base keeps the
 layout of release 1.1: its clean run final-r11 from the same commit
 repeated final-r10 at every stage, its views have the manifest of the
 final-r10 layout's views file for file, and its sign-off ended SIGNOFF
-PASS with `rebuilt` passing (`runs/2026-12-24-release-1.2.rst`).
+PASS with `rebuilt` passing; its release run on the record commit ended
+**SIGNOFF PASS** as well (`runs/2026-12-24-release-1.2.rst`).
 
 **Release 1.1** (tag `v1.1`). The block is **signed off**. Run final-r10 is
 a clean `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
@@ -140,9 +141,8 @@ setup repair closed the setup miss of release-r1. Earlier passes closed
 hold at every corner, the idle power check and IR with the specification's
 macro power (`runs/2026-12-23-closure.rst`).
 
-Closed in release 1.2: the compact variant's layout at 24,255 um2, on
-which compact-r3 passed every project script and every check of the
-sign-off command but `rebuilt`, which compared the models of compact-r2. Its
+Closed in release 1.2: the compact variant, signed off at 24,255 um2
+with every check of the sign-off command and every project script. Its
 last failing item, the port skew of compact-r2 (75.7 ps), closed with the
 leaf balance of the clock stage at commit 6171b64
 (`runs/2026-12-24-leaf-balance.rst`), and reads 49.7 ps in compact-r3.
