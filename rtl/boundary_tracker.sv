@@ -1,21 +1,20 @@
 // Boundary tracker: picture state of the core.
-// At each PICTURE beat we apply a pulled configuration set if one is pending,
-// move the reference and current boundaries, swap the roles of the two flag
-// maps and rewrite every word of the new current map, one word a cycle. The
-// first PICTURE beat after a core reset also clears the collocated store and
-// the collocated map in the same pass (rewrite_store_write). The seed intake
-// holds the stream until picture_done.
+// At each PICTURE beat we apply the configuration set that the seed intake
+// tied to that beat when it crossed the seed port, move the reference and
+// current boundaries, swap the roles of the two flag maps and rewrite every
+// word of the new current map, one word a cycle. The first PICTURE beat after
+// a core reset also clears the collocated store and the collocated map in the
+// same pass (rewrite_store_write). The seed intake holds the stream until
+// picture_done.
 module boundary_tracker (
   input  logic       clk,
   input  logic       reset_n,
   input  logic       picture_start,
   output logic       picture_done,
-  input  logic       config_pending,
-  output logic       config_apply,
-  input  logic [4:0] pulled_width,
-  input  logic [4:0] pulled_height,
-  input  logic [4:0] pulled_step,
-  input  logic [2:0] pulled_filter_enable,
+  input  logic [4:0] picture_width,
+  input  logic [4:0] picture_height,
+  input  logic [4:0] picture_step,
+  input  logic [2:0] picture_filter_enable,
   output logic [4:0] width,
   output logic [4:0] height,
   output logic [2:0] filter_enable,
@@ -56,8 +55,6 @@ module boundary_tracker (
   logic [4:0] next_cur;
   logic       last_word;
 
-  assign config_apply = (phase_q == PHASE_IDLE) & picture_start & config_pending;
-
   // boundary move
   assign restart = first_picture_q | (cur_q >= width_q);
   assign advanced = {1'b0, cur_q} + {1'b0, step_q};
@@ -91,18 +88,18 @@ module boundary_tracker (
     end
   end
 
-  // active configuration
+  // active configuration; the intake starts a picture only in PHASE_IDLE
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       width_q <= 5'd30;
       height_q <= 5'd17;
       step_q <= 5'd1;
       filter_enable_q <= 3'd7;
-    end else if (config_apply) begin
-      width_q <= pulled_width;
-      height_q <= pulled_height;
-      step_q <= pulled_step;
-      filter_enable_q <= pulled_filter_enable;
+    end else if (picture_start) begin
+      width_q <= picture_width;
+      height_q <= picture_height;
+      step_q <= picture_step;
+      filter_enable_q <= picture_filter_enable;
     end
   end
 

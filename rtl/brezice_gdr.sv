@@ -64,8 +64,6 @@ module brezice_gdr #(
   logic        status_write;
   logic [15:0] status_data;
   logic        config_valid;
-  logic        config_pending;
-  logic        config_apply;
   logic [4:0]  pulled_width;
   logic [4:0]  pulled_height;
   logic [4:0]  pulled_step;
@@ -105,8 +103,6 @@ module brezice_gdr #(
     .status_write            (status_write),
     .status_data             (status_data),
     .config_valid            (config_valid),
-    .config_pending          (config_pending),
-    .config_apply            (config_apply),
     .pulled_width            (pulled_width),
     .pulled_height           (pulled_height),
     .pulled_step             (pulled_step),
@@ -119,6 +115,10 @@ module brezice_gdr #(
   // picture state
   logic        picture_start;
   logic        picture_done;
+  logic [4:0]  picture_width;
+  logic [4:0]  picture_height;
+  logic [4:0]  picture_step;
+  logic [2:0]  picture_filter_enable;
   logic [4:0]  width;
   logic [4:0]  height;
   logic [2:0]  filter_enable;
@@ -135,12 +135,10 @@ module brezice_gdr #(
     .reset_n              (reset_n),
     .picture_start        (picture_start),
     .picture_done         (picture_done),
-    .config_pending       (config_pending),
-    .config_apply         (config_apply),
-    .pulled_width         (pulled_width),
-    .pulled_height        (pulled_height),
-    .pulled_step          (pulled_step),
-    .pulled_filter_enable (pulled_filter_enable),
+    .picture_width         (picture_width),
+    .picture_height        (picture_height),
+    .picture_step          (picture_step),
+    .picture_filter_enable (picture_filter_enable),
     .width                (width),
     .height               (height),
     .filter_enable        (filter_enable),
@@ -207,9 +205,17 @@ module brezice_gdr #(
     .intake_tag_valid  (intake_tag_valid),
     .intake_tag        (intake_tag),
     .config_valid      (config_valid),
+    .pulled_width      (pulled_width),
+    .pulled_height     (pulled_height),
+    .pulled_step       (pulled_step),
+    .pulled_filter_enable (pulled_filter_enable),
     .cur_bnd           (cur_bnd),
     .ref_bnd           (ref_bnd),
     .picture_start     (picture_start),
+    .picture_width     (picture_width),
+    .picture_height    (picture_height),
+    .picture_step      (picture_step),
+    .picture_filter_enable (picture_filter_enable),
     .picture_done      (picture_done),
     .event_valid       (event_valid),
     .event_kind        (event_kind),

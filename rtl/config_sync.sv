@@ -4,7 +4,11 @@
 // a copy of the set when it sees the request rise and holds it until the next
 // request, so the core captures stable data on the synchronized acknowledge.
 // Status returns by a second four-phase handshake that runs all the time,
-// with the core's copy held stable while its request is high.
+// with the core's copy held stable while its request is high. A core reset
+// clears the status request, and no status word is loaded after it until
+// the first pull after the reset has completed: that pull's round trip
+// takes the ring side past two of its edges with the status request low,
+// so the ring side no longer holds an old request that it could capture.
 module config_sync (
   input  logic        clk,
   input  logic        reset_n,
@@ -18,8 +22,6 @@ module config_sync (
   output logic        status_write,
   output logic [15:0] status_data,
   output logic        config_valid,
-  output logic        config_pending,
-  input  logic        config_apply,
   output logic [4:0]  pulled_width,
   output logic [4:0]  pulled_height,
   output logic [4:0]  pulled_step,
@@ -32,7 +34,6 @@ module config_sync (
   logic        config_req_q;
   logic        config_release_q;
   logic        config_valid_q;
-  logic        config_pending_q;
   logic [4:0]  pulled_width_q;
   logic [4:0]  pulled_height_q;
   logic [4:0]  pulled_step_q;
@@ -78,7 +79,6 @@ module config_sync (
       config_req_q <= 1'b0;
       config_release_q <= 1'b0;
       config_valid_q <= 1'b0;
-      config_pending_q <= 1'b0;
     end else begin
       if (pull_start) begin
         config_req_q <= 1'b1;
@@ -92,11 +92,6 @@ module config_sync (
       end
       if (pull_capture) begin
         config_valid_q <= 1'b1;
-      end
-      if (pull_capture) begin
-        config_pending_q <= 1'b1;
-      end else if (config_apply) begin
-        config_pending_q <= 1'b0;
       end
     end
   end
@@ -138,7 +133,7 @@ module config_sync (
     .data_out (status_ack_core)
   );
 
-  assign status_load = reset_n & ~status_req_q & ~status_ack_core;
+  assign status_load = reset_n & config_valid_q & ~status_req_q & ~status_ack_core;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -171,7 +166,6 @@ module config_sync (
   assign status_data = status_hold_q;
 
   assign config_valid = config_valid_q;
-  assign config_pending = config_pending_q;
   assign pulled_width = pulled_width_q;
   assign pulled_height = pulled_height_q;
   assign pulled_step = pulled_step_q;

@@ -1,7 +1,10 @@
 // Seed intake: parses the seed stream and collects each block's rows.
 // Seed beats wait in a two-entry port buffer and are parsed one a cycle,
-// in stream order. PICTURE goes to the boundary tracker and holds the stream
-// until the rewrite is done, ROW sets the band, and COLLOC, SEED and MERGE go
+// in stream order. A PICTURE beat takes the last pulled configuration set
+// into its buffer entry as it crosses the port, so that the set it applies
+// is the one pulled before it was taken, however long it waits behind other
+// beats. PICTURE goes to the boundary tracker with that set and holds the
+// stream until the rewrite is done, ROW sets the band, and COLLOC, SEED and MERGE go
 // on as events to the merge and filter gate. A SEED beat becomes the pending
 // block, which is offered to the search side once its eight rows are present
 // and the result packer grants a credit. A new SEED waits while a block is
@@ -33,9 +36,17 @@ module seed_intake (
   output logic         intake_tag_valid,
   output logic [7:0]   intake_tag,
   input  logic         config_valid,
+  input  logic [4:0]   pulled_width,
+  input  logic [4:0]   pulled_height,
+  input  logic [4:0]   pulled_step,
+  input  logic [2:0]   pulled_filter_enable,
   input  logic [4:0]   cur_bnd,
   input  logic [4:0]   ref_bnd,
   output logic         picture_start,
+  output logic [4:0]   picture_width,
+  output logic [4:0]   picture_height,
+  output logic [4:0]   picture_step,
+  output logic [2:0]   picture_filter_enable,
   input  logic         picture_done,
   output logic         event_valid,
   output logic [1:0]   event_kind,
@@ -72,6 +83,7 @@ module seed_intake (
   logic        picture_hold_q;
   logic        picture_hold_next;
   logic        picture_start_q;
+  logic [17:0] picture_set_q;
   logic [2:0]  merges_due_q;
   logic [2:0]  merge_index_q;
   logic [11:0] band_y_q;
@@ -121,7 +133,13 @@ module seed_intake (
 
   // seed port buffer
   assign push = seed_valid & seed_ready_q;
-  assign port_entry = {seed_data[95:93], seed_data[58:0]};
+  // A PICTURE beat carries no field, so its entry holds the pulled set.
+  always_comb begin
+    port_entry = {seed_data[95:93], seed_data[58:0]};
+    if (seed_data[95:93] == TYPE_PICTURE) begin
+      port_entry[17:0] = {pulled_width, pulled_height, pulled_step, pulled_filter_enable};
+    end
+  end
   assign head = head_q;
   assign head_valid = (count_q != 2'd0);
   assign head_type = head_q[61:59];
@@ -233,6 +251,12 @@ module seed_intake (
   end
 
   always_ff @(posedge clk) begin
+    if (take_picture) begin
+      picture_set_q <= head[17:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (emit) begin
       event_kind_q <= emit_kind;
       event_beat_q <= head[58:0];
@@ -325,6 +349,10 @@ module seed_intake (
   assign intake_tag = pending_tag_q;
 
   assign picture_start = picture_start_q;
+  assign picture_width = picture_set_q[17:13];
+  assign picture_height = picture_set_q[12:8];
+  assign picture_step = picture_set_q[7:3];
+  assign picture_filter_enable = picture_set_q[2:0];
   assign event_valid = event_valid_q;
   assign event_kind = event_kind_q;
   assign event_beat = event_beat_q;
