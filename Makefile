@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 CONFIG := signoff/brezice_gdr.toml
 
-.PHONY: ci check-function check-unit check-fourstate cases model signoff signoff-early drop-maps clean
+.PHONY: ci check-function check-unit check-crossing check-fourstate cases model signoff signoff-early drop-maps clean
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -23,6 +23,9 @@ check-function:
 check-unit:
 	bash tests/unit/run_unit.sh
 
+check-crossing:
+	bash tests/crossing/run_status_crossing.sh
+
 check-fourstate:
 	bash tests/fourstate/run_fourstate.sh
 
@@ -36,6 +39,7 @@ signoff-early: global-place
 ci:
 	mkdir -p build
 	$(MAKE) check-unit
+	$(MAKE) check-crossing
 	$(MAKE) check-fourstate
 	{ $(MAKE) check-function > build/ci-function.log 2>&1; echo $$? > build/ci-function.status; } & \
 	$(MAKE) ci-flow; \

@@ -40,7 +40,22 @@ ring_registers     register map, read-back, frames for other nodes, partial fram
                    ten ``PICTURE`` beats released 13 to 22 cycles after the ``COMMIT`` of a new set,
                    each picture matching the model on the old set or on the new set throughout
 stream_rules       reserved and stray ``MERGE`` beats, long and cut-short merge lists, junk in unused bits
+picture_set        ``PICTURE`` beats taken into the seed port buffer behind blocks that wait for output
+                   room, while the ring commits the next set and ``COMMIT`` reads 0 before the core
+                   processes the beat; a ``PICTURE`` beat taken after ``COMMIT`` reads 0 while the one
+                   before it is still in the buffer; every picture on the set of the port's order
 =================  ==================================================================================
+
+The sign-off command takes at most twelve runs in the design's bench, so
+``picture_set`` stands as an extra bench of the same file in the sign-off
+configuration. Its coverage and mutant checks run it, and the mutant check
+fails when it fails without a mutant. Its bench check and a release judge
+the twelve runs alone. ``picture_set`` checks its own timing from the ports:
+it fails when a ``PICTURE`` beat was not taken while a block waited ahead of
+it, or was processed before ``COMMIT`` read 0. On the RTL before commit
+e459490, which applied a pulled set when a ``PICTURE`` beat was parsed, it
+fails on the block at ``bx`` = 128 of the first waiting picture (cost 81
+for the expected 16383, not clean).
 
 The block interval is the mean distance between result beats of the dense
 picture of the workload, counted within a band from its fifth result on,
@@ -61,6 +76,19 @@ all at 9 cycles. Either bench fails when it measures nothing, when the
 top-level bench fails the run, or when an output was held back. Both were
 seen to fail with the bound moved by a plusarg (``+latency=3``,
 ``+max_loop=8``) and with their probes cut so that nothing was measured.
+
+``tests/crossing/run_status_crossing.sh`` runs ``config_sync`` in Icarus
+Verilog with ``clk`` at 1.111 ns and ``ring_clk`` at 8 ns, a status word
+that changes every few cycles, and a ring side that commits sets. It
+applies 400 core resets of one ``clk`` edge and 400 of three edges, at
+phases 173 ps apart against ``ring_clk``, and a run without resets, and
+measures for every ``STATUS`` write the time since the held word last
+changed. It fails when any write takes a word younger than one ring period,
+because the ring side needs two of its edges to see a request and a word
+loaded with its request is always older than that. On the present RTL the
+2,228 writes take words at least 19.56 ns old (20.67 ns without resets).
+On the RTL before commit e459490 it fails: 206 of 2,256 writes took a word
+younger than 8 ns, the closest 6 ps before its capture.
 
 ``tests/fourstate/run_fourstate.sh`` runs the block in Icarus Verilog with
 four-state values. It holds both resets for a few cycles and fails when a
@@ -98,10 +126,12 @@ Mutants and coverage
 --------------------
 
 The sign-off command draws mutants from the RTL and runs the bench on each.
-With the current bench it catches 29 of the 30 mutants drawn over all modules
-and all 20 in control logic, against bars of 26 and 14. Lines and branches are
-covered in full. Two mutants that survived the earlier bench are caught by
-tests built for them:
+With the current bench it catches all 30 mutants drawn over all modules and
+all 20 in control logic, against bars of 26 and 14, and replaced four more
+that its proofs showed to change no output. Lines and branches are covered
+in full by the design's bench alone. Two mutants that survived an earlier
+bench are caught by tests built for them. The first was written into a
+copy of the present RTL and failed ``ring_registers`` again:
 
 =====================================================  ===================================================================
 mutant                                                 test that catches it
@@ -110,31 +140,13 @@ mutant                                                 test that catches it
                                                        side's copy, so a ``PICTURE`` beat that comes after the ring
                                                        side has taken the new set and before the core has gets the new
                                                        ``HEIGHT`` with the old ``FILTER_ENABLE``. The pictures released
-                                                       16 and 17 cycles after the ``COMMIT`` match neither set.
+                                                       18 and 19 cycles after the ``COMMIT`` match neither set.
 reset of ``search_array`` alignment valid lost         core_reset. A reset of one cycle that meets the last row of a
                                                        pass lets that row through, and its pass leaves a running best
                                                        of cost 0 in the empty context. The first probe block in that
                                                        context then returns the bait block's position with cost 0.
                                                        One of the nine phases meets the last row.
 =====================================================  ===================================================================
-
-The one survivor is the ``config_sync`` pending flag stuck at 1, and it is
-equivalent. With the flag stuck, the tracker applies the pulled set at every
-``PICTURE`` beat. The pulled registers change only when a pull completes, which
-sets the flag in the original too, and the seed port takes no ``PICTURE`` beat
-before the first pull after a core reset has completed, so the applied set never
-differs. Two SymbiYosys proofs with ``abc pdr`` show this from a state of zeros
-for every input sequence. The first shows that ``seed_intake`` raises
-``picture_start`` only after ``config_valid`` has been high since the last core
-reset. The second compares the original and the mutated ``config_sync``, each
-with its own ``boundary_tracker``, on every output of the pair, under every
-interleaving of the two clocks and with ``picture_start`` following that rule.
-No other unit reads the pair's internal signals, so the top's outputs are equal
-as well. The second proof passed in 7 minutes, and it failed as expected when
-the rule was left out and when the inverted capture of ``HEIGHT`` took the
-place of the mutant. The proofs are in ``tests/formal/`` and
-``tests/formal/run_proofs.sh`` runs both in about 8 minutes. They are not
-part of CI.
 
 Known limits of the tests
 -------------------------
@@ -143,7 +155,7 @@ Known limits of the tests
   bench may not override parameters. The unit benches run the top bench's
   workload, so they run only that default too.
 * The ``PICTURE`` beats that meet a pull are released at delays fitted to
-  the pull's timing at the bench's clock periods, where a beat released 18
+  the pull's timing at the bench's clock periods, where a beat released 20
   cycles or more after the ``COMMIT`` takes the new set. The run fails when
   the first two pictures do not take the old set or the last does not take the
   new one, and the delays must then be moved.
@@ -151,8 +163,11 @@ Known limits of the tests
   exactly one cycle that meets the last row of a pass. The bench cannot see
   the passes, so it resets at every phase of the slot and keeps both contexts
   busy with queued blocks, and only one of the nine resets catches the mutant.
-* The equivalence of the stuck pending flag rests on proofs from a state of
-  zeros, not from every state that a core reset leaves.
+* ``picture_set`` runs outside the design's own bench, so a release judges
+  the configuration timing of ``PICTURE`` beats only through
+  ``ring_registers``, whose beats are released with the port idle.
+* The status crossing bench judges ``config_sync`` alone at the rated
+  clocks, with zero-delay registers, and not the laid-out block.
 * The four-state simulation samples on the falling edge of zero-delay RTL
   and checks only control outputs and output beats, not internal state.
 * The latency benches judge the valid, first and last flags of a read, not

@@ -157,5 +157,12 @@ reason = "four-phase request and acknowledge of the configuration pull and statu
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.hold_*", "u_config_sync.status_data[*]_reg"]
-reason = "held stable while the request is high, captured only after the synchronized acknowledge or request"
+reason = "the ring side copies the set as it sees the pull request rise and holds it until the next request, and the core captures it after the synchronized acknowledge; the core loads the status word only as it raises the status request, and after a core reset not before the first pull has completed, so the ring side holds no older request, and writes STATUS on the rising edge of its synchronized request"
 
+
+# The bench's thirteenth run, beyond the twelve that design.json may list:
+# PICTURE beats taken behind waiting blocks while a new set is pulled
+[[extra_bench]]
+top = "brezice_gdr_tb"
+files = ["tb/brezice_gdr_tb.sv"]
+plusargs = ["+test=picture_set"]

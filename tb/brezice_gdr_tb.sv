@@ -127,6 +127,7 @@ module brezice_gdr_tb;
   bit outputs_on = 1'b0;
   bit halt = 1'b0;
   bit backpressure = 1'b0;
+  bit results_held = 1'b0;
   bit abort_gates = 1'b0;
   int reset_cycles = 0;
 
@@ -139,6 +140,7 @@ module brezice_gdr_tb;
   int picture_cycle = 0;
   bit seed_at_picture = 1'b0;
   bit seed_fire = 1'b0;
+  int seed_moved [SEED_DEPTH];
 
   int cur_index = 0;
   int cur_end = 0;
@@ -270,6 +272,7 @@ module brezice_gdr_tb;
         pictures_sent++;
         picture_cycle = cycle;
       end
+      seed_moved[seed_index] = cycle;
       seed_index++;
       seed_valid = 1'b0;
       last_progress = cycle;
@@ -349,7 +352,7 @@ module brezice_gdr_tb;
         end
       endcase
     end else begin
-      result_ready = 1'b1;
+      result_ready = !results_held;
       filter_ready = 1'b1;
     end
 
@@ -933,6 +936,106 @@ module brezice_gdr_tb;
     check_status();
   endtask
 
+  // PICTURE beats that wait in the seed port buffer behind blocks, which wait for output room
+  // while result_ready is held low, as the ring commits the set of the next picture
+
+  function automatic int picture_position(int k);
+    int picture;
+    picture = 0;
+    for (int i = segment_word(0, 0); i < segment_word(0, 1); i++) begin
+      if (seed_mem[i][95:93] == 3'd0) begin
+        if (picture == k) return i;
+        picture++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int blocks_before(int position);
+    int blocks;
+    blocks = 0;
+    for (int i = segment_word(0, 0); i < position; i++) if (seed_mem[i][95:93] == 3'd3) blocks++;
+    return blocks;
+  endfunction
+
+  task automatic commit_behind(int k, output int commit_cycle, output int pull_cycle, output int results_then);
+    int start;
+    int position;
+    start = cycle;
+    position = picture_position(k);
+    while (pictures_sent <= k) begin
+      if (cycle - start > 20000) fail($sformatf("the seed port never took PICTURE beat %0d", k));
+      core_step();
+    end
+    core_step(100);
+    commit_cycle = cycle;
+    results_then = result_index;
+    if (results_then >= blocks_before(position)) fail($sformatf("no block waits ahead of PICTURE beat %0d", k));
+    program_set(config_mem[segment_pictures_start + k + 1]);
+    wait_pull();
+    pull_cycle = cycle;
+    if (seed_index > position + 1) fail($sformatf("PICTURE beat %0d was processed before COMMIT read 0", k));
+    ring_step(8);
+    results_held = 1'b0;
+  endtask
+
+  // The beat after a PICTURE beat moves in the cycle in which the parser takes the PICTURE beat,
+  // and the map rewrite then keeps the port not ready for over 256 cycles. A long wait before
+  // the beat after that one therefore dates the processing of the PICTURE beat.
+  task automatic check_behind(int k, int commit_cycle, int pull_cycle, int results_then);
+    int position;
+    int taken;
+    int processed;
+    position = picture_position(k);
+    taken = seed_moved[position];
+    processed = seed_moved[position + 1];
+    if (taken >= commit_cycle) fail($sformatf("PICTURE beat %0d was taken after the commit began", k));
+    if (results_then >= blocks_before(position))
+      fail($sformatf("no block waited when PICTURE beat %0d was taken", k));
+    if (processed <= pull_cycle) fail($sformatf("PICTURE beat %0d was processed before COMMIT read 0", k));
+    if (seed_moved[position + 2] - processed < 200)
+      fail($sformatf("no map rewrite began as the beat after PICTURE beat %0d moved", k));
+    $display("picture %0d: taken at cycle %0d behind %0d waiting blocks, commit from cycle %0d, COMMIT read 0 at cycle %0d, processed at cycle %0d",
+             k, taken, blocks_before(position) - results_then, commit_cycle, pull_cycle, processed);
+  endtask
+
+  task automatic run_picture_set();
+    int waiting;
+    int older;
+    int commit_cycle [2];
+    int pull_cycle [2];
+    int results_then [2];
+    int position;
+    waiting = int'(counts_mem[1]);
+    older = int'(counts_mem[2]);
+
+    load_segment(0);
+    results_held = 1'b1;
+    pictures_allowed = older - 1;
+    streams_on = 1'b1;
+    last_progress = cycle;
+    commit_behind(waiting, commit_cycle[0], pull_cycle[0], results_then[0]);
+
+    // the picture before the second event takes its set with the port idle and no result out
+    position = picture_position(older - 1);
+    while (!(seed_at_picture && pictures_sent == older - 1 && result_index >= blocks_before(position))) core_step();
+    program_set(config_mem[segment_pictures_start + older - 1]);
+    wait_pull();
+    results_held = 1'b1;
+    core_step();
+    pictures_allowed = segment_pictures_end - segment_pictures_start;
+    commit_behind(older, commit_cycle[1], pull_cycle[1], results_then[1]);
+
+    wait_results();
+    check_behind(waiting, commit_cycle[0], pull_cycle[0], results_then[0]);
+    check_behind(older, commit_cycle[1], pull_cycle[1], results_then[1]);
+    position = picture_position(older + 1);
+    if (position != picture_position(older) + 1) fail($sformatf("PICTURE beat %0d does not follow %0d", older + 1, older));
+    $display("picture %0d: taken at cycle %0d, after COMMIT read 0, with picture %0d still in the port buffer",
+             older + 1, seed_moved[position], older);
+    check_status();
+  endtask
+
   task automatic run_idle();
     logic quiet [6];
     run_plain();
@@ -982,6 +1085,7 @@ module brezice_gdr_tb;
       "ring_reset": run_ring_reset();
       "ring_registers": run_ring_registers();
       "idle": run_idle();
+      "picture_set": run_picture_set();
       default: run_plain();
     endcase
 

@@ -684,6 +684,60 @@ def case_stream_rules(picture_data, library):
     write_case("stream_rules", [segment])
 
 
+def case_picture_set(picture_data, library):
+    segment = Segment(picture_data, library, random.Random(16))
+    old_set = Config(4, 2, 3, 2)
+    new_set = Config(4, 1, 1, 7)
+    set_a = Config(2, 1, 1, 6)
+    set_b = Config(4, 1, 2, 5)
+
+    # Seven blocks fill the output register and the four result entries, hold the pending
+    # block and leave a SEED beat at the head of the port buffer, so the PICTURE beat after
+    # them waits in the buffer while the bench holds result_ready low.
+    def stall(blocks):
+        blocks[-1].merges = []
+        return blocks
+
+    # First event: picture 2 restarts (CUR 4 = WIDTH before it), so STEP shows in its CUR, and
+    # the merges from the CTU row below show the HEIGHT of picture 3.
+    segment.begin_picture(old_set)
+    segment.band(1, 1, 0, [Block(0, 8), Block(8, 16), Block(40, 0)])
+    segment.begin_picture(old_set)
+    segment.band(1, 1, 0, stall([Block(0, 0), Block(0, 8), Block(32, 16), Block(64, 24)]))
+    waiting = len(segment.configs)
+    segment.begin_picture(old_set)
+    segment.band(3, 1, 0, [Block(bx, by) for bx in range(0, 384, 32) for by in (0, 40)] + [Block(376, 16)])
+    segment.begin_picture(new_set)
+    chosen = []
+    for cx in (1, 9, 17, 25, 33, 41, 47):
+        for ry in (1, 5):
+            bx, by = 8 * cx, 64 + 8 * ry
+            motion = default_motion(bx, by)
+            chosen.append(Block(bx, by, merges=[(bx - 1, 130 + by, -bx, 0), (bx + 7, by - 1, motion[0], motion[1])]))
+    segment.band(3, 1, 1, chosen)
+
+    # Second event: picture 5 has no blocks, so picture 6 follows it into the port buffer.
+    # WIDTH 2 restarts picture 4 whatever set picture 3 ran on, and picture 5's CUR is picture 6's REF.
+    segment.begin_picture(set_a)
+    segment.band(2, 1, 0, stall([Block(8 + 32 * i, 8 * (i % 3)) for i in range(7)]))
+    older = len(segment.configs)
+    segment.begin_picture(set_a)
+    segment.begin_picture(set_b)
+    segment.band(3, 1, 1, [Block(8 * cx, 64 + 8 * ry) for cx in (1, 9, 17, 25, 33, 38, 41, 47) for ry in (2, 6)])
+    write_case("picture_set", [segment], knobs=(waiting, older, 0))
+
+    # a set applied one picture early or late changes the beats of that picture or the next
+    strips = [library.arrays[i] for i in segment.fetch]
+    starts = segment.picture_blocks + [len(segment.results)]
+    for picture_index, wrong_set, shown in ((waiting, new_set, waiting), (waiting + 1, old_set, waiting + 1),
+                                            (older, set_b, older + 1), (older + 1, set_a, older + 1)):
+        configs = list(segment.configs)
+        configs[picture_index] = wrong_set
+        results, filters, _, _ = model.run(segment.seed, segment.cur, strips, configs, CANDIDATES)
+        beats = slice(starts[shown], starts[shown + 1])
+        assert (results[beats], filters[beats]) != (segment.results[beats], segment.filters[beats])
+
+
 def main():
     picture_data = reference_picture()
     library = Library(picture_data)
@@ -691,7 +745,7 @@ def main():
     write_hex(os.path.join(CASES, "strips.hex"), library.beats, 64)
     for case in (case_workload, case_backpressure, case_restart, case_window_edges, case_strip_gaps,
                  case_block_order, case_picture_behind, case_core_reset, case_ring_reset, case_idle,
-                 case_ring_registers, case_stream_rules):
+                 case_ring_registers, case_stream_rules, case_picture_set):
         case(picture_data, library)
 
 

@@ -224,7 +224,6 @@ sign-off name `brezice_gdr-compact`. Other targets:
 | `make handoff-tables` | the pin, supply, reset and scan tables of the integration notes, measured on the final layout |
 | `make own-checks` | withdrawn macro, floorplan and scan plan, four-state reset, Vt mix, scan shift, idle power and the hand-off views |
 | `make signoff` | builds the layout and the views, then the whole sign-off run beside the own checks, and the drop maps (`SIGNOFF_FLAGS=--record` records it) |
-| `tests/formal/run_proofs.sh` | the equivalence proofs of the surviving mutant (about 8 minutes) |
 
 Everything is written under `build/`. A clean `make signoff` took 1 hour
 and 38 minutes with `FLOW_CORES=12` (final-r7, before the views were part
@@ -247,7 +246,7 @@ of it), and 2 hours 6 minutes with the hand-off views (final-r10).
 | `rtl/` | the SystemVerilog RTL, one module per file, top `brezice_gdr` |
 | `models/` | behavioural models of the two SRAM masters |
 | `model/` | the bit-accurate reference model |
-| `tb/`, `tests/` | the top-level bench, unit benches, four-state simulation, power and scan benches, formal proofs, generator and vectors |
+| `tb/`, `tests/` | the top-level bench, unit benches, status crossing bench, four-state simulation, power and scan benches, generator and vectors |
 | `constraints/` | SDC by clock and interface, with the `func` and `shift` modes |
 | `flow/` | ORFS configuration, synthesis script, floorplan script, grid, scan, stage hooks and reports |
 | `scripts/` | the project's own checks (floorplan and scan plan, withdrawn macro, scan shift, idle power, Vt mix) and the hand-off view check |
