@@ -99,11 +99,21 @@ clock         period    edge   position (um)        run
 ============  ========  =====  ===================  ========
 
 The two clocks are asynchronous to each other, and both trees are built
-inside the block from its clock pins. The next table gives their insertion
-delay in three forms. Sign-off's mean arrival at the registers is what the
-port budgets rest on, and it models the clock pin's driver with the SDC's
-``BUFx2``. The models' mean counts from an ideal edge at the pin, as the
-models do, and is their clock tree path. The range is the earliest and
+inside the block from its clock pins. The function holds at any ratio of
+the two clocks, each no faster than its rated period, because every
+crossing is a level or a four-phase handshake through two-flop
+synchronizers (*Brezice-GDR specification*, section *Clocking*). The ratio
+changes only how long a crossing takes. One promise rests on those times,
+that a ``PICTURE`` beat taken after a read of ``COMMIT`` has returned 0
+applies the committed set. It holds at the ratios that *Brezice-GDR
+specification*, section *Configuration*, gives, the rated clocks among
+them.
+
+The next table gives the insertion delay of both trees in three forms.
+Sign-off's mean arrival at the registers is what the port budgets rest on,
+and it models the clock pin's driver with the SDC's ``BUFx2``. The
+models' mean counts from an ideal edge at the pin, as the models do, and is
+their clock tree path. The range is the earliest and
 latest arrival at the register clock pins (``flow/report_clocks.tcl`` with
 sign-off's parasitics of each corner and the SDC's driver).
 
@@ -171,12 +181,13 @@ reset           clock         synchronizer                                run
 Each reset is sampled by a two-flop synchronizer on its clock, and the
 registers of its domain use the synchronized reset synchronously. Both edges
 of a reset act two to three edges of its clock later, and the clock has to
-run while the reset is low. The ``core_reset`` bench run shows that a low
-level over one rising edge of ``clk`` is enough. An edge that meets the
-change of a reset may resolve either way, and we suggest holding a reset low
-for at least three edges of its clock. The SDC bounds each reset pin to one
-core clock period into its synchronizer and checks no hold, so the chip may
-drive the resets from any clock or from none.
+run while the reset is low. A low level over one rising edge of its own
+clock is enough for either reset, and the ``core_reset`` bench run checks
+this for ``rst_n``. An edge that meets the change of a reset may resolve
+either way, and we suggest holding a reset low for at least three edges of
+its clock. The SDC bounds each reset pin to one core clock period into
+its synchronizer and checks no hold, so the chip may drive the resets from
+any clock or from none.
 
 A reset of one domain alone leaves the other domain running. The table
 gives what the ports show (*Brezice-GDR specification*, section *Resets*,
@@ -199,10 +210,10 @@ ring registers                            unchanged, and ``STATUS`` counts pictu
 
 After a core reset the source starts the streams again with a ``PICTURE``
 beat, then a ``ROW`` beat with ``FIRST`` = 0, and strip 0 on the fetch
-port. After a ring reset the core keeps the set that it applied last and
-takes the defaults at the first ``PICTURE`` beat after its pull. The ring
-master then writes its set again and commits it. A commit that meets a
-pull in flight only causes a second pull.
+port. After a ring reset the core keeps the set that it applied last, and
+the first ``PICTURE`` beat that the seed port takes after its pull applies
+the defaults. The ring master then writes its set again and commits it.
+A commit that meets a pull in flight only causes a second pull.
 
 Scan
 ----

@@ -60,18 +60,24 @@ reset. A strip is 128 rows, top row first, and each row is two beats:
 columns 0 to 15, then 16 to 31. Lane ``i`` of a beat is column
 ``16 * beat + i``. A strip is 256 beats.
 
-``fetch_ready`` is low while the fill guard of the specification holds the
-next strip back, and while the four-beat write buffer waits for a free bank
-cycle. The source may run ahead of the seed stream by as much as the guard
-allows. It must never make the seed stream wait for a fetch beat to be
-accepted, since the guard itself may wait for a ``SEED`` beat.
+``fetch_ready`` falls when the port's two-beat input buffer is full, which
+happens while the fill guard of the specification holds the next strip back
+and while the four-beat write buffer waits for a free bank cycle. The port
+may therefore take up to two beats of a held strip before ``fetch_ready``
+falls, and writes them when the guard opens. The source may run ahead of
+the seed stream by as much as the guard allows. It must never make the
+seed stream wait for a fetch beat to be accepted, since the guard itself
+may wait for a ``SEED`` beat.
 
 Current block
 -------------
 
 Each ``SEED`` beat takes the next eight ``cur_data`` beats as its block,
 row 0 first. Lane ``i`` of a beat is column ``i``. The two streams are
-paired by order alone.
+paired by order alone. A ``SEED`` beat waits in the seed port's buffer
+while the block before it lacks its rows, and the port then stops taking
+beats, so a block's rows must not wait for any later seed-stream beat to
+be taken.
 
 Seed stream
 -----------
@@ -87,28 +93,35 @@ type     name        fields
 1        ROW         [11:0] ``BAND_Y``, [19:12] ``FIRST``
 2        COLLOC      [7:0] position ``p`` in the CTU, [19:8] ``mv_x``, [31:20] ``mv_y``, [32] valid
 3        SEED        [11:0] ``bx``, [23:12] ``by``, [35:24] ``seed_x``, [47:36] ``seed_y``,
-                     [55:48] tag ``T``, [58:56] merge count ``n`` (0 to 5)
+                     [55:48] tag ``T``, [58:56] merge count ``n`` (0 to 7, ``MERGE`` beats
+                     beyond the fifth are dropped)
 4        MERGE       [11:0] ``src_x``, [23:12] ``src_y``, [35:24] ``mv_x``, [47:36] ``mv_y``
 5 to 7   reserved    taken and dropped
 =======  ==========  ============================================================================
 
 A ``SEED`` beat with merge count ``n`` is followed by its ``n`` ``MERGE``
-beats. A ``MERGE`` beat outside such a list is taken and dropped, and so
-are the ones beyond five. A beat of another type that arrives while
-``MERGE`` beats are due ends the list early, and is then handled as usual.
-The stream after a core reset starts with a ``PICTURE`` beat and then a
-``ROW`` beat.
+beats. A ``MERGE`` beat outside such a list is taken and dropped. A beat
+of another type that arrives while ``MERGE`` beats are due ends the list
+early, and is then handled as usual. The stream after a core reset starts
+with a ``PICTURE`` beat and then a ``ROW`` beat.
 
 Source rules, which the block relies on:
 
 * tags never decrease and rise by at most 3 from one ``SEED`` beat to the
   next, and every tag is ``FIRST`` or later;
+* every block's readable area lies within reach of a 12-bit vector, that
+  is ``-1984 <= 32 * (T - FIRST) - bx <= 2016`` and
+  ``-2016 <= BAND_Y - by <= 1959`` (a block in its own band meets the
+  second);
 * the first ``ROW`` beat after a core reset has ``FIRST`` = 0, and the
   ``FIRST`` of each later band follows the last strip of the band before;
-* blocks come in the order of the specification (*Block order*);
 * a ``COLLOC`` beat for a position of the next CTU comes after the
   current CTU's ``SEED`` beat for that position;
 * ``WIDTH``, ``HEIGHT`` and ``STEP`` are 1 to 30, 1 to 17 and 1 to 30.
+
+A source whose blocks lie more than three strips apart lets the tags fall
+behind the blocks and catch up by 3 at each ``SEED`` beat, within the
+bounds above. Such a block is searched in the strips that its tag names.
 
 Result beat
 -----------
@@ -176,7 +189,8 @@ Each node passes a frame on byte by byte:
   data unchanged.
 
 A start marker drops any partial frame: its bytes already sent stay sent,
-and a write in it has no effect. After a ring reset the node ignores bytes
+and a write in it has no effect. A byte outside a frame is taken and
+dropped, so after a complete frame or a ring reset the node ignores bytes
 until a start marker arrives. ``ring_in_ready`` is low during a ring reset
 and while the output holds a byte that ``ring_out_ready`` has not taken.
 
@@ -194,16 +208,22 @@ addr     name               access  reset      bits
 0x02     ``HEIGHT``         RW      17         [4:0] picture height in CTU rows
 0x03     ``STEP``           RW      1          [4:0] CTU columns the boundary advances per picture
 0x04     ``FILTER_ENABLE``  RW      7          [0] deblocking, [1] SAO, [2] ALF
-0x05     ``COMMIT``         RW      1          write: commit the set, read: [0] commit flag
+0x05     ``COMMIT``         RW      1          write: commit the set, read: [0] commit flag, [15:1] 0
 0x06     ``STATUS``         R       0          [4:0] ``CUR``, [9:5] ``REF``, [15:10] pictures mod 64
 =======  =================  ======  =========  ======================================================
 
 Registers 0x01 to 0x04 are shadow registers: reads return what was
 written. A write to ``COMMIT`` copies them into the committed set and sets
-the commit flag, whatever data it carries. A ring reset sets the flag, so ``COMMIT`` reads 1 until the core has pulled the defaults. ``STATUS`` is refreshed by a
-continuous status handshake from the core, so it lags the core by a few
-ring cycles. Its picture count is the number of ``PICTURE`` beats since the
-last core reset.
+the commit flag, whatever data it carries. A ring reset sets the flag, so
+``COMMIT`` reads 1 until the core has pulled the defaults. A ``PICTURE``
+beat applies the set that the core last pulled before the beat moved
+through the seed port (specification, *Configuration*).
+
+``STATUS`` is refreshed by a continuous status handshake from the core, so
+it lags the core by a few ring cycles. Its picture count is the number of
+``PICTURE`` beats since the last core reset. ``STATUS`` counts a
+``PICTURE`` beat once the core has processed it, which waits for the beats
+ahead of it in the seed stream.
 
 Where requests meet
 -------------------

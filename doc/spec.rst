@@ -40,8 +40,8 @@ which is the current boundary of the reference picture. A sample column
 the reference picture when ``x < 128 * REF``. A block is clean when
 ``bx + 8 <= 128 * CUR``.
 
-At every ``PICTURE`` beat the boundary tracker first applies a pending
-configuration set, if there is one, and then moves the boundaries:
+At every ``PICTURE`` beat the boundary tracker first applies the beat's
+configuration set (*Configuration*) and then moves the boundaries:
 
 ==========================================================  ================  =========================
 case                                                        new ``REF``       new ``CUR``
@@ -75,8 +75,9 @@ becomes the collocated map. The tracker then rewrites all 255 words
 unit lies left of ``128 * CUR``. Because the boundary is CTU-aligned, every
 flag of one CTU column is equal. While the rewrite runs, the seed port is
 not ready. The first ``PICTURE`` beat after a core reset also writes all
-256 words of the collocated vector store as invalid, so that no block reads
-a vector from before the reset.
+256 words of the collocated vector store as invalid with vector 0, so that
+no block reads a vector from before the reset. A block that reads such a
+word reports vector 0 as its temporal vector.
 
 Reference window
 ~~~~~~~~~~~~~~~~
@@ -242,9 +243,16 @@ Block order
 The source sends each band as 8-sample block columns from left to right,
 top to bottom within a column, after the band's ``ROW`` beat. The ``ROW``
 beat puts the window's top row 32 rows above the band, which gives every
-block 32 rows of vertical range above and below. A block that breaks this
-order is still searched by the rules above, so its candidates are clamped
-or rejected to its readable area.
+block 32 rows of vertical range above and below. A source may leave out any
+blocks or whole bands, keeping the order of the rest, so a band may carry
+only some of its blocks and a picture none, and ``PICTURE`` beats may
+follow each other. A band's strips end at its last tag.
+
+Blocks out of this order are legal input. Such a block is searched by the
+same rules, so its candidates are clamped or rejected to its readable
+area. The order is needed only for range and throughput. It gives every
+block its 32 rows above and below, and it lets the fill keep pace with the
+search (*Strip tags and the fill guard*).
 
 Configuration
 ~~~~~~~~~~~~~
@@ -253,22 +261,45 @@ The configuration set (``WIDTH``, ``HEIGHT``, ``STEP``, ``FILTER_ENABLE``)
 is written over the ring into shadow registers and committed by a write to
 ``COMMIT``. The core pulls the committed set after its own reset and
 whenever the ring's commit flag is set. A ``COMMIT`` write and the end of a
-ring reset set the flag, and the pull clears it. The core applies a pulled
-set at the next ``PICTURE`` beat only, so one picture never mixes two sets.
+ring reset set the flag, and the pull clears it.
+
+A ``PICTURE`` beat applies the set that the core last pulled before the
+beat moved through the seed port (``seed_valid`` and ``seed_ready`` high at
+one edge), so one picture never mixes two sets. A set whose pull completes
+at or after that edge applies from the next ``PICTURE`` beat on. A set
+pulled before a ``PICTURE`` beat is taken applies to that beat, also while
+older ``PICTURE`` beats still wait in the port buffer.
+
+The core has pulled the committed set within 6 ring cycles and 10 clk
+cycles of the ``COMMIT`` write, less than 8 ring cycles at the rated
+clocks. The worst case is a pull that copied the set from before the write
+at the same ring edge, so that the new set needs a second pull. The flag
+reads 0 from the ring edge at which a pull copies the set, and the core
+captures the copy at most 3 clk cycles after that edge. A ring read of
+``COMMIT`` returns the flag at least 2 ring cycles after it samples it. So
+while 3 clk cycles are shorter than 2 ring cycles, as at the rated clocks,
+a ``PICTURE`` beat taken after a read of ``COMMIT`` has returned 0 applies
+the committed set.
+
 After a core reset the seed port stays not ready until the first pull has
 completed, so the first ``PICTURE`` beat always applies the ring's current
-set. So after either reset alone, the core runs on exactly the ring's
-committed set from the next ``PICTURE`` beat on.
+set. The pull does not wait for a ring reset to end. It can complete while
+``ring_rst_n`` is still low and then takes the defaults, so ``seed_ready``
+can rise during a ring reset. If the pull copied the set before the ring
+reset acted, the flag that the reset sets brings the defaults in the next
+pull. So after either reset alone, the core runs on exactly the ring's
+committed set from the first ``PICTURE`` beat that the port takes after
+the pull.
 
 Resets
 ~~~~~~
 
 A core reset (``rst_n`` low) empties the contexts, the port buffers and the
-queues, drops every block in flight, sets the strip count to 0, and marks
-the next ``PICTURE`` beat as the first. Memories keep their contents but
-are never read before they are written again. Every core port is not ready
-and every core output not valid while the core is in reset. The ring
-domain keeps its registers.
+queues, drops every block in flight, sets the strip count, ``CUR``, ``REF``
+and the picture count to 0, and marks the next ``PICTURE`` beat as the
+first. Memories keep their contents but are never read before they are
+written again. Every core port is not ready and every core output not
+valid while the core is in reset. The ring domain keeps its registers.
 
 A ring reset (``ring_rst_n`` low) sets every ring register and the
 committed set to its default, sets the commit flag, and makes the node
@@ -306,11 +337,22 @@ Contexts and slots
 Two search contexts alternate in 9-cycle slots: 8 cycles that each read one
 window row, and one cycle that is left to the fill. The slots alternate
 even when a context is empty, so a block always takes
-``2 * 9 * PASSES`` cycles from its first read to its result, and the pair
-delivers one block every ``9 * PASSES`` cycles: 36 cycles at 16
-candidates, which is the 1.6 Gsample/s of the requirement at 900 MHz
-(64 samples x 900 MHz / 36). Blocks enter the contexts in stream order and
-leave them in the same order.
+``2 * 9 * PASSES`` cycles from its first read to its result. At full rate
+the results of the two contexts leave 9 cycles apart, and then
+``18 * PASSES - 9`` cycles pass, so the pair delivers one block every
+``9 * PASSES`` cycles on average: 36 cycles at 16 candidates, which is the
+1.6 Gsample/s of the requirement at 900 MHz (64 samples x 900 MHz / 36).
+Blocks enter the contexts in stream order and leave them in the same order.
+
+While both outputs are ready, ``result_valid`` rises at most
+``18 * PASSES + 21`` cycles (93 at four passes) after the block's last
+input. That input is its ``SEED`` beat, its last current block row, its
+last ``MERGE`` beat or the write that completes strip ``T``, or the
+previous block's result if that comes later. A context can start a block
+once every 18 cycles, so the longest case is a strip that completes just
+after that point. It takes 18 cycles to the next start, 1 to the first
+read, ``2 * 9 * PASSES`` for the passes and 2 through the result queue to
+the output register.
 
 Window read
 ~~~~~~~~~~~
@@ -382,11 +424,21 @@ clock pins hang on the register tree, with a planned early offset of about
 50 ps to meet the macros' 50 ps input hold, which the read path can afford
 (about 475 ps of 1111 ps used).
 
-The two clocks are asynchronous. The only crossings are the request and
-acknowledge synchronizers of the configuration and status handshakes, with
-their data held stable while the request is high, and the two reset
-synchronizers. Each reset goes through its own two-flop synchronizer and
-every register uses the synchronized reset synchronously.
+The two clocks are asynchronous. The only crossings are the commit flag
+and the requests and acknowledges of two four-phase handshakes, each
+through a two-flop synchronizer, and the two reset synchronizers. For the
+configuration pull, the ring side copies the committed set when it sees
+the request rise and holds the copy until the next request, so the core
+captures stable data on the synchronized acknowledge. Status returns by a
+second handshake that runs all the time. The core loads its status word
+with its request and holds it stable while the request is high, and the
+ring side writes ``STATUS`` on the rising edge of its synchronized request.
+A core reset clears the status request, and no status word is loaded after
+it until the first pull after the reset has completed. That pull's round
+trip takes the ring side past two of its edges with the status request
+low, so the ring side holds no older request that it could still capture.
+Each reset goes through its own two-flop synchronizer and every register
+uses the synchronized reset synchronously.
 
 Full scan uses 16 core chains and one ring chain, stitched by location
 after placement. No chain crosses a clock domain, and synchronizer flops
