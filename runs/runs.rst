@@ -55,6 +55,8 @@ compact-t3  global route         +17.2 ps    0           +9.2 ps     0         n
 cts-r15     clock tree           +18.5 ps    0           +8.7 ps     n/a       n/a        16,997 um2 (59%)
 compact-r3  GDS, sign-off pass   +26.0 ps    0           +0.9 ps     0         0          16,987 um2 (74%)
 final-r11   GDS, sign-off pass   +25.0 ps    0           +5.2 ps     0         0          n/a
+final-r12   GDS, sign-off fail   +36.7 ps    0           +3.8 ps     0         0          17,165 um2 (60%)
+compact-r4  ECO route, stopped   +20.5 ps    0           +4.8 ps     0         1          n/a
 ==========  ===================  ==========  ==========  ==========  ========  =========  ==================
 
 The misses of ``grt-r1``, ``cts-r2`` and ``grt-r3`` are all in the
@@ -123,3 +125,9 @@ there (record ``2026-12-24-leaf-balance.rst``).
 6171b64, the first with ``VARIANT=compact``; their release runs are made
 on a clean checkout of the record commit in the same clones and build
 folders (record ``2026-12-24-release-1.2.rst``).
+``final-r12`` and ``compact-r4`` are clean runs of commit e459490, which
+mends two faults of the ring crossing in the RTL. ``final-r12`` failed
+sign-off only on ``rebuilt``, since the committed views were those of the
+layout before. ``compact-r4`` was stopped after its routing stage, whose
+ECO route kept one router violation against the edge of bank 4 through
+all 64 iterations (record ``2026-12-25-crossing-fix.rst``).

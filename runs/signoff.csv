@@ -1,19 +1,19 @@
 name,figure,value
 brezice_gdr,bench_block_interval_cycles,36
 brezice_gdr,bench_cycles,27407
-brezice_gdr,cell_area_um2,7814.71
+brezice_gdr,cell_area_um2,7913.67
 brezice_gdr,core_area_um2,28837.1
 brezice_gdr,die_area_um2,30354.2
 brezice_gdr,excepted_endpoints,164
 brezice_gdr,exceptions,8
-brezice_gdr,hold_slack_ns,0.005347
+brezice_gdr,hold_slack_ns,0.001617
 brezice_gdr,max_delays_ns,11.111
 brezice_gdr,period_ns,1.111
-brezice_gdr,power_mw,82.5042
-brezice_gdr,setup_slack_ns,0.029112
-brezice_gdr,synth_cells,45980
-brezice_gdr,timed_endpoints,38252
-brezice_gdr,wire_length_um,414761
+brezice_gdr,power_mw,82.8925
+brezice_gdr,setup_slack_ns,0.041064
+brezice_gdr,synth_cells,47267
+brezice_gdr,timed_endpoints,38322
+brezice_gdr,wire_length_um,421594
 brezice_gdr-compact,bench_block_interval_cycles,36
 brezice_gdr-compact,bench_cycles,27407
 brezice_gdr-compact,cell_area_um2,7752.07

@@ -190,11 +190,18 @@ with it and stands in the locked limits as a goal (`die_area_um2` at most
 54% utilization from the synthesized cell and macro area. A later RTL
 change needs a reason from a report, a review or a failing test.
 
-One RTL change has come since, at commit c34d9fc. Reason: the sign-off RTL
+Two RTL changes have come since. At commit c34d9fc, the sign-off RTL
 proof of run final-r1 failed on 97 registers, all behind registers of the
 constraint checker without reset that only ever loaded constant bits (see
 `runs/2026-12-22-second-pass.rst`). Those registers now hold only their
-variable bits. The floorplan takes the core size from `BREZICE_CORE_UM` in
+variable bits. At commit e459490, two faults of the crossing between the
+ring and the core, each shown by a failing test
+(`runs/2026-12-25-crossing-fix.rst`): a `PICTURE` beat took the set that
+was pulled while it waited in the seed port buffer, and a short core reset
+reloaded the status word while the ring side could still capture it. A
+`PICTURE` beat now carries the set pulled before it crossed the port, and
+no status word is loaded after a core reset until the first pull has
+completed. The floorplan takes the core size from `BREZICE_CORE_UM` in
 `flow/config.mk`.
 
 ## Using it
@@ -203,9 +210,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the unit latency benches, the four-state reset simulation, the
-sign-off command's function checks (`lock`, `design`, `bench`, `coverage`,
-`mutants`) beside the flow through global placement, the floorplan and
+It runs the unit latency benches, the status crossing bench, the
+four-state reset simulation, the sign-off command's function checks
+(`lock`, `design`, `bench`, `coverage`, `mutants`, where the last two also
+run the bench's thirteenth run `picture_set`, an extra bench of the
+sign-off configuration because the command takes twelve runs at most) beside the flow through global placement, the floorplan and
 scan check and the withdrawn-macro check for both floorplans (base and
 compact), the compact floorplan held to the base's targets, which must
 fail (`make flow-check-mismatch`), and `signoff run --early` on the base's
