@@ -264,16 +264,6 @@ nets of new cells lose their wires, and a second ``detailed_route`` in the
 same session routes them, as the flow does after inserting antenna
 diodes. That route starts from the first one's solution and runs its
 passes over the whole block again, which took 22 minutes in ``final-r4``.
-The second route stops after 24 iterations rather than the flow's 64.
-When it ends with router violations, each net at a violation is routed
-again in the same session, up to three rounds: its spot is blocked on the
-violation's layer, a pin of the net is taken off and put back so that the
-incremental global route gives it a new guide, and ``detailed_route``
-routes it, with its report in ``5_2_repair_drc_N.rpt``. We added this
-when the second route of ``compact-r4`` kept one M3 spacing miss against
-the bottom edge of bank 4 through all 64 iterations, on a long net that
-runs through the channel under the banks. A route without violations
-skips it.
 Fill cells are placed after this step, so no site has to be freed.
 Figures before and after are in ``5_2_eco.rpt``. In ``final-r4`` the round
 added 23 cells on 42 nets, repaired 10 slew misses and 10 hold endpoints,

@@ -8,12 +8,13 @@ written for the chip team that places and connects it. The function and the
 ports are described in *Brezice-GDR specification* and *Brezice-GDR
 interface*, and the way the layout is made in *Brezice-GDR implementation*.
 
-The figures come from run ``final-r10``, the release run of release 1.1:
-a clean ``make signoff`` of the release commit in a fresh clone, which
-ends SIGNOFF PASS with the committed views equal to those it builds
-(``runs/2026-12-24-release-1.1.rst``). Its layout repeats that of
-``final-r8`` (release 1.0) and of ``final-r9``, a clean run of the same
-flow inputs. Every table names its run.
+The figures come from run ``final-r12``, a clean ``make signoff`` of
+commit e459490 in a fresh clone, whose RTL mends two faults of the ring
+crossing (``runs/2026-12-25-crossing-fix.rst``). Its sign-off failed only
+``rebuilt``, because the committed views were still those of the layout
+before. The record commit 8413743 holds the views that ``final-r12``
+built, and the sign-off run on it ended SIGNOFF PASS with the committed
+views equal to those the layout gives. Every table names its run.
 
 Views
 -----
@@ -24,27 +25,27 @@ file. The LEF and the Liberty models are also committed under ``views/``,
 and sign-off's ``rebuilt`` check compares them with the ones that
 ``make views`` builds. The GDS and the SPEF are written with their dates
 cleared and the characterisation names no folder, so two builds of one
-layout give the same manifest. The release record lists the manifest of
-``final-r10`` as release 1.1 built it, and
-``runs/final-r10_views_manifest_repeat.txt`` the manifest of the present
-views.
+layout give the same manifest. ``runs/final-r12_views_manifest.txt``
+lists the manifest of the present views. They replace the views of
+release 1.2, since the netlist and the pin positions changed with the
+RTL.
 
 =================================  ==========================================================  =========
 view                               content                                                     run
 =================================  ==========================================================  =========
-``brezice_gdr.lef``                abstract with outline, pins and obstructions                final-r10
-``brezice_gdr_func_SS_late.lib``   late model of the ``func`` mode at SS (0.63 V, 100 C)       final-r10
-``brezice_gdr_func_SS_early.lib``  early model of the ``func`` mode at SS                      final-r10
-``brezice_gdr_func_TT_*.lib``      late and early models at TT (0.70 V, 25 C)                  final-r10
-``brezice_gdr_func_FF_*.lib``      late and early models at FF (0.77 V, 0 C)                   final-r10
-``brezice_gdr_shift_*_*.lib``      late and early models of the ``shift`` mode at each corner  final-r10
-``brezice_gdr.gds``                full layout                                                 final-r10
-``brezice_gdr.def``                placed and routed layout with the supply grid               final-r10
-``brezice_gdr.v``                  netlist without physical cells                              final-r10
-``brezice_gdr_lvs.v``              netlist with supply pins and physical cells, for LVS        final-r10
-``brezice_gdr.spef``               parasitics from the platform's extraction rules             final-r10
-``constraints/``                   the SDC of the ``func`` and ``shift`` modes                 final-r10
-``characterisation/``              the flat port timing that the models are written from       final-r10
+``brezice_gdr.lef``                abstract with outline, pins and obstructions                final-r12
+``brezice_gdr_func_SS_late.lib``   late model of the ``func`` mode at SS (0.63 V, 100 C)       final-r12
+``brezice_gdr_func_SS_early.lib``  early model of the ``func`` mode at SS                      final-r12
+``brezice_gdr_func_TT_*.lib``      late and early models at TT (0.70 V, 25 C)                  final-r12
+``brezice_gdr_func_FF_*.lib``      late and early models at FF (0.77 V, 0 C)                   final-r12
+``brezice_gdr_shift_*_*.lib``      late and early models of the ``shift`` mode at each corner  final-r12
+``brezice_gdr.gds``                full layout                                                 final-r12
+``brezice_gdr.def``                placed and routed layout with the supply grid               final-r12
+``brezice_gdr.v``                  netlist without physical cells                              final-r12
+``brezice_gdr_lvs.v``              netlist with supply pins and physical cells, for LVS        final-r12
+``brezice_gdr.spef``               parasitics from the platform's extraction rules             final-r12
+``constraints/``                   the SDC of the ``func`` and ``shift`` modes                 final-r12
+``characterisation/``              the flat port timing that the models are written from       final-r12
 =================================  ==========================================================  =========
 
 Outline and pins
@@ -62,23 +63,34 @@ the north and south edges and as y on the east and west edges.
 ===================  =====  =====  =====  ============================================  ========
 interface            edge   layer  pins   position along the edge (um)                  run
 ===================  =====  =====  =====  ============================================  ========
-fetch                north  M5     258    57.036 to 69.420, 198.540 to 210.732          final-r10
-current block        north  M5     130    95.532 to 153.036, 166.188 to 172.236         final-r10
-seed                 west   M4     98     88.716 to 96.588, 137.100 to 140.268          final-r10
-ring with its clock  west   M4     26     88.236 to 96.684, ``ring_scan_in`` 140.364     final-r10
-result               east   M4     130    2.220 to 82.476                               final-r10
-filter               east   M4     34     2.796 to 37.932                               final-r10
-clock, reset, scan   south  M5     35     59.340 to 111.564                             final-r10
-VDD                  top    M9     19     straps 1 or 2 um wide, 10.8 um apart          final-r10
-VSS                  top    M9     20     straps 1 or 2 um wide, 10.8 um apart          final-r10
+fetch                north  M5     258    57.036 to 69.420, 198.540 to 210.732          final-r12
+current block        north  M5     130    95.532 to 153.036, 166.188 to 172.236         final-r12
+seed                 west   M4     98     90.540 to 99.084, 137.100 to 140.268          final-r12
+ring with its clock  west   M4     26     88.236 to 95.916, ``ring_scan_in`` 140.364     final-r12
+result               east   M4     130    2.604 to 84.300                               final-r12
+filter               east   M4     34     2.412 to 63.564                               final-r12
+clock, reset, scan   south  M5     35     59.340 to 85.836                              final-r12
+VDD                  top    M9     19     straps 1 or 2 um wide, 10.8 um apart          final-r12
+VSS                  top    M9     20     straps 1 or 2 um wide, 10.8 um apart          final-r12
 ===================  =====  =====  =====  ============================================  ========
 
 The result and filter pins are interleaved on the east edge. ``clk`` sits
-at x = 59.532 um on the south edge, between ``rst_n`` (59.340) and
-``scan_en`` (59.628). ``ring_clk`` sits at y = 96.684 um on the west edge.
+at x = 59.436 um on the south edge, between ``rst_n`` (59.340) and
+``scan_en`` (59.532). ``ring_clk`` sits at y = 95.916 um on the west edge.
 The supply straps run from south to north between y = 2.151 and
 140.409 um, and the wide ones lie over the flag maps in the west part of
 the block.
+
+The outline, the obstructions, the supply straps and the pin shapes are
+those of release 1.2, but the pin positions are not. The flow places the
+signal pins on their edges after global placement, so their positions
+follow the netlist. In ``final-r12`` 341 of the 711 signal pins sit at
+other positions along their edges than in release 1.2, among them
+``clk`` and ``ring_clk``. No pin changed its edge or its layer, and
+the fetch pins kept their positions. A chip floorplan made for release
+1.2 must therefore take the pins from the present LEF. The table above
+and the positions of the named pins come from ``make handoff-tables``
+(``runs/final-r12_handoff_tables.txt``).
 
 The tracks and rows of the block start at its origin with the platform's
 offsets. The block should sit with its origin on a multiple of 8.64 um from the
@@ -94,8 +106,8 @@ Clocks
 ============  ========  =====  ===================  ========
 clock         period    edge   position (um)        run
 ============  ========  =====  ===================  ========
-``clk``       1.111 ns  south  x = 59.532 on M5     final-r10
-``ring_clk``  8 ns      west   y = 96.684 on M4     final-r10
+``clk``       1.111 ns  south  x = 59.436 on M5     final-r12
+``ring_clk``  8 ns      west   y = 95.916 on M4     final-r12
 ============  ========  =====  ===================  ========
 
 The two clocks are asynchronous to each other, and both trees are built
@@ -121,9 +133,9 @@ sign-off's parasitics of each corner and the SDC's driver).
 corner  ``clk``   ``clk``   ``clk``     ring        ring        ring        run
         sign-off  models    range (ps)  sign-off    models      range (ps)
 ======  ========  ========  ==========  ==========  ==========  ==========  =========
-SS      458.6 ps  394.8 ps  441 to 557  150.5 ps    112.9 ps    158 to 171  final-r10
-TT      338.0 ps  299.5 ps  324 to 423  108.8 ps    84.3 ps     114 to 123  final-r10
-FF      270.5 ps  245.1 ps  258 to 347  85.2 ps     68.3 ps     89 to 96    final-r10
+SS      457.3 ps  392.3 ps  438 to 545  149.1 ps    112.8 ps    156 to 167  final-r12
+TT      336.9 ps  298.0 ps  324 to 404  107.9 ps    84.3 ps     113 to 120  final-r12
+FF      269.9 ps  244.1 ps  259 to 325  84.7 ps     68.4 ps     88 to 94    final-r12
 ======  ========  ========  ==========  ==========  ==========  ==========  =========
 
 Port budgets
@@ -139,10 +151,10 @@ gets ``B`` from the pin to a register that is clocked at the mean arrival.
 These figures are easiest to meet when the chip clocks the registers that
 talk to the block at the block's mean arrival.
 
-For example, at SS the ``clk`` edge reaches the block's registers 458.6 ps
+For example, at SS the ``clk`` edge reaches the block's registers 457.3 ps
 after it reaches the ``clk`` pin in sign-off, on average. ``fetch_data``
-then has to be at its pins no later than 458.6 + 555 = 1013.6 ps after the
-edge at the ``clk`` pin, and has to keep its old value until 458.6 ps
+then has to be at its pins no later than 457.3 + 555 = 1012.3 ps after the
+edge at the ``clk`` pin, and has to keep its old value until 457.3 ps
 after it.
 
 ===================  ============  ======  =============  ==========================
@@ -160,13 +172,14 @@ scan, ``shift``      both, 10 ns   3 ns    7 ns           constraints, 30% of pe
 ===================  ============  ======  =============  ==========================
 
 The budgets hold for a port register only while its clock arrives near the
-mean. The limit is 55.6 ps, 5% of the core period. In ``final-r10`` all
-1,049 ``clk`` port registers lie within it. The farthest,
-``u_merge_filter_gate.stage3_q[5]_reg``, arrives 45.9 ps before the mean
-at SS, 35.1 ps at TT and 28.9 ps at FF, and the latest,
-``u_merge_filter_gate.u_flag_map0.ce_q_reg``, 44.2 ps after it at SS
-(``flow/report_port_skew.tcl``). The models and the sign-off slacks use
-the true arrival at each register.
+mean. The limit is 55.6 ps, 5% of the core period. In ``final-r12`` all
+1,046 ``clk`` port registers lie within it, the latest by a margin of
+0.7 ps at SS. That is ``u_constraint_checker.distance_valid_q_reg``,
+54.9 ps after the mean at SS, and at TT and FF the farthest is
+``u_seed_intake.band_y_q[0]_reg``, 42.7 and 35.7 ps after it. The
+earliest, ``u_merge_filter_gate.stage3_q[4]_reg``, arrives 47.8 ps before
+the mean at SS (``flow/report_port_skew.tcl``). The models and the
+sign-off slacks use the true arrival at each register.
 
 Resets
 ------
@@ -174,8 +187,8 @@ Resets
 ==============  ============  ==========================================  ========
 reset           clock         synchronizer                                run
 ==============  ============  ==========================================  ========
-``rst_n``       ``clk``       ``u_sync_rst``, two flops, low active       final-r10
-``ring_rst_n``  ``ring_clk``  ``u_sync_ring_rst``, two flops, low active  final-r10
+``rst_n``       ``clk``       ``u_sync_rst``, two flops, low active       final-r12
+``ring_rst_n``  ``ring_clk``  ``u_sync_ring_rst``, two flops, low active  final-r12
 ==============  ============  ==========================================  ========
 
 Each reset is sampled by a two-flop synchronizer on its clock, and the
@@ -232,31 +245,33 @@ a chain.
 ==============  ================  =================  ============  =====  ========  ========
 chain           input             output             clock         flops  output    run
 ==============  ================  =================  ============  =====  ========  ========
-core, 15 of 16  ``scan_in[i]``    ``scan_out[i]``    ``clk``       552    true      final-r10
-core, 1 of 16   ``scan_in[8]``    ``scan_out[8]``    ``clk``       553    inverted  final-r10
-ring            ``ring_scan_in``  ``ring_scan_out``  ``ring_clk``  158    true      final-r10
+core, 14 of 16  ``scan_in[i]``    ``scan_out[i]``    ``clk``       553    inverted  final-r12
+core, 2 of 16   ``scan_in[1]``,   ``scan_out[1]``,   ``clk``       554    true      final-r12
+                ``scan_in[8]``    ``scan_out[8]``
+ring            ``ring_scan_in``  ``ring_scan_out``  ``ring_clk``  158    true      final-r12
 ==============  ================  =================  ============  =====  ========  ========
 
 The chain lengths are those of ``scan_chains.json`` of the run. All 17
-chains, 8,991 scan flops, shift in the scan shift check on the final
-netlist of ``final-r10`` (``scripts/check_scan.py``). The order of the flops
+chains, 9,008 scan flops, shift in the scan shift check on the final
+netlist of ``final-r12`` (``scripts/check_scan.py``). The order of the flops
 along a chain is set after the clock tree (``scan_chains_cts.json``), so it
 differs between runs, and the chip's test patterns must be written from
 the record of the run that is taped out.
 
 The ``shift`` mode runs both clocks at 10 ns with ``scan_en`` at 1. Hold
-passes in both modes at every corner in ``final-r10``. The worst hold
-path, from ``scan_in[15]`` to the scan input of
-``u_pass_sequencer.best_y_q[21]_reg``, has 5.3 ps at FF.
+passes in both modes at every corner in ``final-r12``. The worst hold
+path, from ``scan_in[12]`` to the scan input of
+``u_seed_intake.first_q[5]_reg``, has 1.6 ps at FF.
 
 ``scan_en`` drives the scan enable of the scan flops in both domains and
 the test enable of the clock gates. Sign-off holds it constant in both
 modes, and the flow's constraints (``constraints/flow.sdc``) bound its
 paths by the 10 ns shift period. Its arcs are in the ``shift`` models,
-measured with its case analysis taken off. At SS it must arrive 714.5 ps
-after the ``clk`` edge at the pin at the latest for the ``clk`` registers
-and 1,021.4 ps for the ``ring_clk`` gates, and must hold until 329.7 ps
-after the edge. At FF the figures are 459.7, 613.8 and 214.2 ps. The chip
+measured with its case analysis taken off. At SS it must arrive at least
+1,036.3 ps before the ``clk`` edge at the pin for the ``clk`` domain and
+1,027.3 ps before it for the ``ring_clk`` domain, and must hold until
+316.7 ps after the edge. At FF the figures are 671.9, 666.8 and 208.1 ps
+(the first point of the ``shift`` models of ``final-r12``). The chip
 can therefore change ``scan_en`` from a ``clk`` register at the shift rate
 with a wide margin, and sees it in its timing of the ``shift`` models.
 
@@ -269,12 +284,12 @@ is made by ``flow/pdn.tcl``.
 ======  ==========  ===================  ==========  ========================================  ========
 layer   direction   width (um)           pitch (um)  use                                       run
 ======  ==========  ===================  ==========  ========================================  ========
-M1, M2  horizontal  0.018                0.54        rails along the rows                      final-r10
-M5      vertical    0.12                 5.4         straps, and 0.12 at 2.16 over the SRAMs   final-r10
-M6      horizontal  0.288                5.4         straps                                    final-r10
-M7      vertical    0.544                10.8        straps                                    final-r10
-M8      horizontal  1.0, 2.0 over banks  10.8        mesh                                      final-r10
-M9      vertical    2.0 over maps, 1.0   10.8        mesh and the block's supply pins          final-r10
+M1, M2  horizontal  0.018                0.54        rails along the rows                      final-r12
+M5      vertical    0.12                 5.4         straps, and 0.12 at 2.16 over the SRAMs   final-r12
+M6      horizontal  0.288                5.4         straps                                    final-r12
+M7      vertical    0.544                10.8        straps                                    final-r12
+M8      horizontal  1.0, 2.0 over banks  10.8        mesh                                      final-r12
+M9      vertical    2.0 over maps, 1.0   10.8        mesh and the block's supply pins          final-r12
 ======  ==========  ===================  ==========  ========================================  ========
 
 The chip connects to the block on its M9 straps only, since M8 and the
@@ -293,17 +308,17 @@ configuration.
 ======  ====================================================  =====  ==========  =====  ========
 rail    bump centres (um)                                     bumps  straps fed  feeds  run
 ======  ====================================================  =====  ==========  =====  ========
-VDD     x at 20, 60, 100, 140, 180 and y at 20, 60, 100, 140  20     7 of 19     98     final-r10
-VSS     x at 40, 80, 120, 160, 200 and y at 40, 80, 120       15     8 of 20     96     final-r10
+VDD     x at 20, 60, 100, 140, 180 and y at 20, 60, 100, 140  20     7 of 19     98     final-r12
+VSS     x at 40, 80, 120, 160, 200 and y at 40, 80, 120       15     8 of 20     96     final-r12
 ======  ====================================================  =====  ==========  =====  ========
 
 ==============================  ====================  ==================
 figure                          value                 run
 ==============================  ====================  ==================
-power on the workload at TT     82.50 mW (estimate)   final-r10, sign-off
-of it in the eleven SRAMs       65.47 mW (estimate)   final-r10, sign-off
-static drop of VDD at TT        1.46% (10.2 mV)       final-r10, sign-off
-static drop of VSS at TT        1.38% (9.7 mV)        final-r10, sign-off
+power on the workload at TT     82.89 mW (estimate)   final-r12, sign-off
+of it in the eleven SRAMs       65.46 mW (estimate)   final-r12, sign-off
+static drop of VDD at TT        1.46% (10.2 mV)       final-r12, sign-off
+static drop of VSS at TT        1.38% (9.7 mV)        final-r12, sign-off
 limit for the block, each rail  3% (21 mV at 0.70 V)  specification
 ==============================  ====================  ==================
 
@@ -314,9 +329,9 @@ SRAM power rests on the kit's abstract SRAM models, and with it the total
 and the drop, so these figures are estimates. The specification counts
 3 mW for each of the eight window banks, 5 mW for each of the two flag
 maps and 2 mW for the vector store, 36 mW in all, which is an estimate on
-the same abstract models. The sign-off run of ``final-r10`` counts them on
-top of the SRAMs' own Liberty power of 28.47 mW, with the vector store at
-3 mW as it shares the window banks' master, which gives the 82.50 mW
+the same abstract models. The sign-off run of ``final-r12`` counts them on
+top of the SRAMs' own Liberty power of 28.46 mW, with the vector store at
+3 mW as it shares the window banks' master, which gives the 82.89 mW
 above, and we suggest the chip's power plan uses that figure.
 
 Share of the drop
@@ -326,7 +341,7 @@ In the chip, the drop of the chip's grid from its bumps down to the
 block's M9 straps adds to the drop inside the block. The block keeps its
 3% per rail only if the chip's budget leaves it that much. With a chip
 budget of 5% per rail, for example, the chip's grid may take at most 2%
-(14 mV at 0.70 V) down to the block's straps. The 1.46% of ``final-r10``
+(14 mV at 0.70 V) down to the block's straps. The 1.46% of ``final-r12``
 holds for feeds at the points above. If the chip feeds fewer straps, or
 feeds them farther apart, the drop inside the block rises. The chip's
 drop run should then take the block's DEF with its grid rather than the
@@ -365,10 +380,10 @@ Configuration ring
 
 Shared supplies
   Both instances hang on the same VDD and VSS. Each needs its 3% per rail,
-  with the chip's drop computed for both loads together, 165 mW on the
-  workload at TT by ``final-r10`` (82.50 mW each), with the macro figures
+  with the chip's drop computed for both loads together, 166 mW on the
+  workload at TT by ``final-r12`` (82.89 mW each), with the macro figures
   of the specification counted on top of the SRAMs' Liberty power
-  (estimates). The drop of ``final-r10`` is highest by the bank row along
+  (estimates). The drop of ``final-r12`` is highest by the bank row along
   the north edge, and feeds near the north edges help most.
 
 Checks of the views
@@ -378,8 +393,8 @@ Checks of the views
 ``flow/port_timing.tcl`` and ``flow/compare_models.py``) loads the views
 the way a chip would and writes its results to ``build/handoff``.
 ``HANDOFF_VIEWS`` names the views, by default ``build/views``. It runs in
-every ``make signoff`` with the project's own checks, and for
-``final-r10`` its table is kept in ``runs/final-r10_port_timing_midpoints.txt``.
+every ``make signoff`` with the project's own checks. For ``final-r12``
+its summary and verdict are kept in ``runs/final-r12_port_timing.txt``.
 
 Load
 ~~~~
@@ -398,10 +413,10 @@ copy of the LEF with the ``clk`` shape moved 1 um into the block.
 =======================  ==================================  ========
 figure                   value                               run
 =======================  ==================================  ========
-block pins reachable     711 of 711                          final-r10
-supply pins              VDD 19 and VSS 20 straps on M9      final-r10
-placement check          no fault                            final-r10
-global route of the top  711 nets, no overflow, 18,642 um    final-r10
+block pins reachable     711 of 711                          final-r12
+supply pins              VDD 19 and VSS 20 straps on M9      final-r12
+placement check          no fault                            final-r12
+global route of the top  711 nets, no overflow, 18,642 um    final-r12
 =======================  ==================================  ========
 
 Port timing
@@ -494,15 +509,18 @@ any arc at any point, when an arc is in only one of the two, or when a
 model is more than 5 ps pessimistic at the first point. It failed as it
 should on a copy of the ``func`` SS late model with one setup table 10 ps
 smaller, at the table points and in the middles
-(``make check-model-optimistic``, part of ``make handoff-views``).
+(``make check-model-optimistic``, part of ``make handoff-views``). The
+comparison of ``final-r12``:
 
 ======================  ===============  ============  ============  ============
 mode and corner         arcs each point  first point   table points  middles
 ======================  ===============  ============  ============  ============
-``func`` SS             1,740            0.01 to 0.02  0.01 to 2.26  0.01 to 2.07
-``func`` TT             1,740            0.01 to 0.02  0.01 to 3.02  0.01 to 2.37
-``func`` FF             1,740            0.01 to 0.02  0.01 to 2.86  0.01 to 2.49
-``shift`` SS, TT, FF    1,746            as ``func``   as ``func``   as ``func``
+``func`` SS             1,740            0.01 to 0.02  0.01 to 2.12  0.01 to 2.16
+``func`` TT             1,740            0.01 to 0.02  0.01 to 3.00  0.01 to 2.38
+``func`` FF             1,740            0.01 to 0.02  0.01 to 2.75  0.01 to 2.91
+``shift`` SS            1,746            0.01 to 0.02  0.01 to 2.12  0.01 to 2.17
+``shift`` TT            1,746            0.01 to 0.02  0.01 to 3.00  0.01 to 2.38
+``shift`` FF            1,746            0.01 to 0.02  0.01 to 2.82  0.01 to 2.91
 ======================  ===============  ============  ============  ============
 
 The figures are the pessimism of the model over flat timing in ps, least
@@ -519,41 +537,41 @@ point and up to 86 ps at 32 fF, on ``cur_ready`` at SS (*Release 1.1:
 hand-off views of the released layout*, section *Correction*).
 
 The table below gives the worst flat figure of each interface
-at SS at the first point, from ``build/handoff/port_timing.txt``
-(``runs/final-r10_port_timing_midpoints.txt``).
+at SS at the first point, from ``build/handoff/port_timing.txt`` of
+``final-r12``.
 
 =====================  =====  ========  ========  ========  ========
 interface, ``func``    ports  setup     hold      latest    earliest
 =====================  =====  ========  ========  ========  ========
-fetch                  130    22.2      323.6     716.3     613.5
-current block          66     48.5      391.5     662.5     567.8
-seed                   64     -69.6     328.8     605.5     527.9
-result                 92     80.1      305.3     633.1     483.5
-filter                 26     29.2      308.8     585.4     486.4
-ring in and out        22     352.3     75.3      265.8     204.1
-scan                   34     -37.9     332.4     683.3     213.3
+fetch                  130    -2.1      326.9     627.5     541.4
+current block          66     -10.2     388.7     616.7     526.9
+seed                   64     28.3      335.1     613.2     537.6
+result                 92     61.1      337.8     620.4     472.5
+filter                 26     34.4      334.6     581.2     475.4
+ring in and out        22     318.9     71.7      253.5     197.8
+scan                   34     -15.9     370.5     679.3     204.8
 =====================  =====  ========  ========  ========  ========
 
-The ``func`` and ``shift`` figures agree on every functional port, since
-the port paths are the same and the budgets count from the clock edge.
-They differ on the resets, whose one-period bound becomes a setup time
-of 6,917.3 ps against the 8 ns ``ring_clk`` in ``func`` and of 30.2 ps
-at 10 ns in ``shift``, and on ``scan_en``, which has arcs in ``shift``
-alone.
+The ``func`` and ``shift`` figures agree within 0.01 ps on every
+functional port, since the port paths are the same and the budgets count
+from the clock edge. They differ on the resets, whose one-period bound
+becomes a setup time of 6,918.0 ps against the 8 ns ``ring_clk`` in
+``func`` and of 29.0 ps at 10 ns in ``shift``, and on ``scan_en``, which
+has arcs in ``shift`` alone.
 
 The chip still adds its own clock uncertainty and its own driver on each
 input, whose slew the tables take, and its own variation on its own paths.
 It should not derate the block's arcs again, since the models already
 carry the block's derates (``set_timing_derate`` on the block's cell at
 1.0 in a session that derates cells). The insertion delay in the models
-counts from an ideal edge at the clock pin, so it is 394.8 ps at SS, not
-the 458.6 ps of sign-off, which models the clock pin's driver with the
+counts from an ideal edge at the clock pin, so it is 392.3 ps at SS, not
+the 457.3 ps of sign-off, which models the clock pin's driver with the
 SDC's ``BUFx2``. A chip clock driver that gives a slower edge than 80 ps
 at the pin lies outside the tables, and the chip's timing run reports it.
 
 The characterisation reads the flow's extraction (``6_final.spef``), one
 file for every corner. Sign-off's extraction of each corner of
-``final-r9`` differs from it only in the date line.
+``final-r12`` differs from it only in the date line.
 
 Basis of the views
 ~~~~~~~~~~~~~~~~~~
@@ -576,13 +594,16 @@ between them and not at loads under 4 fF.
 Compact derivative
 ------------------
 
-The compact variant is the same netlist in a smaller outline, for chips
+The compact variant is the same design in a smaller outline, for chips
 that want the area back. It has the same ports, pin sides, modes, clocks
 and SDC, and its views are built by ``make VARIANT=compact views`` and
-committed under ``views/compact/``. The figures below come from run
-``compact-r3``, the release run of the variant
-(``runs/2026-12-24-release-1.2.rst``), which sign-off passes: the compact
-layout is **signed off** with release 1.2.
+committed under ``views/compact/``. The committed compact views and the
+figures below still come from run ``compact-r3``, the release run of the
+variant (``runs/2026-12-24-release-1.2.rst``), which sign-off passes. That
+layout is signed off with release 1.2, but its netlist comes from the RTL
+before commit e459490 and still holds the two faults of the ring crossing
+that the base no longer has. No compact layout of the present RTL has
+passed the routing stage yet (``runs/2026-12-25-crossing-fix.rst``).
 
 The outline is 190.728 x 127.170 um (24,254.9 um2, 80% of the base), with
 the core 2.16 um inside on each side. The pins keep their edges but move
@@ -608,13 +629,14 @@ What else differs from the base, both with sign-off's extraction:
 
 ===========================================  ===============  ===============
 figure                                       base             compact
+                                             (final-r12)      (compact-r3)
 ===========================================  ===============  ===============
-mean ``clk`` arrival at the registers, SS    490.2 ps         521.0 ps
-mean ``clk`` arrival at the registers, TT    360.9 ps         380.7 ps
-mean ``clk`` arrival at the registers, FF    288.6 ps         302.1 ps
-worst register clock slew, TT                31.8 ps          46.8 ps
-mean ``clk`` arrival in the models, SS       394.8 ps         421.5 ps
-power on the workload, TT                    82.50 mW         83.62 mW
+mean ``clk`` arrival at the registers, SS    488.8 ps         521.0 ps
+mean ``clk`` arrival at the registers, TT    359.8 ps         380.7 ps
+mean ``clk`` arrival at the registers, FF    287.9 ps         302.1 ps
+worst register clock slew, TT                27.7 ps          46.8 ps
+mean ``clk`` arrival in the models, SS       392.3 ps         421.5 ps
+power on the workload, TT                    82.89 mW         83.62 mW
 static drop, VDD / VSS, TT                   1.46% / 1.38%    1.03% / 1.23%
 ===========================================  ===============  ===============
 
@@ -623,9 +645,9 @@ The compact models are compared with flat timing at the same 25 points as
 the base's and are never optimistic there, at most 0.02 ps pessimistic at
 the first point and at most 2.99 ps anywhere
 (``runs/compact-r3_port_timing.txt``). A chip that balances its clock to
-the base must give the compact block about 27 ps more insertion at SS by
-the models (31 ps by the registers' mean arrival with sign-off's
-extraction). The compact block's own hold margin is thin at FF
-(+0.9 ps on one register pair of the merge and filter gate, against the
-base's +5.3 ps), so a chip that times the block flat should check hold
-inside it at FF in its own run.
+the base must give the compact block about 29 ps more insertion at SS by
+the models (32 ps by the registers' mean arrival with sign-off's
+extraction). The hold margin at FF is thin in both blocks, +0.9 ps on one
+register pair of the merge and filter gate in the compact block and
++1.6 ps from ``scan_in[12]`` in the base, so a chip that times either
+block flat should check hold inside it at FF in its own run.

@@ -57,6 +57,7 @@ compact-r3  GDS, sign-off pass   +26.0 ps    0           +0.9 ps     0         0
 final-r11   GDS, sign-off pass   +25.0 ps    0           +5.2 ps     0         0          n/a
 final-r12   GDS, sign-off fail   +36.7 ps    0           +3.8 ps     0         0          17,165 um2 (60%)
 compact-r4  ECO route, stopped   +20.5 ps    0           +4.8 ps     0         1          n/a
+compact-r5  ECO repair, stopped  +20.5 ps    0           +4.8 ps     0         3          n/a
 ==========  ===================  ==========  ==========  ==========  ========  =========  ==================
 
 The misses of ``grt-r1``, ``cts-r2`` and ``grt-r3`` are all in the
@@ -130,4 +131,7 @@ mends two faults of the ring crossing in the RTL. ``final-r12`` failed
 sign-off only on ``rebuilt``, since the committed views were those of the
 layout before. ``compact-r4`` was stopped after its routing stage, whose
 ECO route kept one router violation against the edge of bank 4 through
-all 64 iterations (record ``2026-12-25-crossing-fix.rst``).
+all 64 iterations. ``compact-r5`` repeated it with a repair of such nets
+in the ECO round (commit e93aa4b), which routed them again at the same
+three spots, and was stopped; the repair was reverted (record
+``2026-12-25-crossing-fix.rst``).

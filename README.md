@@ -8,179 +8,141 @@ reference picture alone. It also flags the block edges on the virtual
 boundary for the loop filter. The block is hardened flat on ASAP7 at
 900 MHz with eleven SRAM macros.
 
-![Routed layout, run final-r10](runs/brezice_gdr_routed.png)
+![Routed layout, run final-r12](runs/brezice_gdr_routed.png)
 
-![Routed layout of the compact variant, run compact-r3](runs/brezice_gdr-compact_routed.png)
+## Where it stands
 
-**Release 1.2** (tag `v1.2`, release commit db75e2f). Both variants are
-**signed off**. Release 1.2 adds two things to release 1.1. First, a compact variant
-(`make VARIANT=compact`) builds the same netlist in a die of 190.728 x
-127.170 um, 80% of the base's area, with the eight window banks as a
-block of two rows in the north-east corner (`doc/implementation.rst`,
-section *Compact derivative*). Its run compact-r3, a clean
-`make signoff VARIANT=compact SIGNOFF_FLAGS=--record` from a fresh clone
-of commit 6171b64, passed every check but `rebuilt`, which compared the
-new models with those of the earlier compact-r2; the record commit
-carries compact-r3's models, and the release run on it ended
-**SIGNOFF PASS**. Every project script passed. Second, the hand-off models
-of both variants are rebuilt after the review of release 1.1: compared
-with flat timing at the table points and at the middle of every interval,
-in both modes at every corner, none is optimistic. The base keeps the
-layout of release 1.1: its clean run final-r11 from the same commit
-repeated final-r10 at every stage, its views have the manifest of the
-final-r10 layout's views file for file, and its sign-off ended SIGNOFF
-PASS with `rebuilt` passing; its release run on the record commit ended
-**SIGNOFF PASS** as well (`runs/2026-12-24-release-1.2.rst`).
+The RTL is that of commit e459490, which mends two faults of the crossing
+between the ring and the core (see *RTL freeze* below). The base was laid
+out again from it and is signed off. The compact variant's layout of it
+did not finish.
 
-**Release 1.1** (tag `v1.1`). The block is **signed off**. Run final-r10 is
-a clean `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
-7a73432 (build folder empty, nothing reused, 12 threads, 2 hours 6
-minutes). It built the layout and the hand-off views, and sign-off ended
-**SIGNOFF PASS** with `rebuilt` among the 29 passed checks, so the views
-committed in `views/` equal those built from the signed-off layout;
-`record` wrote the figures of `runs/signoff.csv`, which came out
-unchanged. Every project script passed: scan shift, four-state reset, idle
-power, Vt mix, the floorplan and scan plan check, the withdrawn-macro
-check and the hand-off views check. The release commit adds only the run
-records and the documents of the released layout to 7a73432. Its release
-run, `signoff run --release` on a fresh clone of it with the build folder
-of final-r10, ended **SIGNOFF PASS** with 30 checks passing, `rebuilt` and
-`record` among them (`runs/2026-12-24-release-1.1.rst`; the manifest of
-every view built is `runs/final-r10_views_manifest.txt`). The release
-commit's own layout was not built again, since it changes no input of the
-flow or of sign-off.
+**Base: signed off.** Run final-r12, a clean `make signoff
+SIGNOFF_FLAGS=--record FLOW_CORES=12` of commit e459490, built the layout
+and the hand-off views and passed every sign-off check but `rebuilt`,
+which compared the new views with the earlier layout's, and every project
+script. Its views and figures are committed in 8413743, and `signoff run
+signoff/brezice_gdr.toml` on a clean checkout of that commit, with the
+build folder of final-r12, ended **SIGNOFF PASS** with 30 checks passing,
+`lock`, `rebuilt` (13 of 13) and `record` among them
+(`runs/2026-12-25-crossing-fix.rst`).
 
-Release 1.1 changes only the hand-off against 1.0. The layout is that of
-release 1.0 (final-r8), which final-r9 and final-r10 repeated to the
-figure. The Liberty models are a late and an early model for each mode
-and corner, written from the block's flat timing with the block's
-derates. Their tables have three points on each axis (0, 40 and 80 ps of
-slew, 4, 18 and 32 fF of load) and cover the flat timing in the middle of
-every interval, and every `make signoff` compares them arc by arc with
-flat timing at those 25 points: none is optimistic, none is more than
-0.02 ps pessimistic at the first point and none more than 3.02 ps
-anywhere (`doc/integration.rst`, section *Port timing*). Their pins carry
-the tables' range as `max_transition` and `max_capacitance`. The models
-first released with 1.1 were measured with two faults and were up to
-86 ps optimistic; they have been rebuilt from the same layout
-(`runs/2026-12-24-release-1.1.rst`, section *Correction*). The `shift`
-mode has models of its own, with arcs for the scan ports and `scan_en`.
-The views are committed under `views/` and checked by sign-off, the LVS
-netlist with supplies and physical cells is among them, and the
-integration notes and results describe the released layout alone.
+**Compact: open.** No compact layout of the present RTL is finished. Its
+runs compact-r4 (commit e459490) and compact-r5 ended the routing stage's
+ECO route with M3 spacing violations between two long nets and the bottom
+edge of bank 4 and were stopped; a repair of such nets in the ECO round
+(compact-r5) left the same three spots and was reverted. `views/compact`
+still holds the LEF and models of compact-r3, a layout of the RTL before
+e459490, and `signoff/pending` lists `routing` and `rebuilt` under
+`brezice_gdr-compact` (`runs/2026-12-25-crossing-fix.rst`). The compact
+figures below are those of compact-r3.
+
+The ECO round is part of `make route` and runs on every layout. No ECO or
+metal-change script is tied to one layout, so none is kept outside the
+flow.
+
+Releases: `v1.2` (db75e2f) and `v1.1` hold the layouts of the RTL before
+e459490, with the records `runs/2026-12-24-release-1.2.rst` and
+`runs/2026-12-24-release-1.1.rst`. They carry the two crossing faults.
 
 ## Base against compact
 
 | figure | base | compact |
 |---|---|---|
 | die area | 30,354 um2 | 24,255 um2 |
-| utilization at floorplan, after routing | 53.9%, 59.2% | 67.9%, 74.2% |
-| placed cells, hold buffers | 52,145, 4,402 | 51,457, 3,386 |
-| wire length | 414,761 um | 454,714 um |
-| setup at SS | +29.1 ps | +19.0 ps |
-| hold at SS, TT, FF | +18.2, +12.5, +5.3 ps | +26.0, +10.7, +0.9 ps |
-| mean clock arrival, SS; port skew, SS | 490.2 ps; 45.9 ps | 521.0 ps; 49.7 ps |
-| power at TT; idle share | 82.50 mW; 10.52% | 83.62 mW; 10.08% |
+| utilization at floorplan, after routing | 54.5%, 60% | 67.9%, 74.2% |
+| placed cells, hold buffers | 52,434, 3,524 | 51,457, 3,386 |
+| wire length | 421,594 um | 454,714 um |
+| setup at SS | +41.1 ps | +19.0 ps |
+| hold at SS, TT, FF | +9.5, +8.4, +1.6 ps | +26.0, +10.7, +0.9 ps |
+| mean clock arrival, SS; port skew, SS | 488.8 ps; 54.9 ps | 521.0 ps; 49.7 ps |
+| power at TT; idle share | 82.89 mW; 10.93% | 83.62 mW; 10.08% |
 | drop VDD / VSS at TT | 1.46% / 1.38% | 1.03% / 1.23% |
-| SLVT share | 13.7% | 14.0% |
-| `make signoff` run time | 2 h 6 min | 2 h 41 min (beside final-r11 on the same cores) |
-| run | final-r10 (commit 7a73432); final-r11 (commit 6171b64) repeats it | compact-r3 (commit 6171b64) |
+| SLVT share | 15.3% | 14.0% |
+| RTL | e459490 (present) | before e459490 (release 1.2) |
+| run | final-r12 (commit e459490), signed off | compact-r3 (commit 6171b64), signed off in release 1.2 |
 
 `doc/results.rst`, section *Base against compact*, says where each figure
 comes from.
 
 ## Targets and results
 
-All figures are from final-r10, the release run of release 1.1, unless
-the row says otherwise. Its layout and figures are those of final-r8
-(release 1.0) and final-r9.
+All figures are from final-r12 and its sign-off run unless the row says
+otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 900 MHz, setup slack >= 0 | +29.1 ps (func, SS); shift +5.47 ns | final-r10, sign-off |
-| hold at SS, TT and FF | slack >= 0 in both modes | +18.2 ps, +12.5 ps, +5.3 ps | final-r10, sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 900 MHz, setup slack >= 0 | +41.1 ps (func, SS); shift +5.50 ns | final-r12, sign-off |
+| hold at SS, TT and FF | slack >= 0 in both modes | +9.5 ps, +8.4 ps, +1.6 ps | final-r12, sign-off |
 | block throughput | one block every 36 cycles | 36.00 cycles | bench `workload` (sign-off `bench`) |
 | window read latency | 2 cycles, bank mux included | 2 on all 20,480 reads of the workload | unit bench on the workload run |
 | pass loop | at most 9 cycles | 9 on all 1,920 loops of the workload | unit bench on the workload run |
-| placed instances | about 50,000 | 52,145 cells (4,402 of them hold buffers), 11 macros | final-r10, sign-off |
-| outline | 3:2 at 54% starting utilization | die 212.922 x 142.560 um (30,354 um2), 59.2% after routing | final-r10, sign-off `goals` |
-| signal layers | M1 to M7, M8 and M9 power only | `routing` passes | final-r10, sign-off `routing` |
-| clock slew | at most 60 ps at TT | 31.8 ps worst of 9,005 register clock pins | final-r10, sign-off `clocks` |
-| port skew | at most 55.6 ps from the mean clock arrival | 45.9 ps at SS, none of 1,049 `clk` port registers over | final-r10, sign-off `clocks` |
-| data slew and load | the kit's limits | no miss | final-r10, sign-off `electrical` |
-| RTL to netlist | every register proved | `rtl` and `equiv` pass | final-r10, sign-off |
-| router violations and DRC | none | 0; `routing`, `drc` and `lvs` pass | final-r10, sign-off |
-| static IR drop | at most 3% per rail | VDD 1.46% (10.2 mV), VSS 1.38% (9.7 mV) at TT, with the specification's macro power (estimate) | final-r10, sign-off `ir` |
-| power on the workload | | 82.50 mW at TT, 65.47 mW of it in the SRAMs (estimate) | final-r10, sign-off `power` |
-| idle power | at most 15% of full load | 10.52% of the standard-cell power | final-r10, own check |
-| Vt mix | SLVT on at most 28% of instances | 13.7% | final-r10, own check |
-| withdrawn macro | no fakeram7_256x256 | none in either netlist, the DEF, the LEF set or the GDS | final-r10, own check |
-| scan | 16 core chains and one ring chain | 16 of 552 to 553 flops and a ring chain of 158, each shifts in simulation of the final netlist | final-r10, own check |
-| reset | no unknown control output after reset | none | four-state simulation (final-r10, CI) |
-| hand-off timing models | never optimistic against flat timing, at most 5 ps pessimistic at the chip's likely point | 261,450 arcs of `func` and `shift` at SS, TT and FF compared at the 9 table points and 16 middles: none optimistic, 0.01 to 0.02 ps pessimistic at the first point, at most 3.02 ps elsewhere | final-r10 layout, `make handoff-views` |
-| hand-off views | the committed views equal those of the signed-off layout | `rebuilt` passes for the LEF and 12 Liberty models | final-r10, sign-off `rebuilt` |
-| coverage and mutants | the bars of the limits | 100% of lines and branches; `mutants` passes, the survivor proved equivalent | sign-off `coverage`, `mutants`; `tests/formal` |
+| placed instances | about 50,000 | 52,434 cells (3,524 of them hold buffers), 11 macros | final-r12 |
+| outline | 3:2 at 54% starting utilization | die 212.922 x 142.560 um (30,354 um2), 60% after routing | final-r12, sign-off `goals` |
+| signal layers | M1 to M7, M8 and M9 power only | `routing` passes | final-r12, sign-off `routing` |
+| clock slew | at most 60 ps at TT | 27.7 ps worst of 9,022 clock pins | final-r12, sign-off `clocks` |
+| port skew | at most 55.6 ps from the mean clock arrival | 54.9 ps at SS, none of 1,046 `clk` port registers over | final-r12, sign-off `clocks` |
+| data slew and load | the kit's limits | no miss | final-r12, sign-off `electrical` |
+| RTL to netlist | every register proved | `rtl` and `equiv` pass | final-r12, sign-off |
+| router violations and DRC | none | 0; `routing`, `drc` and `lvs` pass | final-r12, sign-off |
+| static IR drop | at most 3% per rail | VDD 1.46% (10.2 mV), VSS 1.38% (9.7 mV) at TT, with the specification's macro power (estimate) | final-r12, sign-off `ir` |
+| power on the workload | | 82.89 mW at TT, 65.46 mW of it in the SRAMs (estimate) | final-r12, sign-off `power` |
+| idle power | at most 15% of full load | 10.93% of the standard-cell power | final-r12, own check |
+| Vt mix | SLVT on at most 28% of instances | 15.3% | final-r12, own check |
+| withdrawn macro | no fakeram7_256x256 | none in either netlist, the DEF, the LEF set or the GDS | final-r12, own check |
+| scan | 16 core chains and one ring chain | 16 of 553 or 554 flops and a ring chain of 158, each shifts in simulation of the final netlist | final-r12, own check |
+| reset | no unknown control output after reset | none | four-state simulation (final-r12, CI) |
+| crossings | data held stable while the request is high | every `STATUS` write takes a word at least 19.56 ns old, with core resets of one and three edges at 400 phases each | `make check-crossing` (CI) |
+| hand-off timing models | never optimistic against flat timing, at most 5 ps pessimistic at the chip's likely point | 261,450 arcs of `func` and `shift` at SS, TT and FF compared at the 9 table points and 16 middles: none optimistic, 0.01 to 0.02 ps pessimistic at the first point, at most 3.00 ps elsewhere | final-r12 layout, `make handoff-views` |
+| hand-off views | the committed views equal those of the signed-off layout | `rebuilt` passes for the LEF and 12 Liberty models | sign-off on 8413743 with final-r12's build |
+| coverage and mutants | the bars of the limits | 100% of lines and branches by the design's bench alone; 30 of 30 and 20 of 20 mutants caught | sign-off `coverage`, `mutants` |
 
 Figures through an SRAM rest on the kit's typical-only SRAM views and are
-estimates. `doc/results.rst` holds the detailed tables of the released
-layout, `runs/final-r10_clocks.txt` its clock figures at each corner,
-`runs/final-r10_drop_*.png` its drop maps and
-`runs/final-r10_port_timing_midpoints.txt` the comparison of its models with flat
+estimates. `doc/results.rst` holds the detailed tables of the present
+layouts, `runs/final-r12_clocks.txt` the base's clock figures at each
+corner, `runs/final-r12_drop_*.png` its drop maps and
+`runs/final-r12_port_timing.txt` the comparison of its models with flat
 timing. The notes for chip integration are in `doc/integration.rst`.
 
 ## What is closed and what is open
 
-Closed in release 1.1: every check of the sign-off command, with an empty
-pending list and the views checked as rebuilt, every project script, and
-the hand-off views of the released layout with timing models that are
-never optimistic at the compared points. Release 1.0 closed the layout:
-the clock pass (`runs/2026-12-23-clock-balance.rst`) closed clock slew and
-the flow's `scan_en` timing, the widened gate balance of commit 688da97
-closed port skew (`runs/2026-12-23-signoff-pass.rst`), and the ECO round's
-setup repair closed the setup miss of release-r1. Earlier passes closed
-hold at every corner, the idle power check and IR with the specification's
-macro power (`runs/2026-12-23-closure.rst`).
+Closed since release 1.2: the two faults of the ring crossing, each with a
+test that failed on the RTL before e459490 and passes on it (the bench's
+run `picture_set` and `make check-crossing`), and the base laid out and
+signed off again on the mended RTL. Release 1.0 and 1.1 closed the layout
+flow (`runs/2026-12-23-clock-balance.rst`,
+`runs/2026-12-23-signoff-pass.rst`, `runs/2026-12-23-closure.rst`) and the
+hand-off models (`runs/2026-12-24-release-1.1.rst`), and release 1.2 the
+compact outline and the leaf balance of the clock stage
+(`runs/2026-12-24-leaf-balance.rst`).
 
-Closed in release 1.2: the compact variant, signed off at 24,255 um2
-with every check of the sign-off command and every project script. Its
-last failing item, the port skew of compact-r2 (75.7 ps), closed with the
-leaf balance of the clock stage at commit 6171b64
-(`runs/2026-12-24-leaf-balance.rst`), and reads 49.7 ps in compact-r3.
-The hand-off models of both variants are compared at the middle of every
-interval as well as at the table points, carry their range as
-`max_transition` and `max_capacitance`, and the GDS and SPEF are written
-without their dates and the characterisation tables without the build
-folder's path, so that a manifest repeats (`doc/integration.rst`).
-
-Open: nothing on the pending list, which is empty for both sign-off
-names.
+Open: the compact variant on the present RTL (see *Where it stands*),
+with its two rows on the pending list. The base's pending list is empty.
 
 Known weaknesses, none of them a failing check:
 
-- the compact variant's hold margin at FF is +0.9 ps, on one register
-  pair of the merge and filter gate; the ECO round repairs to a 5 ps
-  target and left three endpoints under it in compact-r3;
-- the compact variant's detailed route did not repeat between the first
-  start of its release run, on an earlier machine, and compact-r3 (ECO
-  round after: +25.4 / +4.1 ps against +26.0 / +0.9 ps); the first
-  start's logs were lost with that machine
-  (`runs/2026-12-24-release-1.2.rst`);
-
-- detailed routing repeated in four of the five clean runs that routed
-  the present placement at 12 threads (release-r1, final-r8, final-r9 and
-  final-r10 reach the ECO round with the same figures), and parted only in
-  final-r7, whose records show it first in the figures ahead of the ECO
-  round; that run's logs are gone, so its cause is not known
-  (`runs/2026-12-24-release-1.1.rst`);
+- the base's margins are thin after the new layout: hold +1.6 ps at FF on
+  `scan_in[12]` to a scan input of `u_seed_intake.first_q[5]_reg`, and
+  port skew 54.9 ps against the limit of 55.6 ps at SS; the ECO round
+  repairs hold to a 5 ps target on the flow's extraction and left two
+  endpoints under it; the flow and sign-off count the input budgets from
+  different reference registers, which accounts for the 4.4 ps between
+  their setup figures and may account for the hold gap as well;
+- the run `picture_set` is an extra bench of the sign-off configuration,
+  because the command takes twelve runs in the design's bench; coverage
+  and mutants run it, but a release judges only the twelve;
+- detailed routing did not always repeat between clean runs of the same
+  inputs (final-r7 against final-r8 to final-r10, and the compact release
+  run of release 1.2 between two machines); the logs of those runs are
+  gone, so the cause is not known (`runs/2026-12-24-release-1.1.rst`,
+  `runs/2026-12-24-release-1.2.rst`);
 - the models were compared with flat timing at the table points and the
   middles of their intervals only, not between those points and not at
   loads under 4 fF;
-- hold at FF has 5.3 ps of margin, and the block holds 4,402 hold buffers;
 - OpenSTA in this installation keeps a driving cell after `set_drive 0`,
   and on a port without one `set_drive 0` holds the slew at 0 ps whatever
   `set_input_transition` says; without it `set_input_transition` sets the
-  port's slew (`tests/handoff/input_transition.tcl`). Release 1.0's models
-  carried the SDC's `BUFx2` driver in every arc for that reason.
+  port's slew (`tests/handoff/input_transition.tcl`).
 
 ## RTL freeze
 
@@ -214,12 +176,13 @@ It runs the unit latency benches, the status crossing bench, the
 four-state reset simulation, the sign-off command's function checks
 (`lock`, `design`, `bench`, `coverage`, `mutants`, where the last two also
 run the bench's thirteenth run `picture_set`, an extra bench of the
-sign-off configuration because the command takes twelve runs at most) beside the flow through global placement, the floorplan and
-scan check and the withdrawn-macro check for both floorplans (base and
-compact), the compact floorplan held to the base's targets, which must
-fail (`make flow-check-mismatch`), and `signoff run --early` on the base's
-placed database. `VARIANT=compact` on any flow, view or sign-off target
-below builds or checks the compact variant in its own folders, under the
+sign-off configuration because the command takes twelve runs at most)
+beside the flow through global placement, the floorplan and scan check and
+the withdrawn-macro check for both floorplans (base and compact), the
+compact floorplan held to the base's targets, which must fail (`make
+flow-check-mismatch`), and `signoff run --early` on the base's placed
+database. `VARIANT=compact` on any flow, view or sign-off target below
+builds or checks the compact variant in its own folders, under the
 sign-off name `brezice_gdr-compact`. Other targets:
 
 | target | what it does |
@@ -236,14 +199,16 @@ sign-off name `brezice_gdr-compact`. Other targets:
 
 Everything is written under `build/`. A clean `make signoff` took 1 hour
 and 38 minutes with `FLOW_CORES=12` (final-r7, before the views were part
-of it), and 2 hours 6 minutes with the hand-off views (final-r10).
+of it), 2 hours 6 minutes with the hand-off views (final-r10), and 3 hours
+59 minutes for final-r12, whose OpenROAD process was stopped for 1 hour 36
+minutes while a compact route held the memory.
 
 ## What it needs
 
 - `signoff`, the sign-off command of this machine. Only its SIGNOFF PASS
   counts as signed off.
 - OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD,
-  Yosys with `read_slang`, SymbiYosys, Verilator 5, Icarus Verilog 13 and
+  Yosys with `read_slang`, Verilator 5, Icarus Verilog 13 and
   KLayout.
 - Python 3 with NumPy (`requirements.txt`).
 - ImageMagick `convert`, only to scale the routed picture (`make routed-image`).
