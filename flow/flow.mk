@@ -63,8 +63,10 @@ PLACE_INPUTS = $(FLOORPLAN_ODB) $(FLOW_COMMON) flow/scan_stitch.tcl flow/scan_pr
 	flow/hooks/global_place_post.tcl flow/hooks/detail_place_post.tcl
 CTS_INPUTS = $(PLACED_ODB) $(FLOW_COMMON) flow/backend.mk flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl flow/scan_reorder.tcl flow/scan_procs.tcl \
 	flow/hooks/clock_procs.tcl
-GRT_INPUTS = $(CTS_ODB) $(FLOW_COMMON) flow/route.mk flow/hooks/clock_procs.tcl $(wildcard flow/hooks/grt_*.tcl)
-ROUTE_INPUTS = $(GRT_ODB) $(FLOW_COMMON) flow/route.mk flow/eco_extract.tcl flow/hooks/clock_procs.tcl $(wildcard flow/hooks/drt_*.tcl)
+VARIANT_HOOKS := $(wildcard flow/hooks/$(VARIANT)_*.tcl)
+GRT_INPUTS = $(CTS_ODB) $(FLOW_COMMON) flow/route.mk flow/hooks/clock_procs.tcl $(wildcard flow/hooks/grt_*.tcl) $(VARIANT_HOOKS)
+ROUTE_INPUTS = $(GRT_ODB) $(FLOW_COMMON) flow/route.mk flow/eco_extract.tcl flow/hooks/clock_procs.tcl $(wildcard flow/hooks/drt_*.tcl) \
+	$(VARIANT_HOOKS)
 FINAL_INPUTS = $(ROUTED_ODB) $(FLOW_COMMON) flow/finish.mk flow/hooks/clock_procs.tcl $(wildcard flow/hooks/final_*.tcl)
 
 define refresh_stamp

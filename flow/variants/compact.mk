@@ -21,3 +21,8 @@ export BREZICE_ROW_GAP_UM = 0.96
 
 # The logic fills 47% of the room outside the macros at global placement
 export PLACE_DENSITY = 0.65
+
+# No M2-M4 global routing along the bank block's south edge, in global route
+# and in the ECO round of the detailed-route stage
+export PRE_GLOBAL_ROUTE_TCL = flow/hooks/compact_grt_pre.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/hooks/compact_bank_edge.tcl
