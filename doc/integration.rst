@@ -111,15 +111,33 @@ clock         period    edge   position (um)        run
 ============  ========  =====  ===================  ========
 
 The two clocks are asynchronous to each other, and both trees are built
-inside the block from its clock pins. The function holds at any ratio of
-the two clocks, each no faster than its rated period, because every
-crossing is a level or a four-phase handshake through two-flop
-synchronizers (*Brezice-GDR specification*, section *Clocking*). The ratio
-changes only how long a crossing takes. One promise rests on those times,
-that a ``PICTURE`` beat taken after a read of ``COMMIT`` has returned 0
-applies the committed set. It holds at the ratios that *Brezice-GDR
-specification*, section *Configuration*, gives, the rated clocks among
-them.
+inside the block from its clock pins. Every crossing is a level or a
+four-phase handshake through two-flop synchronizers (*Brezice-GDR
+specification*, section *Clocking*). The ratio of the two clocks, each no
+faster than its rated period, changes how long a crossing takes, and two
+promises rest on those times. Each holds only at some ratios:
+
+==================================================  ===========================================  ===================
+promise                                             holds while                                  at the rated clocks
+==================================================  ===========================================  ===================
+a ``PICTURE`` beat taken after a read of            3 ``clk`` cycles are shorter than 2 ring     3.33 ns against
+``COMMIT`` has returned 0 applies the committed     cycles (*Brezice-GDR specification*,         16 ns
+set                                                 section *Configuration*)
+``STATUS`` holds a state that the core held, also   5 ``clk`` cycles are no longer than 1 ring   5.56 ns against
+after a core reset that meets a pull in flight      cycle                                        8 ns
+==================================================  ===========================================  ===================
+
+The second condition comes from the status return. After a core reset
+that meets a pull in flight, the core can reload the status word four
+``clk`` cycles after a ring edge and the ring side write it one ring cycle
+after that edge. The crossing's max-delay constraint gives the status data
+one ``clk`` cycle to settle, so the ring cycle must last at least five
+``clk`` cycles. With ``ring_clk`` at 8 ns this allows ``clk`` periods up to
+1.6 ns. At a slower ``clk``, the ring side can write ``STATUS`` after such
+a reset from a word that is still settling, so the register can read a
+torn or metastable value. Both conditions hold at the rated clocks, and
+*Verification*, section *Own checks*, gives the status crossing bench's
+runs on either side of the second.
 
 The next table gives the insertion delay of both trees in three forms.
 Sign-off's mean arrival at the registers is what the port budgets rest on,

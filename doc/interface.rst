@@ -215,9 +215,9 @@ addr     name               access  reset      bits
 Registers 0x01 to 0x04 are shadow registers: reads return what was
 written. A write to ``COMMIT`` copies them into the committed set and sets
 the commit flag, whatever data it carries. A ring reset sets the flag, so
-``COMMIT`` reads 1 until the core has pulled the defaults. A ``PICTURE``
-beat applies the set that the core last pulled before the beat moved
-through the seed port (specification, *Configuration*).
+``COMMIT`` reads 1 until a pull copies the defaults after the reset. A
+``PICTURE`` beat applies the set that the core last pulled before the beat
+moved through the seed port (specification, *Configuration*).
 
 ``STATUS`` is refreshed by a continuous status handshake from the core, so
 it lags the core by a few ring cycles. Its picture count is the number of

@@ -345,14 +345,19 @@ the results of the two contexts leave 9 cycles apart, and then
 Blocks enter the contexts in stream order and leave them in the same order.
 
 While both outputs are ready, ``result_valid`` rises at most
-``18 * PASSES + 21`` cycles (93 at four passes) after the block's last
+``18 * PASSES + 23`` cycles (95 at four passes) after the block's last
 input. That input is its ``SEED`` beat, its last current block row, its
-last ``MERGE`` beat or the write that completes strip ``T``, or the
-previous block's result if that comes later. A context can start a block
-once every 18 cycles, so the longest case is a strip that completes just
-after that point. It takes 18 cycles to the next start, 1 to the first
-read, ``2 * 9 * PASSES`` for the passes and 2 through the result queue to
-the output register.
+last ``MERGE`` beat or the last beat of strip ``T`` that the fetch port
+takes, or the previous block's result if that comes later. The longest
+case is the strip's last beat. It waits one cycle in the port's input
+buffer and one in the write buffer, so the write that completes the strip
+comes 2 cycles after it. That write never waits for a cycle without a
+read, because a block that still read the banks then would return its
+result after the beat, and that result would be the later input. A
+context can start a block once every 18 cycles, so a strip that completes
+just after that point waits 18 cycles for the next start. Then it takes 1
+cycle to the first read, ``2 * 9 * PASSES`` for the passes and 2 through
+the result queue to the output register.
 
 Window read
 ~~~~~~~~~~~
@@ -432,13 +437,39 @@ the request rise and holds the copy until the next request, so the core
 captures stable data on the synchronized acknowledge. Status returns by a
 second handshake that runs all the time. The core loads its status word
 with its request and holds it stable while the request is high, and the
-ring side writes ``STATUS`` on the rising edge of its synchronized request.
+ring side writes ``STATUS`` on the rising edge of its synchronized request,
+more than two ring cycles after the word was loaded. Each reset goes
+through its own two-flop synchronizer and every register uses the
+synchronized reset synchronously.
+
 A core reset clears the status request, and no status word is loaded after
-it until the first pull after the reset has completed. That pull's round
-trip takes the ring side past two of its edges with the status request
-low, so the ring side holds no older request that it could still capture.
-Each reset goes through its own two-flop synchronizer and every register
-uses the synchronized reset synchronously.
+it until the first pull after the reset has completed. A pull that starts
+after the reset needs a full round trip, which takes the ring side past
+two of its edges with the status request low, and the status handshake
+then starts afresh. A pull in flight at the reset can complete at once
+instead. The ring side has not seen the old pull request fall, so its
+acknowledge of the old pull, given at its next edge or already before the
+reset, also answers the request that the core raises after the reset. The
+core captures the copy and reloads the status word up to four ``clk``
+cycles after the ring edge of that acknowledge (two synchronizer flops,
+the capture and the load). If the ring side had sampled the status request
+high before the reset, it writes ``STATUS`` one ring cycle after that
+edge, under that older request and from the reloaded word. The word is
+then loaded at least one ring cycle less four ``clk`` cycles before the
+write, 3.56 ns at the rated clocks.
+
+While three ``clk`` cycles are shorter than one ring cycle, as at the
+rated clocks, the status handshake stays one request out of step after
+such a write, until a later core reset that meets no pull in flight. The
+ring side then answers every request one request late and writes
+``STATUS`` every two ring cycles, each time from a word that the core
+reloaded two to three ``clk`` cycles after the ring edge before the write.
+At the rated clocks that word is at least 4.67 ns old. In both cases
+``STATUS`` holds a state that the core held, as long as the word is loaded
+at least one ``clk`` cycle before the write, which is the time that the
+crossing's max-delay constraint gives the status data path. *Brezice-GDR
+integration*, section *Clocks*, gives the clock ratios at which this
+holds.
 
 Full scan uses 16 core chains and one ring chain, stitched by location
 after placement. No chain crosses a clock domain, and synchronizer flops

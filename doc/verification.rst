@@ -77,18 +77,41 @@ top-level bench fails the run, or when an output was held back. Both were
 seen to fail with the bound moved by a plusarg (``+latency=3``,
 ``+max_loop=8``) and with their probes cut so that nothing was measured.
 
-``tests/crossing/run_status_crossing.sh`` runs ``config_sync`` in Icarus
-Verilog with ``clk`` at 1.111 ns and ``ring_clk`` at 8 ns, a status word
-that changes every few cycles, and a ring side that commits sets. It
-applies 400 core resets of one ``clk`` edge and 400 of three edges, at
-phases 173 ps apart against ``ring_clk``, and a run without resets, and
-measures for every ``STATUS`` write the time since the held word last
-changed. It fails when any write takes a word younger than one ring period,
-because the ring side needs two of its edges to see a request and a word
-loaded with its request is always older than that. On the present RTL the
-2,228 writes take words at least 19.56 ns old (20.67 ns without resets).
-On the RTL before commit e459490 it fails: 206 of 2,256 writes took a word
-younger than 8 ns, the closest 6 ps before its capture.
+``tests/crossing/run_status_crossing.sh`` (``make check-crossing``) runs
+``config_sync`` in Icarus Verilog with ``clk`` at 1.111 ns and ``ring_clk``
+at 8 ns, status inputs that change at every ``clk`` edge, and a ring side
+that commits sets. After 4,000 ring cycles without resets it applies four
+groups of 400 core resets, at phases 173 ps apart. The first two groups
+hold the reset for one ``clk`` edge and for three, while the ring side
+commits a set every 37 of its cycles. The other two do the same during a
+pull, for which the ring side commits a set 0 to 5 of its edges after a
+``STATUS`` write, so that the pull meets every step of the status
+handshake, and the reset follows the edge at which the ring side sees the
+pull request. For every ``STATUS`` write the bench measures the time since
+the held word last changed, and it counts a word younger than two ring
+periods as one loaded after the request that the write answers. It fails
+when a write takes a word younger than one ring period less four ``clk``
+periods, the figure of *Brezice-GDR specification*, section *Clocking*, or
+younger than one ``clk`` period. At the rated clocks the bar is 3.556 ns.
+It also fails when fewer than 100 resets of either pull group let the pull
+complete within two ring periods of the release, since only a pull in
+flight completes that soon. Arguments to the script go to the simulation,
+and ``+clk_period=NS`` and ``+bar=NS`` set the core clock and the bar.
+
+On the present RTL the 5,265 writes take words at least 3.559 ns old, with
+691 of the 800 resets during a pull completing it at once and 846 writes
+made under an older request. Without resets and with the first two groups
+the closest words are 20.67 and 19.56 ns old. The bench fails with
+``+bar=3.6`` (4 writes younger, the closest 3.559 ns). It fails with
+``+clk_period=1.7``, where five ``clk`` cycles exceed a ring cycle (64 of
+5,521 writes younger than 1.7 ns, the closest 1.213 ns), and with
+``+clk_period=2.0`` (358 of 6,622, the closest 0.863 ns). It passes with
+``+clk_period=1.5``, whose closest word, 2.113 ns old, clears the bar of 2
+ns. On the RTL before commit e459490 it fails at the rated clocks, where
+211 of 7,162 writes took a word younger than 3.556 ns, the closest 6 ps
+before its capture. A copy of the bench whose resets come three ring edges
+later, after the pull has completed, fails because no reset of the pull
+groups meets a pull in flight.
 
 ``tests/fourstate/run_fourstate.sh`` runs the block in Icarus Verilog with
 four-state values. It holds both resets for a few cycles and fails when a
@@ -166,8 +189,11 @@ Known limits of the tests
 * ``picture_set`` runs outside the design's own bench, so a release judges
   the configuration timing of ``PICTURE`` beats only through
   ``ring_registers``, whose beats are released with the port idle.
-* The status crossing bench judges ``config_sync`` alone at the rated
-  clocks, with zero-delay registers, and not the laid-out block.
+* The status crossing bench judges ``config_sync`` alone, with zero-delay
+  registers and ideal clocks, and not the laid-out block. ``make
+  check-crossing`` runs it at the rated clocks only. At periods in a simple
+  ratio, such as ``clk`` at 1.6 ns against 8 ns, the clock edges meet at
+  few phases, so the bench does not reach the closest case there.
 * The four-state simulation samples on the falling edge of zero-delay RTL
   and checks only control outputs and output beats, not internal state.
 * The latency benches judge the valid, first and last flags of a read, not

@@ -5,10 +5,10 @@
 // request, so the core captures stable data on the synchronized acknowledge.
 // Status returns by a second four-phase handshake that runs all the time,
 // with the core's copy held stable while its request is high. A core reset
-// clears the status request, and no status word is loaded after it until
-// the first pull after the reset has completed: that pull's round trip
-// takes the ring side past two of its edges with the status request low,
-// so the ring side no longer holds an old request that it could capture.
+// clears the status request and holds off the status load until the first
+// pull has completed. A pull in flight at the reset can complete at once,
+// and the ring side can then write STATUS under its older request, from a
+// word loaded at least one ring period less four clk periods earlier.
 module config_sync (
   input  logic        clk,
   input  logic        reset_n,

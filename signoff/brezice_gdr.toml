@@ -157,7 +157,7 @@ reason = "four-phase request and acknowledge of the configuration pull and statu
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.hold_*", "u_config_sync.status_data[*]_reg"]
-reason = "the ring side copies the set as it sees the pull request rise and holds it until the next request, and the core captures it after the synchronized acknowledge; the core loads the status word only as it raises the status request, and after a core reset not before the first pull has completed, so the ring side holds no older request, and writes STATUS on the rising edge of its synchronized request"
+reason = "the ring side copies the set as it sees the pull request rise and holds it until the next request, and the core captures it after the synchronized acknowledge. The status word is loaded as the core raises its request, and the ring side writes STATUS at least one ring period less four clk periods (3.56 ns at the rated clocks) later, also under an older request after a core reset that meets a pull in flight, which is more than the one clk period of the path's max-delay constraint"
 
 
 # The bench's thirteenth run, beyond the twelve that design.json may list:

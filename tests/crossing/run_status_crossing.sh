@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Timed STATUS crossing bench of config_sync on Icarus Verilog; RTL_DIR=folder runs it on other RTL
+# Timed STATUS crossing bench of config_sync on Icarus Verilog; RTL_DIR=folder runs it on other RTL,
+# and arguments such as +clk_period=2.0 or +bar=4.0 go to the simulation as plusargs
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -51,9 +52,9 @@ if ! iverilog -g2012 -o "$build/status_crossing.vvp" -s status_crossing_tb "${de
   fail "the bench does not build"
 fi
 
-timeout 300 vvp -n "$build/status_crossing.vvp" > "$log" 2>&1
+timeout 300 vvp -n "$build/status_crossing.vvp" "$@" > "$log" 2>&1
 rc=$?
-grep -E "^(PASS|FAIL)|resets: |STATUS writes|word changed" "$log"
+grep -E "^(PASS|FAIL)|^clk |resets|STATUS writes|word changed" "$log"
 [ $rc -eq 0 ] || fail "the simulation ended with exit $rc, see $log"
 if ! grep -q "^PASS" "$log" || grep -q "^FAIL" "$log"; then
   fail "see $log"

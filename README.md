@@ -92,7 +92,7 @@ otherwise.
 | withdrawn macro | no fakeram7_256x256 | none in either netlist, the DEF, the LEF set or the GDS | final-r12, own check |
 | scan | 16 core chains and one ring chain | 16 of 553 or 554 flops and a ring chain of 158, each shifts in simulation of the final netlist | final-r12, own check |
 | reset | no unknown control output after reset | none | four-state simulation (final-r12, CI) |
-| crossings | data held stable while the request is high | every `STATUS` write takes a word at least 19.56 ns old, with core resets of one and three edges at 400 phases each | `make check-crossing` (CI) |
+| crossings | every `STATUS` write takes a word loaded at least one ring period less four clk periods (3.56 ns) before it | closest 3.559 ns of 5,265 writes, with 1,600 core resets of one and three edges, 800 of them during a pull | `make check-crossing` (CI) |
 | hand-off timing models | never optimistic against flat timing, at most 5 ps pessimistic at the chip's likely point | 261,450 arcs of `func` and `shift` at SS, TT and FF compared at the 9 table points and 16 middles: none optimistic, 0.01 to 0.02 ps pessimistic at the first point, at most 3.00 ps elsewhere | final-r12 layout, `make handoff-views` |
 | hand-off views | the committed views equal those of the signed-off layout | `rebuilt` passes for the LEF and 12 Liberty models | sign-off on 8413743 with final-r12's build |
 | coverage and mutants | the bars of the limits | 100% of lines and branches by the design's bench alone; 30 of 30 and 20 of 20 mutants caught | sign-off `coverage`, `mutants` |
@@ -163,7 +163,9 @@ was pulled while it waited in the seed port buffer, and a short core reset
 reloaded the status word while the ring side could still capture it. A
 `PICTURE` beat now carries the set pulled before it crossed the port, and
 no status word is loaded after a core reset until the first pull has
-completed. The floorplan takes the core size from `BREZICE_CORE_UM` in
+completed. `STATUS` then holds a state that the core held at the clock
+ratios that *Brezice-GDR integration*, section *Clocks*, gives, the rated
+clocks among them. The floorplan takes the core size from `BREZICE_CORE_UM` in
 `flow/config.mk`.
 
 ## Using it
