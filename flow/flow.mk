@@ -63,11 +63,13 @@ PLACE_INPUTS = $(FLOORPLAN_ODB) $(FLOW_COMMON) flow/scan_stitch.tcl flow/scan_pr
 	flow/hooks/global_place_post.tcl flow/hooks/detail_place_post.tcl
 CTS_INPUTS = $(PLACED_ODB) $(FLOW_COMMON) flow/backend.mk flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl flow/scan_reorder.tcl flow/scan_procs.tcl \
 	flow/hooks/clock_procs.tcl
-VARIANT_HOOKS := $(wildcard flow/hooks/$(VARIANT)_*.tcl)
+VARIANT_FINAL_HOOKS := $(wildcard flow/hooks/$(VARIANT)_final_*.tcl)
+VARIANT_HOOKS := $(filter-out $(VARIANT_FINAL_HOOKS),$(wildcard flow/hooks/$(VARIANT)_*.tcl))
 GRT_INPUTS = $(CTS_ODB) $(FLOW_COMMON) flow/route.mk flow/hooks/clock_procs.tcl $(wildcard flow/hooks/grt_*.tcl) $(VARIANT_HOOKS)
 ROUTE_INPUTS = $(GRT_ODB) $(FLOW_COMMON) flow/route.mk flow/eco_extract.tcl flow/hooks/clock_procs.tcl $(wildcard flow/hooks/drt_*.tcl) \
 	$(VARIANT_HOOKS)
-FINAL_INPUTS = $(ROUTED_ODB) $(FLOW_COMMON) flow/finish.mk flow/hooks/clock_procs.tcl $(wildcard flow/hooks/final_*.tcl)
+FINAL_INPUTS = $(ROUTED_ODB) $(FLOW_COMMON) flow/finish.mk flow/hooks/clock_procs.tcl $(wildcard flow/hooks/final_*.tcl) \
+	$(VARIANT_FINAL_HOOKS)
 
 define refresh_stamp
 	@mkdir -p $(@D)
@@ -147,8 +149,11 @@ route: $(ROUTED_ODB)
 $(FLOW_STAMPS)/final.sum: $(ROUTED_ODB) FORCE
 	$(call refresh_stamp,$(FINAL_INPUTS))
 
+# A variant's ECO on its routed layout, flow/hooks/VARIANT_final_pre.tcl,
+# runs in the final report's session before 6_final.odb is written
 $(FINAL_ODB): $(FLOW_STAMPS)/final.sum
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" $(if $(VARIANT_FINAL_HOOKS),PRE_FINAL_REPORT_TCL=$(VARIANT_FINAL_HOOKS)) \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(FINAL_GDS): $(FINAL_ODB)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-gds
