@@ -74,6 +74,15 @@ M4 spacing to the obstruction of the bank below: in run ``compact-r1``
 four such read data pins were left as spacing violations after all 64
 passes of the router.
 
+Global route uses no M2 to M4 in the gcell rows along the block's south
+edge (``flow/hooks/compact_bank_edge.tcl``). The gcell row that holds that
+edge keeps only 132 nm below it, and long nets guided along those few
+tracks ended their M3 vias 13 nm from the bank's obstruction, which the
+ECO route of ``compact-r4`` could not clear. The hook runs before global
+route and again before detailed route, since the ECO round's incremental
+global route runs in the detailed-route session and the router keeps the
+setting only for its session.
+
 The placer fills the rest. In ``compact-t1`` the register centres of the
 units after detailed placement were:
 
@@ -196,9 +205,9 @@ copy drives a single buffer input and the buffer ahead of the latest leaf
 stood 142.7 um away (``4_cts_leaf_balance.rpt``). On ``compact-r2``'s
 placement it moved the two leaves to +18.0 and +6.2 ps, and in the base it
 moves nothing (record ``2026-12-24-leaf-balance.rst``). On the routed
-``compact-r3`` sign-off's port skew at SS is 49.7 ps, on a register that
-is early, and the latest port register reads +48.3 ps
-(``runs/compact-r3_clocks.txt``).
+``compact-r6`` sign-off's port skew at SS is 46.5 ps, on a register that
+is late, and the earliest port register reads -42.5 ps
+(``runs/compact-r6_clocks.txt``).
 
 Each SRAM clock buffer stands at its tap net's pin nearest the SRAM, so
 that the wire to the SRAM hangs on the buffer, not on the tree. With the
@@ -268,6 +277,16 @@ Fill cells are placed after this step, so no site has to be freed.
 Figures before and after are in ``5_2_eco.rpt``. In ``final-r4`` the round
 added 23 cells on 42 nets, repaired 10 slew misses and 10 hold endpoints,
 and left the router clean.
+
+The compact layout has one more step, an ECO of that layout alone in the
+final report's session (``flow/hooks/compact_final_pre.tcl``). Its ECO
+round left one hold miss at FF on the flow's extraction, -6.3 ps at
+``u_merge_filter_gate.u_colloc_store.write_data_q[6]_reg``, whose clock
+comes 45 ps after that of its launching register in the seed intake, with
+a single NOR2 between them. Both registers move from LVT to RVT, which
+share footprint and pins, so no wire changes, and sign-off then reads
++5.1 ps at FF. The hook checks the cell and place of each register and
+stops the flow on any layout where either differs, as on the base's.
 
 A round on the finished database in a session of its own did not work:
 a router started afresh takes every net with a guide as its own, and its

@@ -616,16 +616,12 @@ The compact variant is the same design in a smaller outline, for chips
 that want the area back. It has the same ports, pin sides, modes, clocks
 and SDC, and its views are built by ``make VARIANT=compact views`` and
 committed under ``views/compact/``. The committed compact views and the
-figures below still come from run ``compact-r3``, the release run of the
-variant (``runs/2026-12-24-release-1.2.rst``), which sign-off passes. That
-layout is signed off with release 1.2, but its netlist comes from the RTL
-before commit e459490 and still holds the two faults of the ring crossing
-that the base no longer has. No compact layout of the present RTL has
-passed the routing stage yet (``runs/2026-12-25-crossing-fix.rst``).
+figures below come from run ``compact-r6``, a layout of the RTL of commit
+e459490, which sign-off passes (``runs/2026-12-25-compact-bank-edge.rst``).
 
 The outline is 190.728 x 127.170 um (24,254.9 um2, 80% of the base), with
 the core 2.16 um inside on each side. The pins keep their edges but move
-along them (``runs/compact-r3_handoff_tables.txt``):
+along them (``runs/compact-r6_handoff_tables.txt``):
 
 ===================  =====  =====  =====  ============================================
 interface            edge   layer  pins   position along the edge (um)
@@ -635,37 +631,37 @@ current block        north  M5     130    59.340 to 105.612
 seed                 west   M4     98     90.540 to 124.908
 ring                 west   M4     26     88.236 to 125.004
 result               east   M4     130    2.220 to 38.028
-filter               east   M4     34     2.412 to 13.932
-clock, reset, scan   south  M5     35     59.340 to 149.388
+filter               east   M4     34     3.372 to 36.396
+clock, reset, scan   south  M5     35     59.340 to 188.172
 ===================  =====  =====  =====  ============================================
 
-``clk`` stands at x = 59.340 um and ``rst_n`` at 131.916 um on the south
+``clk`` stands at x = 59.340 um and ``rst_n`` at 88.428 um on the south
 edge, and ``ring_clk`` at y = 96.684 um on the west edge. The grid has 17
-M9 straps of each rail at a 10.8 um pitch.
+M9 straps of VDD and 18 of VSS at a 10.8 um pitch.
 
 What else differs from the base, both with sign-off's extraction:
 
 ===========================================  ===============  ===============
 figure                                       base             compact
-                                             (final-r12)      (compact-r3)
+                                             (final-r12)      (compact-r6)
 ===========================================  ===============  ===============
-mean ``clk`` arrival at the registers, SS    488.8 ps         521.0 ps
-mean ``clk`` arrival at the registers, TT    359.8 ps         380.7 ps
-mean ``clk`` arrival at the registers, FF    287.9 ps         302.1 ps
-worst register clock slew, TT                27.7 ps          46.8 ps
-mean ``clk`` arrival in the models, SS       392.3 ps         421.5 ps
-power on the workload, TT                    82.89 mW         83.62 mW
-static drop, VDD / VSS, TT                   1.46% / 1.38%    1.03% / 1.23%
+mean ``clk`` arrival at the registers, SS    488.8 ps         518.0 ps
+mean ``clk`` arrival at the registers, TT    359.8 ps         378.9 ps
+mean ``clk`` arrival at the registers, FF    287.9 ps         300.9 ps
+worst register clock slew, TT                27.7 ps          40.9 ps
+mean ``clk`` arrival in the models, SS       392.3 ps         419.1 ps
+power on the workload, TT                    82.89 mW         83.83 mW
+static drop, VDD / VSS, TT                   1.46% / 1.38%    1.04% / 1.23%
 ===========================================  ===============  ===============
 
 The models' arrival is measured from an ideal 0 ps edge at the clock pin.
 The compact models are compared with flat timing at the same 25 points as
 the base's and are never optimistic there, at most 0.02 ps pessimistic at
-the first point and at most 2.99 ps anywhere
-(``runs/compact-r3_port_timing.txt``). A chip that balances its clock to
-the base must give the compact block about 29 ps more insertion at SS by
-the models (32 ps by the registers' mean arrival with sign-off's
-extraction). The hold margin at FF is thin in both blocks, +0.9 ps on one
-register pair of the merge and filter gate in the compact block and
-+1.6 ps from ``scan_in[12]`` in the base, so a chip that times either
+the first point and at most 3.00 ps anywhere
+(``runs/compact-r6_port_timing.txt``). A chip that balances its clock to
+the base must give the compact block about 27 ps more insertion at SS by
+the models (29 ps by the registers' mean arrival with sign-off's
+extraction). The hold margin at FF is thin in both blocks, +5.1 ps on one
+register pair from the seed intake to the collocated store in the compact
+block and +1.6 ps from ``scan_in[12]`` in the base, so a chip that times either
 block flat should check hold inside it at FF in its own run.

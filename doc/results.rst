@@ -185,54 +185,49 @@ SLVT stays below the specification's 28%.
 Base against compact
 --------------------
 
-The compact variant is the same design in 80% of the area. Its figures
-still come from run ``compact-r3``, the clean ``make signoff
-VARIANT=compact SIGNOFF_FLAGS=--record`` of release 1.2 from a fresh clone
-of commit 6171b64, whose sign-off failed only ``rebuilt`` (the committed
-models were then those of ``compact-r2``) and passed it on the release
-run. Its netlist comes from the RTL before commit e459490, so the two
-columns differ in the ring crossing as well as in the outline. No compact
-layout of the present RTL has passed the routing stage yet, since the ECO
-routes of ``compact-r4`` and ``compact-r5`` left router violations against
-the bottom edge of bank 4 (``runs/2026-12-25-crossing-fix.rst``). The
-base's figures come from ``final-r12``. Timing, power and drop are
+The compact variant is the same design in 80% of the area. Both layouts
+come from the RTL of commit e459490. The compact figures come from run
+``compact-r6``, ``make signoff VARIANT=compact SIGNOFF_FLAGS=--record``
+from a fresh clone of commit 5d7ca19, taken up again from its final stage
+with the ECO of commit a78577f (record ``2026-12-25-compact-bank-edge.rst``).
+The base's figures come from ``final-r12``. Timing, power and drop are
 sign-off's, the rest the flow's own reports.
 
 ===================================  =====================  =====================
-figure                               base (final-r12)       compact (compact-r3)
+figure                               base (final-r12)       compact (compact-r6)
 ===================================  =====================  =====================
 die area                             30,354 um2             24,255 um2
 core area                            28,837 um2             22,900 um2
-utilization at the floorplan         54.5%                  67.9%
-utilization after routing            59.5%                  74.2%
-placed cells                         52,434                 51,457
-hold buffers                         3,524                  3,386
-wire length                          421,594 um             454,714 um
-setup at SS                          +41.1 ps               +19.0 ps
-hold at SS, TT, FF                   +9.5, +8.4, +1.6 ps    +26.0, +10.7, +0.9 ps
-mean clock arrival, SS               488.8 ps               521.0 ps
-port skew, SS                        54.9 ps                49.7 ps
-power on the workload, TT            82.89 mW               83.62 mW
-idle share                           10.93%                 10.08%
-static drop, VDD / VSS               1.46% / 1.38%          1.03% / 1.23%
-SLVT share                           15.3%                  14.0%
-``make signoff`` run time            3 h 59 min             2 h 41 min
+utilization at the floorplan         54.5%                  68.6%
+utilization after routing            59.5%                  75.1%
+placed cells                         52,434                 53,300
+hold buffers                         3,524                  4,081
+wire length                          421,594 um             457,253 um
+setup at SS                          +41.1 ps               +50.0 ps
+hold at SS, TT, FF                   +9.5, +8.4, +1.6 ps    +19.9, +13.5, +5.1 ps
+mean clock arrival, SS               488.8 ps               518.0 ps
+port skew, SS                        54.9 ps                46.5 ps
+power on the workload, TT            82.89 mW               83.83 mW
+idle share                           10.93%                 10.26%
+static drop, VDD / VSS               1.46% / 1.38%          1.04% / 1.23%
+SLVT share                           15.3%                  15.2%
 ===================================  =====================  =====================
 
-The compact layout has 138 fewer hold buffers but 8% more wire, since the
+The compact layout has 557 more hold buffers and 8% more wire, since the
 bank block's channels send the read and write data of four banks each
-over the banks on M5 and M6. Its worst setup path, like the base's, runs
-from ``filter_ready`` to the credit registers of the result packer, which
-crosses the die from the south-east pins to the seed intake in the
-north-west. Its hold margin at FF is 0.9 ps, on
-``u_merge_filter_gate.stage1_q[31]_reg`` to ``stage2_q[31]_reg``, where
-the ECO round left three endpoints under its 5 ps target. Its run time
-was measured beside the base's release run of release 1.2 on the same 15
-cores, which shared them for about an hour of it. The run time of
-``final-r12`` was measured beside the compact runs ``compact-r4`` and
-``compact-r5`` on the same machine, and it includes 1 h 36 min in which
-the process of its detailed route stood stopped while memory ran short.
-Both run times are upper bounds.
+over the banks on M5 and M6. Global route keeps M2 to M4 out of the gcell
+rows along the bank block's south edge. Its worst setup path at SS runs
+from ``fetch_valid`` to the enable of a clock gate (+50.0 ps), and the
+next from ``filter_ready`` to the credit register of the result packer
+(+57.2 ps), the base's worst path. Its hold margin at FF is 5.1 ps, on
+``u_merge_filter_gate.u_colloc_store.write_data_q[6]_reg``, whose
+launching and capturing registers the ECO of the final stage moved to
+RVT. The run times of the two layouts are not comparable. ``final-r12``
+was measured beside the compact runs ``compact-r4`` and ``compact-r5`` on
+the same machine, and it includes 1 h 36 min in which the process of its
+detailed route stood stopped while memory ran short. The flow stages of
+``compact-r6`` took 2 h 9 min by their own logs, and the run was taken up
+again from the final stage.
 The mean clock arrival is that of ``flow/report_clocks.tcl`` over every
 register. Sign-off's own mean, from which it measures port skew, is
-457.3 ps for the base and 488.0 ps for the compact variant.
+457.3 ps for the base and 485.2 ps for the compact variant.

@@ -58,6 +58,7 @@ final-r11   GDS, sign-off pass   +25.0 ps    0           +5.2 ps     0         0
 final-r12   GDS, sign-off fail   +36.7 ps    0           +3.8 ps     0         0          17,165 um2 (60%)
 compact-r4  ECO route, stopped   +20.5 ps    0           +4.8 ps     0         1          n/a
 compact-r5  ECO repair, stopped  +20.5 ps    0           +4.8 ps     0         3          n/a
+compact-r6  GDS, sign-off fail   +49.2 ps    0           +5.1 ps     0         0          17,192 um2 (75%)
 ==========  ===================  ==========  ==========  ==========  ========  =========  ==================
 
 The misses of ``grt-r1``, ``cts-r2`` and ``grt-r3`` are all in the
@@ -135,3 +136,11 @@ all 64 iterations. ``compact-r5`` repeated it with a repair of such nets
 in the ECO round (commit e93aa4b), which routed them again at the same
 three spots, and was stopped; the repair was reverted (record
 ``2026-12-25-crossing-fix.rst``).
+``compact-r6`` is a ``make signoff VARIANT=compact SIGNOFF_FLAGS=--record``
+from a fresh clone of commit 5d7ca19, whose global route uses no M2 to M4
+along the bank block's south edge. It routed clean, its ECO round left
+one hold miss at FF, and it was taken up again from its final stage with
+the ECO of commit a78577f, which moves the two registers of that path to
+RVT. Its own sign-off failed only ``rebuilt``, against the views of
+``compact-r3``, and ``routing``, on the pending row that it no longer
+needed (record ``2026-12-25-compact-bank-edge.rst``).

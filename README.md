@@ -12,10 +12,11 @@ boundary for the loop filter. The block is hardened flat on ASAP7 at
 
 ## Where it stands
 
-The RTL is that of commit e459490, which mends two faults of the crossing
-between the ring and the core (see *RTL freeze* below). The base was laid
-out again from it and is signed off. The compact variant's layout of it
-did not finish.
+Both layouts are built from the RTL of commit e459490, which mends two
+faults of the crossing between the ring and the core (see *RTL freeze*
+below). Later commits changed only a comment in `rtl/config_sync.sv`,
+which keeps its line count, and synthesis gives the same netlist byte for
+byte.
 
 **Base: signed off.** Run final-r12, a clean `make signoff
 SIGNOFF_FLAGS=--record FLOW_CORES=12` of commit e459490, built the layout
@@ -25,21 +26,25 @@ script. Its views and figures are committed in 8413743, and `signoff run
 signoff/brezice_gdr.toml` on a clean checkout of that commit, with the
 build folder of final-r12, ended **SIGNOFF PASS** with 30 checks passing,
 `lock`, `rebuilt` (13 of 13) and `record` among them
-(`runs/2026-12-25-crossing-fix.rst`).
+(`runs/2026-12-25-crossing-fix.rst`). The base reads none of the compact
+variant's hooks, and its layout is unchanged since.
 
-**Compact: open.** No compact layout of the present RTL is finished. Its
-runs compact-r4 (commit e459490) and compact-r5 ended the routing stage's
-ECO route with M3 spacing violations between two long nets and the bottom
-edge of bank 4 and were stopped; a repair of such nets in the ECO round
-(compact-r5) left the same three spots and was reverted. `views/compact`
-still holds the LEF and models of compact-r3, a layout of the RTL before
-e459490, and `signoff/pending` lists `routing` and `rebuilt` under
-`brezice_gdr-compact` (`runs/2026-12-25-crossing-fix.rst`). The compact
-figures below are those of compact-r3.
+**Compact: laid out and judged.** Run compact-r6, `make signoff VARIANT=compact
+SIGNOFF_FLAGS=--record` from a fresh clone of commit 5d7ca19, built the
+layout with no M2 to M4 global routing along the bank block's south edge,
+which had left router violations in compact-r4 and compact-r5. Its ECO
+round left one hold miss at FF, and the ECO of commit a78577f, two
+registers from LVT to RVT in the final stage, mends it. The run was taken
+up again from the final stage with that commit and passed every sign-off
+check but `rebuilt` and the two compact rows of the pending list, and
+every project script. Its views and figures are committed
+(`runs/2026-12-25-compact-bank-edge.rst`).
 
-The ECO round is part of `make route` and runs on every layout. No ECO or
-metal-change script is tied to one layout, so none is kept outside the
-flow.
+`eco/ecoroute-repair.patch` holds a repair of the ECO route that the
+present layouts do not need: it routes again each net that the ECO route
+leaves with a violation. It applies to commit 5ea481b and ran as commit
+e93aa4b in compact-r5, where it left the three violations in place. No
+target of the Makefile and nothing in CI applies it.
 
 Releases: `v1.2` (db75e2f) and `v1.1` hold the layouts of the RTL before
 e459490, with the records `runs/2026-12-24-release-1.2.rst` and
@@ -50,17 +55,17 @@ e459490, with the records `runs/2026-12-24-release-1.2.rst` and
 | figure | base | compact |
 |---|---|---|
 | die area | 30,354 um2 | 24,255 um2 |
-| utilization at floorplan, after routing | 54.5%, 60% | 67.9%, 74.2% |
-| placed cells, hold buffers | 52,434, 3,524 | 51,457, 3,386 |
-| wire length | 421,594 um | 454,714 um |
-| setup at SS | +41.1 ps | +19.0 ps |
-| hold at SS, TT, FF | +9.5, +8.4, +1.6 ps | +26.0, +10.7, +0.9 ps |
-| mean clock arrival, SS; port skew, SS | 488.8 ps; 54.9 ps | 521.0 ps; 49.7 ps |
-| power at TT; idle share | 82.89 mW; 10.93% | 83.62 mW; 10.08% |
-| drop VDD / VSS at TT | 1.46% / 1.38% | 1.03% / 1.23% |
-| SLVT share | 15.3% | 14.0% |
-| RTL | e459490 (present) | before e459490 (release 1.2) |
-| run | final-r12 (commit e459490), signed off | compact-r3 (commit 6171b64), signed off in release 1.2 |
+| utilization at floorplan, after routing | 54.5%, 60% | 68.6%, 75.1% |
+| placed cells, hold buffers | 52,434, 3,524 | 53,300, 4,081 |
+| wire length | 421,594 um | 457,253 um |
+| setup at SS | +41.1 ps | +50.0 ps |
+| hold at SS, TT, FF | +9.5, +8.4, +1.6 ps | +19.9, +13.5, +5.1 ps |
+| mean clock arrival, SS; port skew, SS | 488.8 ps; 54.9 ps | 518.0 ps; 46.5 ps |
+| power at TT; idle share | 82.89 mW; 10.93% | 83.83 mW; 10.26% |
+| drop VDD / VSS at TT | 1.46% / 1.38% | 1.04% / 1.23% |
+| SLVT share | 15.3% | 15.2% |
+| RTL | e459490 | e459490 |
+| run | final-r12 (commit e459490), signed off | compact-r6 (commits 5d7ca19 and a78577f) |
 
 `doc/results.rst`, section *Base against compact*, says where each figure
 comes from.
@@ -102,22 +107,26 @@ estimates. `doc/results.rst` holds the detailed tables of the present
 layouts, `runs/final-r12_clocks.txt` the base's clock figures at each
 corner, `runs/final-r12_drop_*.png` its drop maps and
 `runs/final-r12_port_timing.txt` the comparison of its models with flat
-timing. The notes for chip integration are in `doc/integration.rst`.
+timing. The files `runs/compact-r6_*` hold the same for the compact
+layout, and `runs/brezice_gdr-compact_routed.png` its picture. The notes
+for chip integration are in `doc/integration.rst`.
 
 ## What is closed and what is open
 
 Closed since release 1.2: the two faults of the ring crossing, each with a
 test that failed on the RTL before e459490 and passes on it (the bench's
-run `picture_set` and `make check-crossing`), and the base laid out and
-signed off again on the mended RTL. Release 1.0 and 1.1 closed the layout
-flow (`runs/2026-12-23-clock-balance.rst`,
-`runs/2026-12-23-signoff-pass.rst`, `runs/2026-12-23-closure.rst`) and the
-hand-off models (`runs/2026-12-24-release-1.1.rst`), and release 1.2 the
-compact outline and the leaf balance of the clock stage
+run `picture_set` and `make check-crossing`), and both layouts built and
+signed off again on the mended RTL. The crossing bench also drives core
+resets that meet a configuration pull in flight, the one case in which
+the ring side can still write `STATUS` under a request from before the
+reset. Release 1.0 and 1.1 closed the layout flow
+(`runs/2026-12-23-clock-balance.rst`, `runs/2026-12-23-signoff-pass.rst`,
+`runs/2026-12-23-closure.rst`) and the hand-off models
+(`runs/2026-12-24-release-1.1.rst`), and release 1.2 the compact outline
+and the leaf balance of the clock stage
 (`runs/2026-12-24-leaf-balance.rst`).
 
-Open: the compact variant on the present RTL (see *Where it stands*),
-with its two rows on the pending list. The base's pending list is empty.
+Open: nothing on the pending list, which is empty for both variants.
 
 Known weaknesses, none of them a failing check:
 
@@ -128,6 +137,15 @@ Known weaknesses, none of them a failing check:
   endpoints under it; the flow and sign-off count the input budgets from
   different reference registers, which accounts for the 4.4 ps between
   their setup figures and may account for the hold gap as well;
+- the compact layout's hold at FF rests on an ECO of that layout
+  (`flow/hooks/compact_final_pre.tcl`), which stops the flow wherever the
+  two registers it swaps have another cell or place, so a later compact
+  layout needs its own repair of the misses that its ECO round leaves;
+- after a core reset that meets a configuration pull in flight, the
+  status handshake stays one request out of step until a later core
+  reset; `STATUS` stays exact while five `clk` cycles are no longer than
+  one ring cycle, as at the rated clocks (*Brezice-GDR specification*,
+  section *Clocking*);
 - the run `picture_set` is an extra bench of the sign-off configuration,
   because the command takes twelve runs in the design's bench; coverage
   and mutants run it, but a release judges only the twelve;
@@ -203,7 +221,11 @@ Everything is written under `build/`. A clean `make signoff` took 1 hour
 and 38 minutes with `FLOW_CORES=12` (final-r7, before the views were part
 of it), 2 hours 6 minutes with the hand-off views (final-r10), and 3 hours
 59 minutes for final-r12, whose OpenROAD process was stopped for 1 hour 36
-minutes while a compact route held the memory.
+minutes while a compact route held the memory. The flow stages of the
+compact variant's compact-r6 took 2 hours 9 minutes by their own logs, 1
+hour 34 minutes of it in the routing stage. Taken up again from the final
+stage, the run took 33 minutes from there to the end of sign-off. No clean
+compact run was timed from start to end.
 
 ## What it needs
 
