@@ -123,8 +123,17 @@ removed::
 
 Every project script passed (``own-checks: all passed``), with SLVT on
 15.2% of the instances and an idle share of 10.26%. The views, recorded
-figures and excerpts of ``compact-r6`` are committed with both compact
-rows taken off the pending list.
+figures and excerpts of ``compact-r6`` are committed in 116ef5c, with
+both compact rows taken off the pending list. ``signoff run
+signoff/brezice_gdr.toml -D variant=compact -D suffix=-compact`` on a
+clean checkout of that commit, with the same build folder, ended::
+
+    PASS  rebuilt      13 of 13 items passed, 4 s
+    PASS  routing      7 of 7 items passed, 420 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS brezice_gdr-compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``.ci/run`` on a fresh clone of 116ef5c, with an empty home folder, passed.
 
 Not checked
 -----------

@@ -29,7 +29,7 @@ build folder of final-r12, ended **SIGNOFF PASS** with 30 checks passing,
 (`runs/2026-12-25-crossing-fix.rst`). The base reads none of the compact
 variant's hooks, and its layout is unchanged since.
 
-**Compact: laid out and judged.** Run compact-r6, `make signoff VARIANT=compact
+**Compact: signed off.** Run compact-r6, `make signoff VARIANT=compact
 SIGNOFF_FLAGS=--record` from a fresh clone of commit 5d7ca19, built the
 layout with no M2 to M4 global routing along the bank block's south edge,
 which had left router violations in compact-r4 and compact-r5. Its ECO
@@ -37,7 +37,11 @@ round left one hold miss at FF, and the ECO of commit a78577f, two
 registers from LVT to RVT in the final stage, mends it. The run was taken
 up again from the final stage with that commit and passed every sign-off
 check but `rebuilt` and the two compact rows of the pending list, and
-every project script. Its views and figures are committed
+every project script. Its views and figures are committed in 116ef5c, and
+`signoff run signoff/brezice_gdr.toml -D variant=compact -D
+suffix=-compact` on a clean checkout of that commit, with the build folder
+of compact-r6, ended **SIGNOFF PASS** with 30 checks passing, `lock`,
+`routing`, `rebuilt` (13 of 13) and `record` among them
 (`runs/2026-12-25-compact-bank-edge.rst`).
 
 `eco/ecoroute-repair.patch` holds a repair of the ECO route that the
@@ -65,7 +69,7 @@ e459490, with the records `runs/2026-12-24-release-1.2.rst` and
 | drop VDD / VSS at TT | 1.46% / 1.38% | 1.04% / 1.23% |
 | SLVT share | 15.3% | 15.2% |
 | RTL | e459490 | e459490 |
-| run | final-r12 (commit e459490), signed off | compact-r6 (commits 5d7ca19 and a78577f) |
+| run | final-r12 (commit e459490), signed off | compact-r6 (commits 5d7ca19 and a78577f), signed off |
 
 `doc/results.rst`, section *Base against compact*, says where each figure
 comes from.
