@@ -27,7 +27,10 @@ signoff/brezice_gdr.toml` on a clean checkout of that commit, with the
 build folder of final-r12, ended **SIGNOFF PASS** with 30 checks passing,
 `lock`, `rebuilt` (13 of 13) and `record` among them
 (`runs/2026-12-25-crossing-fix.rst`). The base reads none of the compact
-variant's hooks, and its layout is unchanged since.
+variant's hooks, and its layout is unchanged since. Sign-off on 2164ff7,
+which changes the crossing reason of the sign-off configuration and a
+comment of the RTL, run again with final-r12's build folder, also ended
+**SIGNOFF PASS** with 30 checks.
 
 **Compact: signed off.** Run compact-r6, `make signoff VARIANT=compact
 SIGNOFF_FLAGS=--record` from a fresh clone of commit 5d7ca19, built the
