@@ -2,8 +2,12 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-FLOW_CORES ?= 8
-FLOW_CPUS ?= 0-7
+# OpenROAD's threads shape the layout: the same inputs routed with another
+# thread count give another layout. The committed views and records are of
+# 12 threads, so 12 is the default and a stage's stamp holds the count.
+# FLOW_CPUS only sets the cores that the threads run on.
+FLOW_CORES ?= 12
+FLOW_CPUS ?= 0-11
 
 # VARIANT names the layout: base (release 1.1's floorplan) or compact (the
 # derivative outline). Each has its own results, logs and stamps under
@@ -73,7 +77,7 @@ FINAL_INPUTS = $(ROUTED_ODB) $(FLOW_COMMON) flow/finish.mk flow/hooks/clock_proc
 
 define refresh_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) | sha256sum > $@.new
+	@{ sha256sum $(1); echo "threads $(FLOW_CORES)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
