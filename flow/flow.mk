@@ -2,10 +2,11 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-# OpenROAD's threads shape the layout: the same inputs routed with another
-# thread count give another layout. The committed views and records are of
-# 12 threads, so 12 is the default and a stage's stamp holds the count.
-# FLOW_CPUS only sets the cores that the threads run on.
+# OpenROAD's thread count shapes the detailed route, so a stage's stamp
+# holds it. The committed layouts were routed with 12 threads, the default.
+# Even at one count the route need not repeat: final-r12 and final-r13, clean
+# runs of the same inputs at 12 threads, routed differently from the same
+# global route. FLOW_CPUS only sets the cores that the threads run on.
 FLOW_CORES ?= 12
 FLOW_CPUS ?= 0-11
 
