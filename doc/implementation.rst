@@ -11,7 +11,14 @@ Flow
 
 The flow is OpenROAD-flow-scripts on its ASAP7 platform, driven by
 ``flow/flow.mk``. Each stage runs again only when the content of its inputs
-changes, and each saves its database under ``build/flow``.
+changes, and each saves its database under ``build/flow``. OpenROAD runs
+with 12 threads (``FLOW_CORES``) on the cores that ``FLOW_CPUS`` names
+(0 to 11 by default). The thread count is part of each stage's stamp,
+because the detailed route depends on it. The route does not always
+repeat at one count either: ``final-r12`` and ``final-r13``, clean runs of
+the same inputs with 12 threads, reached the same global route and then
+routed differently, and their ECO rounds started from hold misses of -7.7
+and -9.4 ps.
 
 =================== ===========================================================================
 target              what the stage does
@@ -203,11 +210,18 @@ groups, the registers of each clock buffer's output net: a leaf over 46 ps
 late is fed from a copy of a buffer ahead of it, within 150 um, since the
 copy drives a single buffer input and the buffer ahead of the latest leaf
 stood 142.7 um away (``4_cts_leaf_balance.rpt``). On ``compact-r2``'s
-placement it moved the two leaves to +18.0 and +6.2 ps, and in the base it
-moves nothing (record ``2026-12-24-leaf-balance.rst``). On the routed
-``compact-r6`` sign-off's port skew at SS is 46.5 ps, on a register that
-is late, and the earliest port register reads -42.5 ps
-(``runs/compact-r6_clocks.txt``).
+placement it moved the two leaves to +18.0 and +6.2 ps (record
+``2026-12-24-leaf-balance.rst``). In the base of the present RTL it feeds
+seven leaves of the register tree, and the latest leaf ends the stage at
++44.1 ps (``final-r13``). On the routed ``compact-r6`` sign-off's port skew
+at SS is 46.5 ps, on a register that is late, and the earliest port
+register reads -42.5 ps (``runs/compact-r6_clocks.txt``).
+
+Routing moves those leaves later. The three latest leaves at the end of
+the clock stage of ``final-r13`` read +43.6 to +44.1 ps on average in the
+placement estimate, and their registers read up to +56.2 ps on the routed
+wires (OpenRCX), over the limit. The base therefore swaps late leaves to SLVT in its final stage
+(see *ECO round* below).
 
 Each SRAM clock buffer stands at its tap net's pin nearest the SRAM, so
 that the wire to the SRAM hangs on the buffer, not on the tree. With the
@@ -277,6 +291,20 @@ Fill cells are placed after this step, so no site has to be freed.
 Figures before and after are in ``5_2_eco.rpt``. In ``final-r4`` the round
 added 23 cells on 42 nets, repaired 10 slew misses and 10 hold endpoints,
 and left the router clean.
+
+The base's final report session starts with a step of its own
+(``flow/hooks/base_final_pre.tcl``). The routed wires are extracted with
+OpenRCX again, and each clock buffer or gate whose latest register arrives
+more than 44 ps after the mean at SS is swapped to its SLVT flavour, latest
+first. The flavours have the same footprint and pins, so no wire changes,
+and a BUFx12 leaf arrives 6 to 7 ps earlier at SS. A swap is undone if it
+takes the worst setup slack under 20 ps or the worst hold slack under 4 ps
+(or under the value before the step, where that is lower), since the ECO
+round's hold margin of 5 ps covers the difference to sign-off. In
+``final-r13`` the step swapped 14 leaves and undid none. The latest leaf
+went from +56.2 to +49.4 ps, setup and hold stayed at +36.7 and +4.8 ps in
+the flow's figures, and sign-off reads port skew of 49.0 ps at SS
+(``runs/final-r13_leaf_vt.txt``, ``runs/final-r13_clocks.txt``).
 
 The compact layout has one more step, an ECO of that layout alone in the
 final report's session (``flow/hooks/compact_final_pre.tcl``). Its ECO

@@ -8,13 +8,14 @@ written for the chip team that places and connects it. The function and the
 ports are described in *Brezice-GDR specification* and *Brezice-GDR
 interface*, and the way the layout is made in *Brezice-GDR implementation*.
 
-The figures come from run ``final-r12``, a clean ``make signoff`` of
-commit e459490 in a fresh clone, whose RTL mends two faults of the ring
+The figures come from run ``final-r13``, a clean ``make signoff`` of
+commit b408fcd in a fresh clone with 12 OpenROAD threads through the
+routing stage, taken up again from its final stage with commit c9aeb65.
+Its RTL is that of commit e459490, which mends two faults of the ring
 crossing (``runs/2026-12-25-crossing-fix.rst``). Its sign-off failed only
-``rebuilt``, because the committed views were still those of the layout
-before. The record commit 8413743 holds the views that ``final-r12``
-built, and the sign-off run on it ended SIGNOFF PASS with the committed
-views equal to those the layout gives. Every table names its run.
+``rebuilt``, because the committed views were still those of
+``final-r12``. The record commit holds the views that ``final-r13``
+built. Every table names its run.
 
 Views
 -----
@@ -25,27 +26,29 @@ file. The LEF and the Liberty models are also committed under ``views/``,
 and sign-off's ``rebuilt`` check compares them with the ones that
 ``make views`` builds. The GDS and the SPEF are written with their dates
 cleared and the characterisation names no folder, so two builds of one
-layout give the same manifest. ``runs/final-r12_views_manifest.txt``
-lists the manifest of the present views. They replace the views of
-release 1.2, since the netlist and the pin positions changed with the
-RTL.
+layout give the same manifest. ``runs/final-r13_views_manifest.txt``
+lists the manifest of the present views. The LEF and the constraints are
+byte for byte those of ``final-r12``, while the twelve Liberty models,
+the characterisation and the layout views changed with the layout. The
+views replace those of release 1.2, since the netlist and the pin
+positions changed with the RTL.
 
 =================================  ==========================================================  =========
 view                               content                                                     run
 =================================  ==========================================================  =========
-``brezice_gdr.lef``                abstract with outline, pins and obstructions                final-r12
-``brezice_gdr_func_SS_late.lib``   late model of the ``func`` mode at SS (0.63 V, 100 C)       final-r12
-``brezice_gdr_func_SS_early.lib``  early model of the ``func`` mode at SS                      final-r12
-``brezice_gdr_func_TT_*.lib``      late and early models at TT (0.70 V, 25 C)                  final-r12
-``brezice_gdr_func_FF_*.lib``      late and early models at FF (0.77 V, 0 C)                   final-r12
-``brezice_gdr_shift_*_*.lib``      late and early models of the ``shift`` mode at each corner  final-r12
-``brezice_gdr.gds``                full layout                                                 final-r12
-``brezice_gdr.def``                placed and routed layout with the supply grid               final-r12
-``brezice_gdr.v``                  netlist without physical cells                              final-r12
-``brezice_gdr_lvs.v``              netlist with supply pins and physical cells, for LVS        final-r12
-``brezice_gdr.spef``               parasitics from the platform's extraction rules             final-r12
-``constraints/``                   the SDC of the ``func`` and ``shift`` modes                 final-r12
-``characterisation/``              the flat port timing that the models are written from       final-r12
+``brezice_gdr.lef``                abstract with outline, pins and obstructions                final-r13
+``brezice_gdr_func_SS_late.lib``   late model of the ``func`` mode at SS (0.63 V, 100 C)       final-r13
+``brezice_gdr_func_SS_early.lib``  early model of the ``func`` mode at SS                      final-r13
+``brezice_gdr_func_TT_*.lib``      late and early models at TT (0.70 V, 25 C)                  final-r13
+``brezice_gdr_func_FF_*.lib``      late and early models at FF (0.77 V, 0 C)                   final-r13
+``brezice_gdr_shift_*_*.lib``      late and early models of the ``shift`` mode at each corner  final-r13
+``brezice_gdr.gds``                full layout                                                 final-r13
+``brezice_gdr.def``                placed and routed layout with the supply grid               final-r13
+``brezice_gdr.v``                  netlist without physical cells                              final-r13
+``brezice_gdr_lvs.v``              netlist with supply pins and physical cells, for LVS        final-r13
+``brezice_gdr.spef``               parasitics from the platform's extraction rules             final-r13
+``constraints/``                   the SDC of the ``func`` and ``shift`` modes                 final-r13
+``characterisation/``              the flat port timing that the models are written from       final-r13
 =================================  ==========================================================  =========
 
 Outline and pins
@@ -63,15 +66,15 @@ the north and south edges and as y on the east and west edges.
 ===================  =====  =====  =====  ============================================  ========
 interface            edge   layer  pins   position along the edge (um)                  run
 ===================  =====  =====  =====  ============================================  ========
-fetch                north  M5     258    57.036 to 69.420, 198.540 to 210.732          final-r12
-current block        north  M5     130    95.532 to 153.036, 166.188 to 172.236         final-r12
-seed                 west   M4     98     90.540 to 99.084, 137.100 to 140.268          final-r12
-ring with its clock  west   M4     26     88.236 to 95.916, ``ring_scan_in`` 140.364     final-r12
-result               east   M4     130    2.604 to 84.300                               final-r12
-filter               east   M4     34     2.412 to 63.564                               final-r12
-clock, reset, scan   south  M5     35     59.340 to 85.836                              final-r12
-VDD                  top    M9     19     straps 1 or 2 um wide, 10.8 um apart          final-r12
-VSS                  top    M9     20     straps 1 or 2 um wide, 10.8 um apart          final-r12
+fetch                north  M5     258    57.036 to 69.420, 198.540 to 210.732          final-r13
+current block        north  M5     130    95.532 to 153.036, 166.188 to 172.236         final-r13
+seed                 west   M4     98     90.540 to 99.084, 137.100 to 140.268          final-r13
+ring with its clock  west   M4     26     88.236 to 95.916, ``ring_scan_in`` 140.364     final-r13
+result               east   M4     130    2.604 to 84.300                               final-r13
+filter               east   M4     34     2.412 to 63.564                               final-r13
+clock, reset, scan   south  M5     35     59.340 to 85.836                              final-r13
+VDD                  top    M9     19     straps 1 or 2 um wide, 10.8 um apart          final-r13
+VSS                  top    M9     20     straps 1 or 2 um wide, 10.8 um apart          final-r13
 ===================  =====  =====  =====  ============================================  ========
 
 The result and filter pins are interleaved on the east edge. ``clk`` sits
@@ -84,13 +87,13 @@ the block.
 The outline, the obstructions, the supply straps and the pin shapes are
 those of release 1.2, but the pin positions are not. The flow places the
 signal pins on their edges after global placement, so their positions
-follow the netlist. In ``final-r12`` 341 of the 711 signal pins sit at
+follow the netlist. In ``final-r13`` 341 of the 711 signal pins sit at
 other positions along their edges than in release 1.2, among them
 ``clk`` and ``ring_clk``. No pin changed its edge or its layer, and
 the fetch pins kept their positions. A chip floorplan made for release
 1.2 must therefore take the pins from the present LEF. The table above
 and the positions of the named pins come from ``make handoff-tables``
-(``runs/final-r12_handoff_tables.txt``).
+(``runs/final-r13_handoff_tables.txt``).
 
 The tracks and rows of the block start at its origin with the platform's
 offsets. The block should sit with its origin on a multiple of 8.64 um from the
@@ -106,8 +109,8 @@ Clocks
 ============  ========  =====  ===================  ========
 clock         period    edge   position (um)        run
 ============  ========  =====  ===================  ========
-``clk``       1.111 ns  south  x = 59.436 on M5     final-r12
-``ring_clk``  8 ns      west   y = 95.916 on M4     final-r12
+``clk``       1.111 ns  south  x = 59.436 on M5     final-r13
+``ring_clk``  8 ns      west   y = 95.916 on M4     final-r13
 ============  ========  =====  ===================  ========
 
 The two clocks are asynchronous to each other, and both trees are built
@@ -151,9 +154,9 @@ sign-off's parasitics of each corner and the SDC's driver).
 corner  ``clk``   ``clk``   ``clk``     ring        ring        ring        run
         sign-off  models    range (ps)  sign-off    models      range (ps)
 ======  ========  ========  ==========  ==========  ==========  ==========  =========
-SS      457.3 ps  392.3 ps  438 to 545  149.1 ps    112.8 ps    156 to 167  final-r12
-TT      336.9 ps  298.0 ps  324 to 404  107.9 ps    84.3 ps     113 to 120  final-r12
-FF      269.9 ps  244.1 ps  259 to 325  84.7 ps     68.4 ps     88 to 94    final-r12
+SS      457.5 ps  392.4 ps  438 to 539  148.6 ps    112.6 ps    155 to 167  final-r13
+TT      337.2 ps  298.2 ps  324 to 400  107.5 ps    84.1 ps     112 to 120  final-r13
+FF      270.2 ps  244.4 ps  260 to 323  84.3 ps     68.2 ps     87 to 94    final-r13
 ======  ========  ========  ==========  ==========  ==========  ==========  =========
 
 Port budgets
@@ -169,10 +172,10 @@ gets ``B`` from the pin to a register that is clocked at the mean arrival.
 These figures are easiest to meet when the chip clocks the registers that
 talk to the block at the block's mean arrival.
 
-For example, at SS the ``clk`` edge reaches the block's registers 457.3 ps
+For example, at SS the ``clk`` edge reaches the block's registers 457.5 ps
 after it reaches the ``clk`` pin in sign-off, on average. ``fetch_data``
-then has to be at its pins no later than 457.3 + 555 = 1012.3 ps after the
-edge at the ``clk`` pin, and has to keep its old value until 457.3 ps
+then has to be at its pins no later than 457.5 + 555 = 1012.5 ps after the
+edge at the ``clk`` pin, and has to keep its old value until 457.5 ps
 after it.
 
 ===================  ============  ======  =============  ==========================
@@ -190,14 +193,19 @@ scan, ``shift``      both, 10 ns   3 ns    7 ns           constraints, 30% of pe
 ===================  ============  ======  =============  ==========================
 
 The budgets hold for a port register only while its clock arrives near the
-mean. The limit is 55.6 ps, 5% of the core period. In ``final-r12`` all
-1,046 ``clk`` port registers lie within it, the latest by a margin of
-0.7 ps at SS. That is ``u_constraint_checker.distance_valid_q_reg``,
-54.9 ps after the mean at SS, and at TT and FF the farthest is
-``u_seed_intake.band_y_q[0]_reg``, 42.7 and 35.7 ps after it. The
-earliest, ``u_merge_filter_gate.stage3_q[4]_reg``, arrives 47.8 ps before
-the mean at SS (``flow/report_port_skew.tcl``). The models and the
-sign-off slacks use the true arrival at each register.
+mean. The limit is 55.6 ps, 5% of the core period. In ``final-r13`` all
+1,046 ``clk`` port registers lie within it. The latest at SS is
+``u_constraint_checker.distance_valid_q_reg``, 49.0 ps after the mean and
+so 6.6 ps inside the limit, and at TT and FF the farthest is
+``u_seed_intake.band_y_q[0]_reg``, 38.2 and 33.0 ps after it. The
+earliest, ``u_merge_filter_gate.stage3_q[4]_reg``, arrives 47.7 ps before
+the mean at SS (``flow/report_port_skew.tcl``). The flow's final stage
+extracts the routed wires with OpenRCX and gives each clock buffer or
+gate whose latest register arrives more than 44 ps after the mean at SS
+its SLVT flavour, which has the same footprint and pins. In ``final-r13``
+it swapped 14 leaf buffers of the register tree, which brought their
+registers about 7 ps earlier. The models and the sign-off slacks use the
+true arrival at each register.
 
 Resets
 ------
@@ -205,8 +213,8 @@ Resets
 ==============  ============  ==========================================  ========
 reset           clock         synchronizer                                run
 ==============  ============  ==========================================  ========
-``rst_n``       ``clk``       ``u_sync_rst``, two flops, low active       final-r12
-``ring_rst_n``  ``ring_clk``  ``u_sync_ring_rst``, two flops, low active  final-r12
+``rst_n``       ``clk``       ``u_sync_rst``, two flops, low active       final-r13
+``ring_rst_n``  ``ring_clk``  ``u_sync_ring_rst``, two flops, low active  final-r13
 ==============  ============  ==========================================  ========
 
 Each reset is sampled by a two-flop synchronizer on its clock, and the
@@ -263,35 +271,38 @@ a chain.
 ==============  ================  =================  ============  =====  ========  ========
 chain           input             output             clock         flops  output    run
 ==============  ================  =================  ============  =====  ========  ========
-core, 14 of 16  ``scan_in[i]``    ``scan_out[i]``    ``clk``       553    inverted  final-r12
-core, 2 of 16   ``scan_in[1]``,   ``scan_out[1]``,   ``clk``       554    true      final-r12
+core, 14 of 16  ``scan_in[i]``    ``scan_out[i]``    ``clk``       553    inverted  final-r13
+core, 2 of 16   ``scan_in[1]``,   ``scan_out[1]``,   ``clk``       554    true      final-r13
                 ``scan_in[8]``    ``scan_out[8]``
-ring            ``ring_scan_in``  ``ring_scan_out``  ``ring_clk``  158    true      final-r12
+ring            ``ring_scan_in``  ``ring_scan_out``  ``ring_clk``  158    true      final-r13
 ==============  ================  =================  ============  =====  ========  ========
 
 The chain lengths are those of ``scan_chains.json`` of the run. All 17
 chains, 9,008 scan flops, shift in the scan shift check on the final
-netlist of ``final-r12`` (``scripts/check_scan.py``). The order of the flops
+netlist of ``final-r13`` (``scripts/check_scan.py``). The order of the flops
 along a chain is set after the clock tree (``scan_chains_cts.json``), so it
 differs between runs, and the chip's test patterns must be written from
 the record of the run that is taped out.
 
 The ``shift`` mode runs both clocks at 10 ns with ``scan_en`` at 1. Hold
-passes in both modes at every corner in ``final-r12``. The worst hold
-path, from ``scan_in[12]`` to the scan input of
-``u_seed_intake.first_q[5]_reg``, has 1.6 ps at FF.
+passes in both modes at every corner in ``final-r13``. At SS and TT the
+worst hold path is a scan path, from ``u_pass_sequencer.block_q[724]_reg``
+to the scan input of ``u_window_buffer.read_data[146]_reg``, with +9.2
+and +10.1 ps. At FF the worst has +3.5 ps, from ``filter_ready`` to
+``u_result_packer.filter_valid_reg``.
 
 ``scan_en`` drives the scan enable of the scan flops in both domains and
 the test enable of the clock gates. Sign-off holds it constant in both
 modes, and the flow's constraints (``constraints/flow.sdc``) bound its
 paths by the 10 ns shift period. Its arcs are in the ``shift`` models,
 measured with its case analysis taken off. At SS it must arrive at least
-1,036.3 ps before the ``clk`` edge at the pin for the ``clk`` domain and
-1,027.3 ps before it for the ``ring_clk`` domain, and must hold until
-316.7 ps after the edge. At FF the figures are 671.9, 666.8 and 208.1 ps
-(the first point of the ``shift`` models of ``final-r12``). The chip
-can therefore change ``scan_en`` from a ``clk`` register at the shift rate
-with a wide margin, and sees it in its timing of the ``shift`` models.
+1,018.4 ps before the ``clk`` edge at its pin for the ``clk`` domain and
+1,040.4 ps before the ``ring_clk`` edge for the ``ring_clk`` domain, and
+must hold until 317.0 ps after the ``clk`` edge. At FF the figures are
+650.4, 692.9 and 208.6 ps (the first point of the ``shift`` models of
+``final-r13``). The chip can therefore change ``scan_en`` from a ``clk``
+register at the shift rate with a wide margin, and sees it in its timing
+of the ``shift`` models.
 
 Power
 -----
@@ -302,12 +313,12 @@ is made by ``flow/pdn.tcl``.
 ======  ==========  ===================  ==========  ========================================  ========
 layer   direction   width (um)           pitch (um)  use                                       run
 ======  ==========  ===================  ==========  ========================================  ========
-M1, M2  horizontal  0.018                0.54        rails along the rows                      final-r12
-M5      vertical    0.12                 5.4         straps, and 0.12 at 2.16 over the SRAMs   final-r12
-M6      horizontal  0.288                5.4         straps                                    final-r12
-M7      vertical    0.544                10.8        straps                                    final-r12
-M8      horizontal  1.0, 2.0 over banks  10.8        mesh                                      final-r12
-M9      vertical    2.0 over maps, 1.0   10.8        mesh and the block's supply pins          final-r12
+M1, M2  horizontal  0.018                0.54        rails along the rows                      final-r13
+M5      vertical    0.12                 5.4         straps, and 0.12 at 2.16 over the SRAMs   final-r13
+M6      horizontal  0.288                5.4         straps                                    final-r13
+M7      vertical    0.544                10.8        straps                                    final-r13
+M8      horizontal  1.0, 2.0 over banks  10.8        mesh                                      final-r13
+M9      vertical    2.0 over maps, 1.0   10.8        mesh and the block's supply pins          final-r13
 ======  ==========  ===================  ==========  ========================================  ========
 
 The chip connects to the block on its M9 straps only, since M8 and the
@@ -326,17 +337,17 @@ configuration.
 ======  ====================================================  =====  ==========  =====  ========
 rail    bump centres (um)                                     bumps  straps fed  feeds  run
 ======  ====================================================  =====  ==========  =====  ========
-VDD     x at 20, 60, 100, 140, 180 and y at 20, 60, 100, 140  20     7 of 19     98     final-r12
-VSS     x at 40, 80, 120, 160, 200 and y at 40, 80, 120       15     8 of 20     96     final-r12
+VDD     x at 20, 60, 100, 140, 180 and y at 20, 60, 100, 140  20     7 of 19     98     final-r13
+VSS     x at 40, 80, 120, 160, 200 and y at 40, 80, 120       15     8 of 20     96     final-r13
 ======  ====================================================  =====  ==========  =====  ========
 
 ==============================  ====================  ==================
 figure                          value                 run
 ==============================  ====================  ==================
-power on the workload at TT     82.89 mW (estimate)   final-r12, sign-off
-of it in the eleven SRAMs       65.46 mW (estimate)   final-r12, sign-off
-static drop of VDD at TT        1.46% (10.2 mV)       final-r12, sign-off
-static drop of VSS at TT        1.38% (9.7 mV)        final-r12, sign-off
+power on the workload at TT     82.94 mW (estimate)   final-r13, sign-off
+of it in the eleven SRAMs       65.46 mW (estimate)   final-r13, sign-off
+static drop of VDD at TT        1.46% (10.2 mV)       final-r13, sign-off
+static drop of VSS at TT        1.38% (9.7 mV)        final-r13, sign-off
 limit for the block, each rail  3% (21 mV at 0.70 V)  specification
 ==============================  ====================  ==================
 
@@ -347,9 +358,9 @@ SRAM power rests on the kit's abstract SRAM models, and with it the total
 and the drop, so these figures are estimates. The specification counts
 3 mW for each of the eight window banks, 5 mW for each of the two flag
 maps and 2 mW for the vector store, 36 mW in all, which is an estimate on
-the same abstract models. The sign-off run of ``final-r12`` counts them on
+the same abstract models. The sign-off run of ``final-r13`` counts them on
 top of the SRAMs' own Liberty power of 28.46 mW, with the vector store at
-3 mW as it shares the window banks' master, which gives the 82.89 mW
+3 mW as it shares the window banks' master, which gives the 82.94 mW
 above, and we suggest the chip's power plan uses that figure.
 
 Share of the drop
@@ -359,7 +370,7 @@ In the chip, the drop of the chip's grid from its bumps down to the
 block's M9 straps adds to the drop inside the block. The block keeps its
 3% per rail only if the chip's budget leaves it that much. With a chip
 budget of 5% per rail, for example, the chip's grid may take at most 2%
-(14 mV at 0.70 V) down to the block's straps. The 1.46% of ``final-r12``
+(14 mV at 0.70 V) down to the block's straps. The 1.46% of ``final-r13``
 holds for feeds at the points above. If the chip feeds fewer straps, or
 feeds them farther apart, the drop inside the block rises. The chip's
 drop run should then take the block's DEF with its grid rather than the
@@ -399,9 +410,9 @@ Configuration ring
 Shared supplies
   Both instances hang on the same VDD and VSS. Each needs its 3% per rail,
   with the chip's drop computed for both loads together, 166 mW on the
-  workload at TT by ``final-r12`` (82.89 mW each), with the macro figures
+  workload at TT by ``final-r13`` (82.94 mW each), with the macro figures
   of the specification counted on top of the SRAMs' Liberty power
-  (estimates). The drop of ``final-r12`` is highest by the bank row along
+  (estimates). The drop of ``final-r13`` is highest by the bank row along
   the north edge, and feeds near the north edges help most.
 
 Checks of the views
@@ -411,8 +422,8 @@ Checks of the views
 ``flow/port_timing.tcl`` and ``flow/compare_models.py``) loads the views
 the way a chip would and writes its results to ``build/handoff``.
 ``HANDOFF_VIEWS`` names the views, by default ``build/views``. It runs in
-every ``make signoff`` with the project's own checks. For ``final-r12``
-its summary and verdict are kept in ``runs/final-r12_port_timing.txt``.
+every ``make signoff`` with the project's own checks. For ``final-r13``
+its summary and verdict are kept in ``runs/final-r13_port_timing.txt``.
 
 Load
 ~~~~
@@ -431,10 +442,10 @@ copy of the LEF with the ``clk`` shape moved 1 um into the block.
 =======================  ==================================  ========
 figure                   value                               run
 =======================  ==================================  ========
-block pins reachable     711 of 711                          final-r12
-supply pins              VDD 19 and VSS 20 straps on M9      final-r12
-placement check          no fault                            final-r12
-global route of the top  711 nets, no overflow, 18,642 um    final-r12
+block pins reachable     711 of 711                          final-r13
+supply pins              VDD 19 and VSS 20 straps on M9      final-r13
+placement check          no fault                            final-r13
+global route of the top  711 nets, no overflow, 18,642 um    final-r13
 =======================  ==================================  ========
 
 Port timing
@@ -528,17 +539,17 @@ model is more than 5 ps pessimistic at the first point. It failed as it
 should on a copy of the ``func`` SS late model with one setup table 10 ps
 smaller, at the table points and in the middles
 (``make check-model-optimistic``, part of ``make handoff-views``). The
-comparison of ``final-r12``:
+comparison of ``final-r13``:
 
 ======================  ===============  ============  ============  ============
 mode and corner         arcs each point  first point   table points  middles
 ======================  ===============  ============  ============  ============
-``func`` SS             1,740            0.01 to 0.02  0.01 to 2.12  0.01 to 2.16
+``func`` SS             1,740            0.01 to 0.02  0.01 to 2.10  0.01 to 2.16
 ``func`` TT             1,740            0.01 to 0.02  0.01 to 3.00  0.01 to 2.38
-``func`` FF             1,740            0.01 to 0.02  0.01 to 2.75  0.01 to 2.91
-``shift`` SS            1,746            0.01 to 0.02  0.01 to 2.12  0.01 to 2.17
+``func`` FF             1,740            0.01 to 0.02  0.01 to 2.74  0.01 to 2.94
+``shift`` SS            1,746            0.01 to 0.02  0.01 to 2.10  0.01 to 2.17
 ``shift`` TT            1,746            0.01 to 0.02  0.01 to 3.00  0.01 to 2.38
-``shift`` FF            1,746            0.01 to 0.02  0.01 to 2.82  0.01 to 2.91
+``shift`` FF            1,746            0.01 to 0.02  0.01 to 2.81  0.01 to 2.93
 ======================  ===============  ============  ============  ============
 
 The figures are the pessimism of the model over flat timing in ps, least
@@ -556,18 +567,18 @@ hand-off views of the released layout*, section *Correction*).
 
 The table below gives the worst flat figure of each interface
 at SS at the first point, from ``build/handoff/port_timing.txt`` of
-``final-r12``.
+``final-r13``.
 
 =====================  =====  ========  ========  ========  ========
 interface, ``func``    ports  setup     hold      latest    earliest
 =====================  =====  ========  ========  ========  ========
-fetch                  130    -2.1      326.9     627.5     541.4
-current block          66     -10.2     388.7     616.7     526.9
-seed                   64     28.3      335.1     613.2     537.6
-result                 92     61.1      337.8     620.4     472.5
-filter                 26     34.4      334.6     581.2     475.4
-ring in and out        22     318.9     71.7      253.5     197.8
-scan                   34     -15.9     370.5     679.3     204.8
+fetch                  130    -38.2     334.2     621.3     536.8
+current block          66     -15.9     387.5     616.2     526.3
+seed                   64     28.9      336.3     613.1     537.2
+result                 92     60.9      339.1     621.4     472.9
+filter                 26     34.5      335.7     580.2     475.8
+ring in and out        22     322.3     71.4      250.6     197.6
+scan                   34     -15.9     362.3     677.7     203.4
 =====================  =====  ========  ========  ========  ========
 
 The ``func`` and ``shift`` figures agree within 0.01 ps on every
@@ -582,14 +593,14 @@ input, whose slew the tables take, and its own variation on its own paths.
 It should not derate the block's arcs again, since the models already
 carry the block's derates (``set_timing_derate`` on the block's cell at
 1.0 in a session that derates cells). The insertion delay in the models
-counts from an ideal edge at the clock pin, so it is 392.3 ps at SS, not
-the 457.3 ps of sign-off, which models the clock pin's driver with the
+counts from an ideal edge at the clock pin, so it is 392.4 ps at SS, not
+the 457.5 ps of sign-off, which models the clock pin's driver with the
 SDC's ``BUFx2``. A chip clock driver that gives a slower edge than 80 ps
 at the pin lies outside the tables, and the chip's timing run reports it.
 
 The characterisation reads the flow's extraction (``6_final.spef``), one
 file for every corner. Sign-off's extraction of each corner of
-``final-r12`` differs from it only in the date line.
+``final-r13`` differs from it only in the date line.
 
 Basis of the views
 ~~~~~~~~~~~~~~~~~~
@@ -643,14 +654,14 @@ What else differs from the base, both with sign-off's extraction:
 
 ===========================================  ===============  ===============
 figure                                       base             compact
-                                             (final-r12)      (compact-r6)
+                                             (final-r13)      (compact-r6)
 ===========================================  ===============  ===============
-mean ``clk`` arrival at the registers, SS    488.8 ps         518.0 ps
-mean ``clk`` arrival at the registers, TT    359.8 ps         378.9 ps
-mean ``clk`` arrival at the registers, FF    287.9 ps         300.9 ps
-worst register clock slew, TT                27.7 ps          40.9 ps
-mean ``clk`` arrival in the models, SS       392.3 ps         419.1 ps
-power on the workload, TT                    82.89 mW         83.83 mW
+mean ``clk`` arrival at the registers, SS    489.0 ps         518.0 ps
+mean ``clk`` arrival at the registers, TT    360.1 ps         378.9 ps
+mean ``clk`` arrival at the registers, FF    288.2 ps         300.9 ps
+worst register clock slew, TT                27.3 ps          40.9 ps
+mean ``clk`` arrival in the models, SS       392.4 ps         419.1 ps
+power on the workload, TT                    82.94 mW         83.83 mW
 static drop, VDD / VSS, TT                   1.46% / 1.38%    1.04% / 1.23%
 ===========================================  ===============  ===============
 
@@ -663,5 +674,5 @@ the base must give the compact block about 27 ps more insertion at SS by
 the models (29 ps by the registers' mean arrival with sign-off's
 extraction). The hold margin at FF is thin in both blocks, +5.1 ps on one
 register pair from the seed intake to the collocated store in the compact
-block and +1.6 ps from ``scan_in[12]`` in the base, so a chip that times either
+block and +3.5 ps from ``filter_ready`` in the base, so a chip that times either
 block flat should check hold inside it at FF in its own run.

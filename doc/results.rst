@@ -1,18 +1,19 @@
 Brezice-GDR results
 ===================
 
-These are the figures of the base layout of run ``final-r12``, a clean
-``make signoff SIGNOFF_FLAGS=--record`` of commit e459490 in a fresh
-clone, whose RTL mends two faults of the ring crossing
-(``runs/2026-12-25-crossing-fix.rst``). Its sign-off passed 27 checks and
-failed only ``rebuilt``, because the committed views were still those of
-the layout before, and every project script passed (withdrawn macro,
-floorplan, four-state reset, threshold flavours, scan, idle power and the
-hand-off views). The record commit 8413743 holds the views that
-``final-r12`` built, and the sign-off run on it, on the same build, ended
-SIGNOFF PASS with 30 checks passing, ``rebuilt`` among them. The checks
+These are the figures of the base layout of run ``final-r13``. It is a
+clean ``make signoff`` of commit b408fcd in a fresh clone with 12
+OpenROAD threads through the routing stage, taken up again from its final
+stage with commit c9aeb65. Its RTL is that of commit e459490, which mends
+two faults of the ring crossing (``runs/2026-12-25-crossing-fix.rst``).
+Its sign-off passed 29 checks and failed only ``rebuilt``, because the
+committed views were still those of ``final-r12``, and every project
+script passed (withdrawn macro, floorplan, four-state reset, threshold
+flavours, scan, idle power and the hand-off views). The checks
 ``frozen``, ``antenna``, ``levels`` and ``faults`` do not apply to the
-block, and ``record`` wrote the 15 figures of ``runs/signoff.csv``.
+block, and ``record`` found each of the 15 measured figures within its
+tolerance of the value in ``runs/signoff.csv``. The record commit holds the views that
+``final-r13`` built, and the sign-off run on it is given in the README.
 
 The last section compares the base with the compact layout. Timing, power
 and IR come from the sign-off run. Every figure through an SRAM rests on
@@ -29,12 +30,12 @@ negative slack is 0 everywhere.
 ======  ======  ==========  ========  ====
 mode    corner  setup       hold      TNS
 ======  ======  ==========  ========  ====
-func    SS      +41.1 ps    +9.5 ps   0
-func    TT      +180.2 ps   +8.4 ps   0
-func    FF      +248.3 ps   +1.6 ps   0
-shift   SS      +5.497 ns   +9.5 ps   0
-shift   TT      +5.640 ns   +8.4 ps   0
-shift   FF      +5.715 ns   +1.6 ps   0
+func    SS      +41.1 ps    +9.2 ps   0
+func    TT      +181.0 ps   +10.1 ps  0
+func    FF      +249.8 ps   +3.5 ps   0
+shift   SS      +5.494 ns   +9.2 ps   0
+shift   TT      +5.639 ns   +10.1 ps  0
+shift   FF      +5.714 ns   +3.5 ps   0
 ======  ======  ==========  ========  ====
 
 The worst path of each clock group in ``func``:
@@ -43,84 +44,91 @@ The worst path of each clock group in ``func``:
 group         check   slack       path
 ============  ======  ==========  ==========================================================================================
 ``clk``       setup   +41.1 ps    ``filter_ready`` to ``u_result_packer.admit_credit_reg`` (SS)
-``clk``       hold    +1.6 ps     ``scan_in[12]`` to the scan input of ``u_seed_intake.first_q[5]_reg`` (FF)
-``ring_clk``  setup   +3.497 ns   ``ring_in_valid`` to ``u_ring_node.committed_width[3]_reg`` (SS)
-``ring_clk``  hold    +9.9 ps     ``u_ring_node.address_q[4]_reg`` to the scan input of ``u_ring_node.shadow_step_q[11]_reg`` (FF)
-path delay    setup   +891.6 ps   ``u_config_sync.status_data[7]_reg`` to ``u_ring_node.status_q[7]_reg`` (SS)
+``clk``       hold    +3.5 ps     ``filter_ready`` to ``u_result_packer.filter_valid_reg`` (FF)
+``ring_clk``  setup   +3.494 ns   ``ring_in_start`` to ``u_ring_node.committed_width[3]_reg`` (SS)
+``ring_clk``  hold    +9.5 ps     ``u_ring_node.address_q[4]_reg`` to the scan input of ``u_ring_node.shadow_step_q[11]_reg`` (FF)
+path delay    setup   +891.9 ps   ``u_config_sync.status_data[7]_reg`` to ``u_ring_node.status_q[7]_reg`` (SS)
 ============  ======  ==========  ==========================================================================================
 
 The worst setup path at SS runs from the input ``filter_ready`` to the
 credit register of the result packer and meets its check by 41.1 ps. The
 input's budget of 555 ps counts from the clock at the register nearest
 the mean clock arrival, which for sign-off is
-``u_merge_filter_gate.queue_q[3][27]_reg``, reached 489.6 ps after the edge
+``u_pass_sequencer.block_q[462]_reg``, reached 489.5 ps after the edge
 at the clock port on this path. The data passes the input buffer and nine
-further cells and reaches the register at 1,475.6 ps. The flow's final
-timing reads +36.7 ps on the same path with the same extraction, because
+further cells and reaches the register at 1,476.6 ps. The flow's final
+timing reads +36.8 ps on the same path with the same extraction, because
 its session takes ``u_pass_sequencer.block_q[66]_reg`` as the register
-nearest the mean, whose clock arrives 4.4 ps later.
+nearest the mean, whose clock arrives 4.3 ps later.
 
 The routing stage's ECO round (``flow/hooks/drt_post.tcl``, report
-``5_2_eco.rpt``) found setup at +36.3 ps and hold at -7.7 ps, with 47
-endpoints under its 5 ps hold target. It added 71 cells and routed 139
-nets again, which left setup at +36.7 ps and hold at +3.8 ps with two
+``5_2_eco.rpt``) found setup at +36.6 ps and hold at -9.4 ps, with 44
+endpoints under its 5 ps hold target. It added 65 cells and routed 126
+nets again, which left setup at +36.5 ps and hold at +4.8 ps with two
 endpoints under the target. Its ECO route ended without a router
-violation after five iterations.
+violation after six iterations.
 
-The thinnest hold margins in sign-off are on inputs at FF, +1.6 ps from
-``scan_in[12]`` and +2.1 ps from ``cur_data[52]`` into the seed intake,
-where the flow's final summary reads +4.5 and +5.0 ps on the same
+The thinnest hold margins in sign-off are on inputs at FF, +3.5 ps from
+``filter_ready`` and +4.0 ps from ``result_ready`` into the result
+packer, where the flow's final summary reads +4.8 and +5.3 ps on the same
 endpoints. The flow's stock final report reads the parasitics without a
 corner, which leaves the fast corner on estimated wires. Its worst hold
-path at FF misses by 0.5 ps (``u_seed_intake.picture_set_q[9]_reg`` to
-``u_boundary_tracker.height[1]_reg``), where the flow's summary, with the
-parasitics read at each corner, and sign-off both read +3.8 ps on that
-endpoint. Sign-off is the judge of timing.
+path at FF has +0.6 ps (``u_seed_intake.picture_set_q[2]_reg`` to
+``u_boundary_tracker.filter_enable[2]_reg``), where sign-off reads
++5.4 ps on that endpoint. Sign-off is the judge of timing.
 
 Clocks
 ------
 
 Insertion delay, spread and slew at the 8,858 register clock pins of
 ``clk`` and the 164 of ``ring_clk`` (``flow/report_clocks.tcl`` with
-sign-off's parasitics of each corner, ``runs/final-r12_clocks.txt``). The
+sign-off's parasitics of each corner, ``runs/final-r13_clocks.txt``). The
 clock slew limit is 60 ps at TT.
 
 ======  ==============  ===========  ===========  ===================  ==============
 corner  ``clk`` mean    spread       worst slew   ``ring_clk`` mean    worst slew
 ======  ==============  ===========  ===========  ===================  ==============
-SS      488.8 ps        107.2 ps     32.8 ps      160.4 ps             17.2 ps
-TT      359.8 ps        80.1 ps      27.7 ps      115.9 ps             12.7 ps
-FF      287.9 ps        66.0 ps      26.1 ps      90.7 ps              10.8 ps
+SS      489.0 ps        100.5 ps     32.3 ps      159.9 ps             16.9 ps
+TT      360.1 ps        75.1 ps      27.3 ps      115.5 ps             12.4 ps
+FF      288.2 ps        63.0 ps      25.7 ps      90.4 ps              10.5 ps
 ======  ==============  ===========  ===========  ===================  ==============
 
-The worst ``clk`` slew at every corner is at
-``u_pass_sequencer.band_y_q[19]_reg/CLK``, and no pin is over the limit.
-At TT it is 27.7 ps, the figure of sign-off's slew check. Sign-off's skew
-figure is 103.0 ps.
+The worst ``clk`` slew is at ``u_pass_sequencer.band_y_q[19]_reg/CLK`` at
+SS and TT and at ``u_pass_sequencer.first_q[6]_reg/CLK`` at FF, and no pin
+is over the limit. At TT it is 27.3 ps, the figure of sign-off's slew
+check over 9,022 pins. Sign-off's skew figure is 97.2 ps.
 
 Port skew counts from the mean clock arrival at the registers, which
-sign-off gives as 457.3 ps at SS, 336.9 ps at TT and 269.9 ps at FF for
+sign-off gives as 457.5 ps at SS, 337.2 ps at TT and 270.2 ps at FF for
 ``clk``. The limit is 55.6 ps.
 
 ======  ===========  =====================================================================
 corner  ``clk``      worst register
 ======  ===========  =====================================================================
-SS      54.9 ps      ``u_constraint_checker.distance_valid_q_reg`` (late), none of 1,046 over
-TT      42.7 ps      ``u_seed_intake.band_y_q[0]_reg`` (late), none over
-FF      35.7 ps      the same register as at TT, none over
+SS      49.0 ps      ``u_constraint_checker.distance_valid_q_reg`` (late), none of 1,046 over
+TT      38.2 ps      ``u_seed_intake.band_y_q[0]_reg`` (late), none over
+FF      33.0 ps      the same register as at TT, none over
 ======  ===========  =====================================================================
 
-At SS the margin is 0.7 ps. The five latest ``clk`` port registers there
-arrive 54.1 to 54.9 ps after the mean, among them
-``u_seed_intake.first_q[5]_reg``, the endpoint of the thinnest hold path
-above. The earliest is ``u_merge_filter_gate.stage3_q[4]_reg`` at
--47.8 ps (``flow/report_port_skew.tcl``). The 114 ``ring_clk`` port
-registers lie within 6.1 ps of their mean at every corner.
+At SS the margin is 6.6 ps. The final stage extracts the routed wires
+with OpenRCX and gives each clock buffer or gate whose latest register
+arrives more than 44 ps after the mean at SS its SLVT flavour, which has
+the same footprint and pins, so no wire changes
+(``flow/hooks/base_final_pre.tcl``). In ``final-r13`` it swapped 14
+``BUFx12`` leaves of the register tree, which brought their registers
+about 7 ps earlier, and undid none (``runs/final-r13_leaf_vt.txt``). Before the swap, OpenRCX
+read ``u_constraint_checker.distance_valid_q_reg`` 55.8 ps after the
+mean, just over the limit.
+
+The five latest ``clk`` port registers at SS arrive 47.9 to 49.0 ps after
+the mean. The earliest is ``u_merge_filter_gate.stage3_q[4]_reg`` at
+-47.7 ps (``flow/report_port_skew.tcl``). The 114 ``ring_clk`` port
+registers lie within 6.5 ps of their mean at every corner.
 
 The set of port registers can change from layout to layout by a few
 registers, since the scan chains are reordered after the clock tree and
 the first and last flop of each chain face the ``scan_in`` and
-``scan_out`` ports. ``final-r12`` has 1,046 for ``clk``, where
+``scan_out`` ports. ``final-r13`` has 1,046 for ``clk``, where
 ``final-r10`` had 1,049.
 
 Power
@@ -135,17 +143,17 @@ estimate.
 ============================  ==========
 part                          power
 ============================  ==========
-total                         82.89 mW
+total                         82.94 mW
 SRAMs, Liberty and specified  65.46 mW
-standard cells                17.43 mW
-of which clock network        4.89 mW
+standard cells                17.48 mW
+of which clock network        4.93 mW
 of which registers            5.80 mW
 of which combinational        6.74 mW
 leakage, all cells            1.54 mW
 ============================  ==========
 
-The idle run, with the ports idle and the clock running, takes 10.93% of
-the standard-cell power of the workload (2.24 mW against 20.44 mW) in the
+The idle run, with the ports idle and the clock running, takes 11.03% of
+the standard-cell power of the workload (2.26 mW against 20.47 mW) in the
 project's own check, against the 15% limit (``scripts/check_power_idle.py``,
 Icarus at zero delay, TT, the flow's own extraction).
 
@@ -163,21 +171,21 @@ VDD    1.46%      10.2 mV   window bank 7, (202.4, 119.6) um
 VSS    1.38%      9.7 mV    flag map 0, (10.5, 44.1) um
 =====  =========  ========  ======================================================
 
-The drop maps are ``runs/final-r12_drop_VDD.png`` and
-``runs/final-r12_drop_VSS.png``.
+The drop maps are ``runs/final-r13_drop_VDD.png`` and
+``runs/final-r13_drop_VSS.png``.
 
 Threshold flavours
 ------------------
 
-Of the 52,434 standard-cell instances (SRAMs, decap, fill and taps left
+Of the 52,428 standard-cell instances (SRAMs, decap, fill and taps left
 out), by ``scripts/check_vt_mix.py``:
 
 =======  =========  ======
 flavour  instances  share
 =======  =========  ======
-LVT      13,626     26.0%
-RVT      30,771     58.7%
-SLVT     8,037      15.3%
+LVT      13,611     26.0%
+RVT      30,766     58.7%
+SLVT     8,051      15.4%
 =======  =========  ======
 
 SLVT stays below the specification's 28%.
@@ -190,30 +198,30 @@ come from the RTL of commit e459490. The compact figures come from run
 ``compact-r6``, ``make signoff VARIANT=compact SIGNOFF_FLAGS=--record``
 from a fresh clone of commit 5d7ca19, taken up again from its final stage
 with the ECO of commit a78577f (record ``2026-12-25-compact-bank-edge.rst``).
-The base's figures come from ``final-r12``. Timing, power and drop are
+The base's figures come from ``final-r13``. Timing, power and drop are
 sign-off's, the rest the flow's own reports.
 
 ===================================  =====================  =====================
-figure                               base (final-r12)       compact (compact-r6)
+figure                               base (final-r13)       compact (compact-r6)
 ===================================  =====================  =====================
 die area                             30,354 um2             24,255 um2
 core area                            28,837 um2             22,900 um2
 utilization at the floorplan         54.5%                  68.6%
 utilization after routing            59.5%                  75.1%
-placed cells                         52,434                 53,300
-hold buffers                         3,524                  4,081
-wire length                          421,594 um             457,253 um
+placed cells                         52,428                 53,300
+hold buffers                         3,523                  4,081
+wire length                          421,535 um             457,253 um
 setup at SS                          +41.1 ps               +50.0 ps
-hold at SS, TT, FF                   +9.5, +8.4, +1.6 ps    +19.9, +13.5, +5.1 ps
-mean clock arrival, SS               488.8 ps               518.0 ps
-port skew, SS                        54.9 ps                46.5 ps
-power on the workload, TT            82.89 mW               83.83 mW
-idle share                           10.93%                 10.26%
+hold at SS, TT, FF                   +9.2, +10.1, +3.5 ps   +19.9, +13.5, +5.1 ps
+mean clock arrival, SS               489.0 ps               518.0 ps
+port skew, SS                        49.0 ps                46.5 ps
+power on the workload, TT            82.94 mW               83.83 mW
+idle share                           11.03%                 10.26%
 static drop, VDD / VSS               1.46% / 1.38%          1.04% / 1.23%
-SLVT share                           15.3%                  15.2%
+SLVT share                           15.4%                  15.2%
 ===================================  =====================  =====================
 
-The compact layout has 557 more hold buffers and 8% more wire, since the
+The compact layout has 558 more hold buffers and 8% more wire, since the
 bank block's channels send the read and write data of four banks each
 over the banks on M5 and M6. Global route keeps M2 to M4 out of the gcell
 rows along the bank block's south edge. Its worst setup path at SS runs
@@ -222,12 +230,10 @@ next from ``filter_ready`` to the credit register of the result packer
 (+57.2 ps), the base's worst path. Its hold margin at FF is 5.1 ps, on
 ``u_merge_filter_gate.u_colloc_store.write_data_q[6]_reg``, whose
 launching and capturing registers the ECO of the final stage moved to
-RVT. The run times of the two layouts are not comparable. ``final-r12``
-was measured beside the compact runs ``compact-r4`` and ``compact-r5`` on
-the same machine, and it includes 1 h 36 min in which the process of its
-detailed route stood stopped while memory ran short. The flow stages of
-``compact-r6`` took 2 h 9 min by their own logs, and the run was taken up
-again from the final stage.
+RVT. Both runs were taken up again from their final stage. By their own
+logs the stages of ``final-r13`` through routing and its final stage took
+1 h 44 min, and the flow stages of ``compact-r6`` 2 h 9 min.
+
 The mean clock arrival is that of ``flow/report_clocks.tcl`` over every
 register. Sign-off's own mean, from which it measures port skew, is
-457.3 ps for the base and 485.2 ps for the compact variant.
+457.5 ps for the base and 485.2 ps for the compact variant.

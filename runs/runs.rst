@@ -59,6 +59,8 @@ final-r12   GDS, sign-off fail   +36.7 ps    0           +3.8 ps     0         0
 compact-r4  ECO route, stopped   +20.5 ps    0           +4.8 ps     0         1          n/a
 compact-r5  ECO repair, stopped  +20.5 ps    0           +4.8 ps     0         3          n/a
 compact-r6  GDS, sign-off fail   +49.2 ps    0           +5.1 ps     0         0          17,192 um2 (75%)
+final-r13   GDS, sign-off fail   +36.7 ps    0           +4.8 ps     0         0          17,164 um2 (60%)
+final-r14   GDS, sign-off fail   +11.2 ps    0           +5.0 ps     0         0          n/a
 ==========  ===================  ==========  ==========  ==========  ========  =========  ==================
 
 The misses of ``grt-r1``, ``cts-r2`` and ``grt-r3`` are all in the
@@ -144,3 +146,15 @@ the ECO of commit a78577f, which moves the two registers of that path to
 RVT. Its own sign-off failed only ``rebuilt``, against the views of
 ``compact-r3``, and ``routing``, on the pending row that it no longer
 needed (record ``2026-12-25-compact-bank-edge.rst``).
+``final-r13`` is a clean ``make signoff`` of commit b408fcd, which makes
+12 threads the flow's default, taken up again from its final stage with
+commit c9aeb65, which swaps clock leaves more than 44 ps late on the
+routed wires to SLVT. Its route differs from that of ``final-r12``,
+whose inputs and thread count it shares, and OpenRCX read one port
+register 55.8 ps late before the swap. Sign-off read port skew of 49.0 ps
+after it and failed only ``rebuilt``, against the models of ``final-r12``.
+``final-r14``, a clean ``make signoff`` of commit 85b3204 with its default
+of 8 threads, routed differently again. Its sign-off read port skew of
+55.4 ps and failed ``rebuilt`` and ``record``, the latter on setup at SS,
++14.8 ps against the recorded +41.1 ps, after its ECO round had traded
+setup for hold (record ``2026-12-26-port-skew.rst``).

@@ -1,19 +1,19 @@
 name,figure,value
 brezice_gdr,bench_block_interval_cycles,36
 brezice_gdr,bench_cycles,27407
-brezice_gdr,cell_area_um2,7913.67
+brezice_gdr,cell_area_um2,7912.25
 brezice_gdr,core_area_um2,28837.1
 brezice_gdr,die_area_um2,30354.2
 brezice_gdr,excepted_endpoints,164
 brezice_gdr,exceptions,8
-brezice_gdr,hold_slack_ns,0.001617
+brezice_gdr,hold_slack_ns,0.00349
 brezice_gdr,max_delays_ns,11.111
 brezice_gdr,period_ns,1.111
-brezice_gdr,power_mw,82.8925
-brezice_gdr,setup_slack_ns,0.041064
+brezice_gdr,power_mw,82.9361
+brezice_gdr,setup_slack_ns,0.041062
 brezice_gdr,synth_cells,47267
 brezice_gdr,timed_endpoints,38322
-brezice_gdr,wire_length_um,421594
+brezice_gdr,wire_length_um,421535
 brezice_gdr-compact,bench_block_interval_cycles,36
 brezice_gdr-compact,bench_cycles,27407
 brezice_gdr-compact,cell_area_um2,7957.78
