@@ -14,8 +14,10 @@ routing stage, taken up again from its final stage with commit c9aeb65.
 Its RTL is that of commit e459490, which mends two faults of the ring
 crossing (``runs/2026-12-25-crossing-fix.rst``). Its sign-off failed only
 ``rebuilt``, because the committed views were still those of
-``final-r12``. The record commit holds the views that ``final-r13``
-built. Every table names its run.
+``final-r12``. The record commit 505d705 holds the views that
+``final-r13`` built, and the sign-off run on it ended SIGNOFF PASS with the
+committed views equal to those the layout gives. Every table names its
+run.
 
 Views
 -----

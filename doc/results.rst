@@ -12,8 +12,10 @@ script passed (withdrawn macro, floorplan, four-state reset, threshold
 flavours, scan, idle power and the hand-off views). The checks
 ``frozen``, ``antenna``, ``levels`` and ``faults`` do not apply to the
 block, and ``record`` found each of the 15 measured figures within its
-tolerance of the value in ``runs/signoff.csv``. The record commit holds the views that
-``final-r13`` built, and the sign-off run on it is given in the README.
+tolerance of ``runs/signoff.csv``. The record commit 505d705 holds the
+views and figures of ``final-r13``, and the sign-off run on it, on the
+same build, ended SIGNOFF PASS with 30 checks passing, ``rebuilt`` and
+``record`` among them.
 
 The last section compares the base with the compact layout. Timing, power
 and IR come from the sign-off run. Every figure through an SRAM rests on

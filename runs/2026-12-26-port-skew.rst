@@ -113,6 +113,12 @@ wire length                     421,594 um              421,535 um
 SLVT share, idle share          15.3%, 10.93%           15.4%, 11.03%
 ==============================  ======================  ======================
 
+The record commit 505d705 holds the views and figures of ``final-r13``.
+``signoff run signoff/brezice_gdr.toml`` on a clean checkout of it, with
+the same build folder, ended ``SIGNOFF PASS brezice_gdr: 30 passed; not
+applicable: frozen, antenna, levels, faults``, with ``lock``, ``rebuilt``
+(13 of 13) and ``record`` (17 of 17) among them.
+
 The worst hold path at FF of ``final-r13`` runs from ``filter_ready`` to
 ``u_result_packer.filter_valid_reg``. The hand-off models compared with
 flat timing as before: none optimistic, at most 3.00 ps pessimistic

@@ -18,7 +18,7 @@ below). Later commits changed only a comment in `rtl/config_sync.sv`,
 which keeps its line count, and synthesis gives the same netlist byte for
 byte.
 
-**Base.** Run final-r13 is a clean `make signoff` of commit b408fcd in a
+**Base: signed off.** Run final-r13 is a clean `make signoff` of commit b408fcd in a
 fresh clone, with the flow's default of 12 threads, taken up again from
 its final stage with commit c9aeb65. That commit swaps the clock leaves
 that arrive more than 44 ps after the mean on the routed wires to SLVT in
@@ -28,8 +28,11 @@ less than 1 ps of margin. In final-r13 it swapped 14 leaves, and port skew
 at SS went to 49.0 ps against the limit of 55.6 ps. Its sign-off passed
 every check but `rebuilt`, which compared its new models with those of
 final-r12, and every project script passed. Its views and figures are
-committed with its record (`runs/2026-12-26-port-skew.rst`). The base
-reads none of the compact variant's hooks.
+committed in 505d705, and `signoff run signoff/brezice_gdr.toml` on a
+clean checkout of that commit, with the build folder of final-r13, ended
+**SIGNOFF PASS** with 30 checks passing, `lock`, `rebuilt` (13 of 13) and
+`record` among them (`runs/2026-12-26-port-skew.rst`). The base reads
+none of the compact variant's hooks.
 
 **Compact: signed off.** Run compact-r6, `make signoff VARIANT=compact
 SIGNOFF_FLAGS=--record` from a fresh clone of commit 5d7ca19, built the
@@ -106,7 +109,7 @@ otherwise.
 | reset | no unknown control output after reset | none | four-state simulation (final-r13, CI) |
 | crossings | every `STATUS` write takes a word loaded at least one ring period less four clk periods (3.56 ns) before it | closest 3.559 ns of 5,265 writes, with 1,600 core resets of one and three edges, 800 of them during a pull | `make check-crossing` (CI) |
 | hand-off timing models | never optimistic against flat timing, at most 5 ps pessimistic at the chip's likely point | 261,450 arcs of `func` and `shift` at SS, TT and FF compared at the 9 table points and 16 middles: none optimistic, 0.01 to 0.02 ps pessimistic at the first point, at most 3.00 ps elsewhere | final-r13 layout, `make handoff-views` |
-| hand-off views | the committed views equal those of the signed-off layout | `rebuilt` passes for the LEF and 12 Liberty models | sign-off on 8413743 with final-r12's build |
+| hand-off views | the committed views equal those of the signed-off layout | `rebuilt` passes for the LEF and 12 Liberty models | sign-off on 505d705 with final-r13's build |
 | coverage and mutants | the bars of the limits | 100% of lines and branches by the design's bench alone; 30 of 30 and 20 of 20 mutants caught | sign-off `coverage`, `mutants` |
 
 Figures through an SRAM rest on the kit's typical-only SRAM views and are
@@ -180,7 +183,11 @@ Known weaknesses, none of them a failing check of final-r13:
   (`runs/2026-12-24-release-1.1.rst`, `runs/2026-12-24-release-1.2.rst`,
   `runs/2026-12-26-port-skew.rst`). The thread count is pinned and part of
   each stage's stamp, but the cause of the remaining difference is not
-  known, so every figure of a layout belongs to the run that built it;
+  known, so every figure of a layout belongs to the run that built it.
+  `rebuilt` and `record` compare a build with the committed models and
+  figures of final-r13, so a clean `make signoff` whose route differs
+  fails `rebuilt` (final-r14 against final-r12's models: 245 to 343
+  entries of each model outside 1% or 0.5 ps) and can fail `record`;
 - the models were compared with flat timing at the table points and the
   middles of their intervals only, not between those points and not at
   loads under 4 fF;
