@@ -137,6 +137,17 @@ project script passed. So the setup figure at SS also follows the route,
 through the ECO round's hold repair, and a clean run can fail ``record``
 on it. The ECO round's hold repair was not changed.
 
+``final-r14`` was then taken up again from its final stage with the
+hook of c9aeb65 copied into its clone (85b3204 passes a base hook to the
+final stage when the file exists). The step swapped the same 14 leaves and
+undid none, and the latest leaf went from +55.7 to +48.9 ps on OpenRCX.
+Sign-off then read port skew of 48.5, 38.5 and 33.5 ps at SS, TT and FF
+(``u_constraint_checker.distance_valid_q_reg`` latest at SS), setup +17.1
+ps at SS and hold +8.6, +9.7 and +4.4 ps. It failed ``rebuilt``, against
+the models of ``final-r12`` in that clone, and ``record``, on setup as
+before. So the swap holds port skew near 49 ps on both routes, while the
+setup figure stays with the route.
+
 Not done
 --------
 

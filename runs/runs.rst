@@ -157,4 +157,6 @@ after it and failed only ``rebuilt``, against the models of ``final-r12``.
 of 8 threads, routed differently again. Its sign-off read port skew of
 55.4 ps and failed ``rebuilt`` and ``record``, the latter on setup at SS,
 +14.8 ps against the recorded +41.1 ps, after its ECO round had traded
-setup for hold (record ``2026-12-26-port-skew.rst``).
+setup for hold. Taken up again from its final stage with the swap, it
+read port skew of 48.5 ps and failed the same two checks (record
+``2026-12-26-port-skew.rst``).
